@@ -73,8 +73,11 @@ place: floorplan
 	@$(STAGE) global_place $(BUILD)/3_1_global_place.odb \
 	  "$(BUILD)/2_5_scan.odb flow/settings.tcl flow/load.tcl flow/global_place.tcl $(SDC_FLOW)" \
 	  "$(OPENROAD) flow/global_place.tcl"
+	@$(STAGE) scan_chains $(BUILD)/3_1_scan_chains.odb \
+	  "$(BUILD)/3_1_global_place.odb flow/settings.tcl flow/load.tcl flow/scan_stitch.tcl" \
+	  "$(OPENROAD) flow/scan_stitch.tcl"
 	@$(STAGE) detail_place $(BUILD)/3_2_placed.odb \
-	  "$(BUILD)/3_1_global_place.odb flow/settings.tcl flow/load.tcl flow/detail_place.tcl $(SDC_ALL)" \
+	  "$(BUILD)/3_1_scan_chains.odb flow/settings.tcl flow/load.tcl flow/detail_place.tcl $(SDC_ALL)" \
 	  "$(OPENROAD) flow/detail_place.tcl"
 
 # Later stages take $(BUILD)/3_2_placed.odb from this target. Give it empty
@@ -101,6 +104,18 @@ ir-placed: $(PLACE_TARGET)
 	  "$(BUILD)/3_2_placed.odb flow/settings.tcl flow/load.tcl flow/ir_placed.tcl $(SDC_FUNC)" \
 	  "$(OPENROAD) flow/ir_placed.tcl"
 	@cat $(BUILD)/reports/ir_placed.txt
+
+# The same analysis on a trial grid: STRAPS overrides settings.tcl's straps
+# on a copy of the placed database in IR_BUILD.
+IR_BUILD ?= $(BUILD)/ir_trial
+.PHONY: ir-trial
+ir-trial: $(PLACE_TARGET)
+	mkdir -p $(IR_BUILD)
+	KMMU_SOURCE_DB=$(BUILD)/3_2_placed.odb KMMU_STRAPS="$(STRAPS)" KMMU_BUILD=$(IR_BUILD) \
+	  openroad -exit -no_init -threads 4 flow/ir_regrid.tcl > $(IR_BUILD)/regrid.log 2>&1
+	KMMU_IR_DB=$(IR_BUILD)/3_2_placed.odb KMMU_BUILD=$(IR_BUILD) \
+	  openroad -exit -no_init -threads 4 flow/ir_placed.tcl > $(IR_BUILD)/ir.log 2>&1
+	@cat $(IR_BUILD)/reports/ir_placed.txt
 
 # ------------------------------------------------------------------------------
 # Clock tree, routing, fill and stream
@@ -158,6 +173,15 @@ gds: fill
 	  "$(BUILD)/6_final.odb flow/gds.py" \
 	  "klayout -zz -rd build=$(BUILD) -r flow/gds.py"
 
+# Abstract, netlist, parasitics and a timing model for each corner
+.PHONY: views
+views: fill
+	@for corner in SS TT FF; do \
+	  $(STAGE) views_$$corner $(BUILD)/views/kirkoswald_mmu.$$corner.lib \
+	    "$(BUILD)/6_final.odb flow/settings.tcl flow/load.tcl flow/views.tcl flow/sdc/func.sdc" \
+	    "KMMU_CORNER=$$corner $(OPENROAD) flow/views.tcl" || exit 1; \
+	done
+
 # ------------------------------------------------------------------------------
 # Project checks
 # ------------------------------------------------------------------------------
@@ -185,6 +209,64 @@ check-floorplan-bad: place
 	echo "check-floorplan-bad: every planted fault failed the check, as it must"
 
 # ------------------------------------------------------------------------------
+# Netlist checks
+# ------------------------------------------------------------------------------
+
+NETLIST ?= $(BUILD)/6_final.v
+
+# The placed netlist, for the scan checks in CI
+.PHONY: placed-netlist
+placed-netlist: place
+	@$(STAGE) placed_netlist $(BUILD)/3_2_placed.v \
+	  "$(BUILD)/3_2_placed.odb flow/settings.tcl flow/load.tcl flow/write_netlist.tcl" \
+	  "KMMU_NETLIST_DB=$(BUILD)/3_2_placed.odb KMMU_NETLIST=$(BUILD)/3_2_placed.v $(OPENROAD) flow/write_netlist.tcl"
+
+# Scan shift through every chain, and its failure on broken chains
+.PHONY: scan-shift scan-shift-bad placed-scan-shift placed-scan-shift-bad
+scan-shift:
+	scripts/scan_shift.sh $(NETLIST)
+
+scan-shift-bad:
+	tests/cases/scan_shift_bad.sh $(NETLIST)
+
+placed-scan-shift: placed-netlist
+	scripts/scan_shift.sh $(BUILD)/3_2_placed.v
+
+placed-scan-shift-bad: placed-netlist
+	tests/cases/scan_shift_bad.sh $(BUILD)/3_2_placed.v
+
+# Four-state reset check of a netlist, and its failure on a planted bug
+.PHONY: reset-x-netlist reset-x-netlist-bad
+reset-x-netlist:
+	scripts/reset_x_check.sh --netlist $(NETLIST)
+
+reset-x-netlist-bad:
+	@mkdir -p $(BUILD)/logs; \
+	scripts/reset_x_check.sh --netlist $(NETLIST) --patch tests/cases/reset_x_netlist_bad.sed > $(BUILD)/logs/reset_x_netlist_bad.log 2>&1; \
+	status=$$?; cat $(BUILD)/logs/reset_x_netlist_bad.log; \
+	if [ $$status -ne 0 ] && grep -q "a control output is unknown" $(BUILD)/logs/reset_x_netlist_bad.log; then \
+	  echo "reset_x_check failed on tests/cases/reset_x_netlist_bad.sed, as it must"; \
+	else \
+	  echo "reset_x_check passed on tests/cases/reset_x_netlist_bad.sed"; exit 1; \
+	fi
+
+# Fill order checker (finding R7) over the bench runs, and its failure on a
+# planted bug
+.PHONY: r7-check r7-check-bad
+r7-check:
+	scripts/r7_check.sh
+
+r7-check-bad:
+	@mkdir -p $(BUILD)/logs; \
+	scripts/r7_check.sh --patch tests/cases/r7_fill_bad.patch > $(BUILD)/logs/r7_check_bad.log 2>&1; \
+	status=$$?; tail -n 20 $(BUILD)/logs/r7_check_bad.log; \
+	if [ $$status -ne 0 ] && grep -q "fill order:" $(BUILD)/logs/r7_check_bad.log; then \
+	  echo "r7_check failed on tests/cases/r7_fill_bad.patch in the fill order checker, as it must"; \
+	else \
+	  echo "r7_check did not catch tests/cases/r7_fill_bad.patch"; exit 1; \
+	fi
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
@@ -195,6 +277,10 @@ bench:
 .PHONY: mutants
 mutants:
 	$(SIGNOFF) --only mutants --out $(BUILD)/signoff_mutants
+
+.PHONY: coverage
+coverage:
+	$(SIGNOFF) --only coverage --out $(BUILD)/signoff_coverage
 
 # Four-state reset check in Icarus, and its failure on a planted bug
 .PHONY: reset-x reset-x-bad
@@ -216,9 +302,31 @@ early: place
 validate:
 	signoff validate signoff/kirkoswald_mmu.toml
 
+# The whole run on the final layout, recorded in runs/signoff.csv, then the
+# sustained workload's IR map as a variant of the same configuration
+.PHONY: signoff-run ir-sustained
+signoff-run: gds
+	$(SIGNOFF) --record
+
+ir-sustained: gds
+	$(SIGNOFF) --only power,ir -D workload=test=sustained --out $(BUILD)/signoff_ir_sustained
+
+# Every stage from the netlist to GDS, the sign-off command and the project's
+# own checks of the final layout. Each step runs, and the target fails if
+# any of them failed.
+SIGNOFF_STEPS = signoff-run ir-sustained views scan-shift scan-shift-bad reset-x-netlist reset-x-netlist-bad
+
 .PHONY: signoff
-signoff:
-	$(SIGNOFF)
+signoff: gds
+	@failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    echo "SIGNOFF STEP PASS $$step"; \
+	  else \
+	    echo "SIGNOFF STEP FAIL $$step"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
 
 .PHONY: model
 model:
@@ -228,7 +336,7 @@ model:
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-CI_STEPS = validate bench mutants reset-x reset-x-bad place early check-floorplan check-floorplan-bad
+CI_STEPS = validate bench mutants coverage r7-check r7-check-bad reset-x reset-x-bad place early check-floorplan check-floorplan-bad placed-scan-shift placed-scan-shift-bad
 
 .PHONY: ci
 ci:

@@ -89,9 +89,13 @@ case through it, with the fix now in the plan, the run that covers it and where 
      - A group's four beats take four consecutive slots, reserved from a
        registered beat valid, and tag and valid bits are written with the last
        beat.
-     - +test=random, with an assertion that no lookup reads a group between
-       its first and last beat
-     - +test=random passes (commit 61addc5); the RTL assertion is not written yet (open)
+     - +test=random, and the fill order checker (``make r7-check``), bound
+       into kmmu_lookup, which stops a run when a lookup reads an index
+       between the first and the last beat of a fill into it
+     - every bench run passes with the checker bound, and it fires on
+       tests/cases/r7_fill_bad.patch (``make r7-check-bad``, in CI). The
+       checker runs outside sign-off's bench, which refuses a bind into the
+       design
    * - R8
      - An invalidated group still matched its tag and gave a false host fault.
      - After the group's valid bits were cleared, the next lookup matched the

@@ -749,20 +749,22 @@ true values before the first reg_ack after a cfg reset.
 ------------
 
 The macros take 8 x (16.72 x 84.0) + 16.72 x 42.0 + 2 x (8.93 x 42.0) =
-11,236 + 702 + 750 = 12,688 um2, about 12,700 um2. With 5,500 um2 of cells the
-placed area is 18,200 um2. At 52% utilization of the core outside the keep-out,
-that area needs 18,200 / 0.52 = 35,000 um2. The keep-out is a fifth of the
-width by a quarter of the height, 1/20 of the outline, so the outline is
-35,000 / 0.95 = 36,840 um2. At 1.6:1 its height is sqrt(36,840 / 1.6) = 151.7 um
-and its width 242.8 um, rounded up to an outline of 245 x 153 um (37,485 um2).
-At that size the estimated utilization outside the keep-out is
-18,200 / 35,611 = 51.1%, and sign-off's utilisation_pct, which divides by the
-whole core, reads 48.6%. The outline is fixed from the measured netlist at RTL
-freeze.
+11,236 + 702 + 750 = 12,688 um2, about 12,700 um2. The first outline, 245 x
+153 um, was sized from an estimate of 5,500 um2 of cells. The outline was
+fixed at RTL freeze from the measured netlist, which holds 7,019 um2 of cells,
+so that cells and macros take 19,707 um2.
 
-The keep-out is 245 / 5 = 49 um by 153 / 4 = 38.25 um, from x = 196 to 245 um
-and y = 114.75 to 153 um. It holds the core's thermal sensor and process
-monitor, and it takes no cells, no macros and no routing below M8.
+At 52% utilization of the core outside the keep-out, that area needs
+19,707 / 0.52 = 37,898 um2. The core is inset 2.16 um from each edge, and the
+keep-out's corner of the core measures (0.2 W - 2.16) x (0.25 H - 2.16). At
+1.6:1, a height of 161.25 um and a width of 258.0 um give
+(253.68 x 156.93) - (49.44 x 38.15) = 39,810 - 1,886 = 37,924 um2, so the
+utilization at the floorplan is 19,707 / 37,924 = 52.0%. The die is
+258.0 x 161.25 um, 41,602.5 um2.
+
+The keep-out is 258 / 5 = 51.6 um by 161.25 / 4 = 40.31 um, from x = 206.4 to
+258 um and y = 120.94 to 161.25 um. It holds the core's thermal sensor and
+process monitor, and it takes no cells, no macros and no routing below M8.
 
 14.2 Regions
 ------------
@@ -774,12 +776,12 @@ Region       Place (um)                      Contents
 ===========  ==============================  =================================================
 west band    x 0 to 45                       miss ports, walk table, scheduler, pwc_data and
                                              pwc_tag against the bank with pins facing west
-host bank    x 45 to about 237, y 20 to 104  eight entry macros in four mirrored pairs,
+host bank    x 45 to about 250, y 20 to 104  eight entry macros in four mirrored pairs,
                                              capture flops and way compares in each pair's
                                              channel, hgc_tag, group select and valid array
                                              in the centre column
 south strip  y 0 to 20, under the bank       L2 port, request queue, beat registers, fill bus
-north strip  y 104 to 153, x 0 to 196        invalidation unit, MBIST controller, cfg-domain
+north strip  y 104 to 161, x 0 to 206        invalidation unit, MBIST controller, cfg-domain
                                              registers in the north-west
 ===========  ==============================  =================================================
 
@@ -807,11 +809,11 @@ Edge   Ports                                                      Pins
 =====  =========================================================  =====
 west   miss_req_*, miss_rsp_*                                     180
 south  l2_req_*, l2_rsp_*                                         319
-north  inv_*, reg_*, cfg_clk, cfg_rst_n (x below 196 um)          179
-east   core_clk, core_rst_n, scan_* (y below 114.75 um)           38
+north  inv_*, reg_*, cfg_clk, cfg_rst_n (x below 206 um)          179
+east   core_clk, core_rst_n, scan_* (y below 120.9 um)            38
 =====  =========================================================  =====
 
-The densest edge, the south, carries 319 pins on 245 um, 0.77 um each, against
+The densest edge, the south, carries 319 pins on 258 um, 0.81 um each, against
 a vertical track pitch of 0.048 um on M5.
 
 14.4 Power grid and bumps
@@ -820,7 +822,7 @@ a vertical track pitch of 0.048 um on M5.
 Power uses M1 and M2 rails, M5, M6 and M7 straps over cells and macros, and M8
 and M9 straps fed from bumps. The bumps form a 50 um array with VDD and VSS
 alternating in a checkerboard. The first VDD bump is at (25, 25) um, and each
-bump feeds the M9 straps of its net under its 20 um pad. On 245 x 153 um that
+bump feeds the M9 straps of its net under its 20 um pad. On 258 x 161.25 um that
 is 5 columns (x = 25, 75, 125, 175, 225) by 3 rows (y = 25, 75, 125), as below.
 
 =========  ======  ======  ======  ======  ======
@@ -832,10 +834,30 @@ y \\ x     25      75      125     175     225
 =========  ======  ======  ======  ======  ======
 
 That gives 8 VDD and 7 VSS bumps, one per 5,000 um2 of each rail. The bump at
-(225, 125) is over the keep-out, where only M8 and M9 pass. The host bank draws
-about 2.4 W/mm2 under the power virus, so the M7 to M9 straps over it are sized
-from an IR run on the first placement with the macro currents applied, before
-the outline is frozen.
+(225, 125) is over the keep-out, where only M8 and M9 pass.
+
+The straps are listed below. On every layer VDD and VSS alternate at half the
+pitch, and the first M9 VDD strap is at x = 12.5 um, so that each 20 um pad
+covers two straps of its own net. M7 and M8 are at the widest straps that the
+technology allows (0.544 and 2.0 um).
+
+=====  ==========  ==========  ====================================
+Layer  Width (um)  Pitch (um)  Direction and purpose
+=====  ==========  ==========  ====================================
+M1     0.018       0.54        rails, with the cell rows
+M2     0.018       0.54        rails, over the M1 rails
+M5     0.12        2.7         vertical, over cells and macros
+M6     0.288       5.4         horizontal
+M7     0.544       5.4         vertical
+M8     2.0         6.4         horizontal, bump grid
+M9     3.8         10.0        vertical, bump grid under the pads
+=====  ==========  ==========  ====================================
+
+These widths and pitches come from static IR runs on the first WALKS = 10
+placement with an estimated activity (Run 08 of the run records). The grid first built (M5 0.12 um at 5.4 um, M7 at 10.8 um, M8 and M9
+1.6 um at 10 um) read 6.33% on VDD and 7.46% on VSS there. Halving the M5
+pitch took VDD from 3.87% to 2.56% once M7 to M9 were widened, because the
+stacked vias from M2 to M5 carry each cell's current.
 
 15. Budgets
 ===========

@@ -95,7 +95,7 @@ foreach inst [$block getInsts] {
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
-  -balance_levels -repair_clock_nets
+  -repair_clock_nets
 
 # Leaves of the ungated core_clk tree: nets reached from the port through
 # tree buffers alone, whose loads include registers

@@ -4,7 +4,7 @@
 
 source flow/load.tcl
 
-read_db $build/3_1_global_place.odb
+read_db $build/3_1_scan_chains.odb
 read_constraints {flow/sdc/flow.sdc flow/sdc/common.sdc flow/sdc/ports_functional.sdc}
 check_constrained
 source $platform_dir/setRC.tcl

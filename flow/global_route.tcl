@@ -91,21 +91,26 @@ report_tns -min
 # Repair with routed wires
 # ------------------------------------------------------------------------------
 
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 75
-repair_timing -hold -hold_margin 15 -setup_margin 0 -max_buffer_percent 30 -max_utilization 75
-detailed_placement
-check_placement -verbose
-global_connect
-check_supplies
-global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repair.rpt
+# Two rounds, because the first round's buffers and moves change the routes
+# that its estimate was taken from.
+foreach round {1 2} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 75
+  repair_timing -hold -hold_margin 15 -setup_margin 0 -max_buffer_percent 30 -max_utilization 75
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  check_supplies
+  global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repair_$round.rpt
 
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
+  estimate_parasitics -global_routing
+  puts "global route: after repair round $round"
+  report_worst_slack -max
+  report_tns -max
+  report_worst_slack -min
+  report_tns -min
+}
 report_design_area
 
 write_db $output_db

@@ -23,19 +23,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
 
-# M8 and M9 carry the bumps' current: 1.6 um straps, VDD and VSS alternating
-# 5 um apart, so that every 20 um pad covers two straps of its own net. The
-# offset places the strap's centre, counted from the core's corner.
-set top_spacing [expr {$top_strap_pitch / 2.0 - $top_strap_width}]
-set top_offset  [expr {$top_strap_vdd_offset + $top_strap_pitch - $core_margin}]
-add_pdn_stripe -grid core -layer M8 -width $top_strap_width -spacing $top_spacing \
-  -pitch $top_strap_pitch -offset $top_offset -starts_with POWER -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width $top_strap_width -spacing $top_spacing \
-  -pitch $top_strap_pitch -offset $top_offset -starts_with POWER -extend_to_boundary
+# Each layer's VDD and VSS straps alternate at half its pitch. On M9 the
+# first VDD strap lies at x = 12.5 um, so that every 20 um bump pad covers
+# two straps of its own net.
+foreach layer {M5 M6 M7 M8 M9} {
+  lassign [set strap_[string tolower $layer]] width pitch offset
+  set spacing [expr {$pitch / 2.0 - $width}]
+  set extend [expr {$layer in {M8 M9} ? "-extend_to_boundary" : ""}]
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing \
+    -pitch $pitch -offset $offset -starts_with POWER {*}$extend
+}
 
 # The deck's via spacing is wider than pdngen's default arrays on V6 and V8,
 # so those connections take an explicit cut pitch.

@@ -36,8 +36,8 @@ foreach master $macro_masters {
 # Outline and keep-out (um)
 # ------------------------------------------------------------------------------
 
-set die_width       245.0
-set die_height      153.0
+set die_width       258.0
+set die_height      161.25
 set core_margin     2.16
 set keepout_width   [expr {$die_width / 5.0}]
 set keepout_height  [expr {$die_height / 4.0}]
@@ -74,9 +74,15 @@ set pin_layer_vertical   M5
 set bump_pitch      50.0
 set bump_first_vdd  {25.0 25.0}
 set bump_pad        20.0
-set top_strap_width 1.6
-set top_strap_pitch 10.0
-set top_strap_vdd_offset 2.5
+
+# Straps by layer: width, pitch of one net, offset of the first VDD strap
+# from the core's corner. M7 and M8 stop at the widths in the technology
+# LEF (0.544 and 2.0 um); VDD and VSS alternate at half the pitch.
+set strap_m5 {0.12  2.7  0.3}
+set strap_m6 {0.288 5.4  0.513}
+set strap_m7 {0.544 5.4  1.0}
+set strap_m8 {2.0   6.4  1.0}
+set strap_m9 {3.8   10.0 10.34}
 
 # ------------------------------------------------------------------------------
 # Scan

@@ -5,10 +5,10 @@
 include = "signoff/kirkoswald_mmu.limits.toml"
 design  = "design.json"
 
-# The layout judged; an early IR run on the placed database takes
-# -D layout=3_2_placed.
+# The layout judged, and the workload that sets power and IR drop
 [vars]
-layout = "6_final"
+layout   = "6_final"
+workload = "test=virus"
 
 [files]
 synth = "build/flow/synth.v"
@@ -54,20 +54,37 @@ model = ["tb/macros/fakeram7_256x34.v"]
 
 # Bumps on a 50 um checkerboard, first VDD bump at (25, 25) um. Each 20 um pad
 # feeds the two M9 straps of its own net under it: VDD straps lie at x = 12.5
-# plus multiples of 10 um, VSS straps 5 um east of them.
+# plus multiples of 10 um, VSS straps 5 um east of them. A pad's straps take
+# current along its length, so each strap gets three points 7.5 um apart.
+# The sustained workload's IR map is the same run with -D workload=test=sustained.
 [power]
-workload = "test=virus"
+workload = "$workload"
 sources.VDD = [
-  ["M9",  22.5,  25.0], ["M9",  32.5,  25.0], ["M9", 122.5,  25.0], ["M9", 132.5,  25.0],
-  ["M9", 222.5,  25.0], ["M9", 232.5,  25.0], ["M9",  72.5,  75.0], ["M9",  82.5,  75.0],
-  ["M9", 172.5,  75.0], ["M9", 182.5,  75.0], ["M9",  22.5, 125.0], ["M9",  32.5, 125.0],
-  ["M9", 122.5, 125.0], ["M9", 132.5, 125.0], ["M9", 222.5, 125.0], ["M9", 232.5, 125.0],
+  ["M9",   22.5,   17.5], ["M9",   22.5,   25.0], ["M9",   22.5,   32.5], ["M9",   32.5,   17.5],
+  ["M9",   32.5,   25.0], ["M9",   32.5,   32.5], ["M9",   22.5,  117.5], ["M9",   22.5,  125.0],
+  ["M9",   22.5,  132.5], ["M9",   32.5,  117.5], ["M9",   32.5,  125.0], ["M9",   32.5,  132.5],
+  ["M9",   72.5,   67.5], ["M9",   72.5,   75.0], ["M9",   72.5,   82.5], ["M9",   82.5,   67.5],
+  ["M9",   82.5,   75.0], ["M9",   82.5,   82.5], ["M9",  122.5,   17.5], ["M9",  122.5,   25.0],
+  ["M9",  122.5,   32.5], ["M9",  132.5,   17.5], ["M9",  132.5,   25.0], ["M9",  132.5,   32.5],
+  ["M9",  122.5,  117.5], ["M9",  122.5,  125.0], ["M9",  122.5,  132.5], ["M9",  132.5,  117.5],
+  ["M9",  132.5,  125.0], ["M9",  132.5,  132.5], ["M9",  172.5,   67.5], ["M9",  172.5,   75.0],
+  ["M9",  172.5,   82.5], ["M9",  182.5,   67.5], ["M9",  182.5,   75.0], ["M9",  182.5,   82.5],
+  ["M9",  222.5,   17.5], ["M9",  222.5,   25.0], ["M9",  222.5,   32.5], ["M9",  232.5,   17.5],
+  ["M9",  232.5,   25.0], ["M9",  232.5,   32.5], ["M9",  222.5,  117.5], ["M9",  222.5,  125.0],
+  ["M9",  222.5,  132.5], ["M9",  232.5,  117.5], ["M9",  232.5,  125.0], ["M9",  232.5,  132.5],
 ]
 sources.VSS = [
-  ["M9",  67.5,  25.0], ["M9",  77.5,  25.0], ["M9", 167.5,  25.0], ["M9", 177.5,  25.0],
-  ["M9",  17.5,  75.0], ["M9",  27.5,  75.0], ["M9", 117.5,  75.0], ["M9", 127.5,  75.0],
-  ["M9", 217.5,  75.0], ["M9", 227.5,  75.0], ["M9",  67.5, 125.0], ["M9",  77.5, 125.0],
-  ["M9", 167.5, 125.0], ["M9", 177.5, 125.0],
+  ["M9",   17.5,   67.5], ["M9",   17.5,   75.0], ["M9",   17.5,   82.5], ["M9",   27.5,   67.5],
+  ["M9",   27.5,   75.0], ["M9",   27.5,   82.5], ["M9",   67.5,   17.5], ["M9",   67.5,   25.0],
+  ["M9",   67.5,   32.5], ["M9",   77.5,   17.5], ["M9",   77.5,   25.0], ["M9",   77.5,   32.5],
+  ["M9",   67.5,  117.5], ["M9",   67.5,  125.0], ["M9",   67.5,  132.5], ["M9",   77.5,  117.5],
+  ["M9",   77.5,  125.0], ["M9",   77.5,  132.5], ["M9",  117.5,   67.5], ["M9",  117.5,   75.0],
+  ["M9",  117.5,   82.5], ["M9",  127.5,   67.5], ["M9",  127.5,   75.0], ["M9",  127.5,   82.5],
+  ["M9",  167.5,   17.5], ["M9",  167.5,   25.0], ["M9",  167.5,   32.5], ["M9",  177.5,   17.5],
+  ["M9",  177.5,   25.0], ["M9",  177.5,   32.5], ["M9",  167.5,  117.5], ["M9",  167.5,  125.0],
+  ["M9",  167.5,  132.5], ["M9",  177.5,  117.5], ["M9",  177.5,  125.0], ["M9",  177.5,  132.5],
+  ["M9",  217.5,   67.5], ["M9",  217.5,   75.0], ["M9",  217.5,   82.5], ["M9",  227.5,   67.5],
+  ["M9",  227.5,   75.0], ["M9",  227.5,   82.5],
 ]
 # ------------------------------------------------------------------------------
 # Scan

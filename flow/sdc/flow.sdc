@@ -13,8 +13,14 @@ create_clock -name cfg_clk  -period 10000 [get_ports cfg_clk]
 # Case analysis
 # ------------------------------------------------------------------------------
 
-# Scan is held off as in functional mode. The BIST select is left free, so
-# that placement and repair see the March controller's paths into all 11
-# macros as well as the functional ones.
+# scan_mode is held off as in functional mode. scan_en and the BIST select
+# are left free, so that repair sees the shift paths between chained flops
+# (above all for hold) and the March controller's paths into all 11 macros
+# as well as the functional ones.
 set_case_analysis 0 [get_ports scan_mode]
-set_case_analysis 0 [get_ports scan_en]
+
+# scan_en is held constant in every sign-off mode (0 in func and mbist, 1 in
+# shift), so its own transition is timed in none of them. Its setup here,
+# from a half-period input budget to about 9,700 SE pins at 1.111 ns, would
+# only draw repair: it is a false path for setup, and keeps its hold check.
+set_false_path -setup -from [get_ports scan_en]
