@@ -74,7 +74,7 @@ place: floorplan
 	  "$(BUILD)/2_5_scan.odb flow/settings.tcl flow/load.tcl flow/global_place.tcl $(SDC_FLOW)" \
 	  "$(OPENROAD) flow/global_place.tcl"
 	@$(STAGE) scan_chains $(BUILD)/3_1_scan_chains.odb \
-	  "$(BUILD)/3_1_global_place.odb flow/settings.tcl flow/load.tcl flow/scan_stitch.tcl" \
+	  "$(BUILD)/3_1_global_place.odb flow/settings.tcl flow/load.tcl flow/scan_chains.tcl flow/scan_stitch.tcl" \
 	  "$(OPENROAD) flow/scan_stitch.tcl"
 	@$(STAGE) detail_place $(BUILD)/3_2_placed.odb \
 	  "$(BUILD)/3_1_scan_chains.odb flow/settings.tcl flow/load.tcl flow/detail_place.tcl $(SDC_ALL)" \
@@ -136,7 +136,7 @@ endef
 .PHONY: cts
 cts: $(PLACE_TARGET)
 	@$(STAGE) cts $(BUILD)/4_1_cts.odb \
-	  "$(BUILD)/3_2_placed.odb flow/settings.tcl flow/load.tcl flow/cts.tcl $(SDC_FLOW)" \
+	  "$(BUILD)/3_2_placed.odb flow/settings.tcl flow/load.tcl flow/scan_chains.tcl flow/scan_restitch.tcl flow/cts.tcl $(SDC_FLOW)" \
 	  "$(OPENROAD) flow/cts.tcl"
 	$(call corner_reports,cts,$(BUILD)/4_1_cts.odb,cts.tcl)
 
@@ -207,6 +207,48 @@ check-floorplan-bad: place
 	done; \
 	if [ $$status -eq 0 ] || [ $$missing -ne 0 ]; then echo "check-floorplan-bad: a planted fault passed"; exit 1; fi; \
 	echo "check-floorplan-bad: every planted fault failed the check, as it must"
+
+# ------------------------------------------------------------------------------
+# Final layout checks
+# ------------------------------------------------------------------------------
+
+CHECK_LAYOUT = KMMU_BUILD=$(BUILD) openroad -exit -no_init -threads $(THREADS) scripts/check_layout.tcl
+LAYOUT_CORNERS = SS TT FF
+
+# The slow corner extracts the routed layout into $(BUILD)/check_layout.spef,
+# and the typical and fast corners read that file.
+.PHONY: check-layout
+check-layout: fill
+	@mkdir -p $(BUILD)/logs
+	@rm -f $(BUILD)/check_layout.spef
+	@status=0; \
+	for corner in $(LAYOUT_CORNERS); do \
+	  spef=$$([ $$corner = SS ] || echo KMMU_SPEF=$(BUILD)/check_layout.spef); \
+	  env KMMU_CORNER=$$corner KMMU_LAYOUT_DB=$(BUILD)/6_final.odb $$spef $(CHECK_LAYOUT) \
+	    > $(BUILD)/logs/check_layout_$$corner.log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL|OPEN|INFO|Error|check_layout)" $(BUILD)/logs/check_layout_$$corner.log; \
+	done; \
+	exit $$status
+
+# The planted faults of tests/cases/bad_layout.tcl must each fail. The bad
+# layout keeps the good one's wires, so it is timed with the good SPEF, at
+# the fast corner, where the planted clock delay is smallest.
+.PHONY: check-layout-bad
+check-layout-bad: fill
+	@mkdir -p $(BUILD)/logs
+	@[ $(BUILD)/check_layout.spef -nt $(BUILD)/6_final.odb ] || \
+	  { echo "check-layout-bad: $(BUILD)/check_layout.spef is missing or older than 6_final.odb; run make check-layout"; exit 1; }
+	KMMU_LAYOUT_DB=$(BUILD)/6_final.odb KMMU_BAD_DB=$(BUILD)/bad_layout.odb \
+	  $(OPENROAD) tests/cases/bad_layout.tcl > $(BUILD)/logs/bad_layout.log 2>&1
+	@KMMU_CORNER=FF KMMU_LAYOUT_DB=$(BUILD)/bad_layout.odb KMMU_SPEF=$(BUILD)/check_layout.spef \
+	  $(CHECK_LAYOUT) > $(BUILD)/logs/check_layout_bad.log 2>&1; \
+	status=$$?; grep -E "^(FAIL|OPEN)" $(BUILD)/logs/check_layout_bad.log; \
+	missing=0; \
+	for item in slvt/share outline/die keepout/instances keepout/wires pins/sides macros/pairs skew/FF; do \
+	  grep -qE "^(FAIL|OPEN)  $$item:" $(BUILD)/logs/check_layout_bad.log || { echo "not caught: $$item"; missing=1; }; \
+	done; \
+	if [ $$status -eq 0 ] || [ $$missing -ne 0 ]; then echo "check-layout-bad: a planted fault passed"; exit 1; fi; \
+	echo "check-layout-bad: every planted fault failed the check, as it must"
 
 # ------------------------------------------------------------------------------
 # Netlist checks
@@ -314,7 +356,7 @@ ir-sustained: gds
 # Every stage from the netlist to GDS, the sign-off command and the project's
 # own checks of the final layout. Each step runs, and the target fails if
 # any of them failed.
-SIGNOFF_STEPS = signoff-run ir-sustained views scan-shift scan-shift-bad reset-x-netlist reset-x-netlist-bad
+SIGNOFF_STEPS = signoff-run ir-sustained views check-layout check-layout-bad scan-shift scan-shift-bad reset-x-netlist reset-x-netlist-bad
 
 .PHONY: signoff
 signoff: gds

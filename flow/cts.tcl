@@ -152,6 +152,12 @@ foreach pair $macro_clocks {
     [[$iterm getInst] getName] [$best getName] [microns $best_distance]]
 }
 
+# ------------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ------------------------------------------------------------------------------
+
+source flow/scan_restitch.tcl
+
 estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
