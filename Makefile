@@ -136,14 +136,14 @@ endef
 .PHONY: cts
 cts: $(PLACE_TARGET)
 	@$(STAGE) cts $(BUILD)/4_1_cts.odb \
-	  "$(BUILD)/3_2_placed.odb flow/settings.tcl flow/load.tcl flow/scan_chains.tcl flow/scan_restitch.tcl flow/cts.tcl $(SDC_FLOW)" \
+	  "$(BUILD)/3_2_placed.odb flow/settings.tcl flow/load.tcl flow/scan_chains.tcl flow/scan_restitch.tcl flow/clock_balance.tcl flow/cts.tcl $(SDC_FLOW)" \
 	  "$(OPENROAD) flow/cts.tcl"
 	$(call corner_reports,cts,$(BUILD)/4_1_cts.odb,cts.tcl)
 
 .PHONY: global-route
 global-route: cts
 	@$(STAGE) global_route $(BUILD)/5_1_grt.odb \
-	  "$(BUILD)/4_1_cts.odb flow/settings.tcl flow/load.tcl flow/global_route.tcl $(SDC_FLOW)" \
+	  "$(BUILD)/4_1_cts.odb flow/settings.tcl flow/load.tcl flow/scan_chains.tcl flow/clock_balance.tcl flow/global_route.tcl $(SDC_FLOW)" \
 	  "$(OPENROAD) flow/global_route.tcl"
 	$(call corner_reports,grt,$(BUILD)/5_1_grt.odb,global_route.tcl)
 

@@ -158,6 +158,13 @@ foreach pair $macro_clocks {
 
 source flow/scan_restitch.tcl
 
+# ------------------------------------------------------------------------------
+# Leaf balance
+# ------------------------------------------------------------------------------
+
+set balance_parasitics placement
+source flow/clock_balance.tcl
+
 estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold

@@ -1,0 +1,142 @@
+# ==============================================================================
+# clock_balance.tcl    Leaf balancing of the core_clk tree
+# ==============================================================================
+
+# Sourced by the tree and global route stages, with balance_parasitics set
+# to placement or global_routing. The tree builder left the mean arrivals
+# of its leaves about 90 ps apart on this block, and the gated branches
+# ahead of the free tree. Each round, a leaf that is early by more than the
+# tolerance gets one more buffer ahead of its driver, and a late leaf's
+# driver, or the first buffer above it that is not yet at the largest size,
+# is sized up one step.
+source flow/scan_chains.tcl
+
+set block [ord::get_db_block]
+set balance_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set balance_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
+                   BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set balance_tolerance 8.0
+set balance_rounds 10
+
+# ------------------------------------------------------------------------------
+# Leaves
+# ------------------------------------------------------------------------------
+
+# A leaf is a net that clocks registers or macros of core_clk, driven by a
+# tree buffer.
+proc core_clk_leaves {} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set pin clk
+    } elseif {[string match *DF* [$master getName]]} {
+      set pin CLK
+    } else {
+      continue
+    }
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL" || [clock_port $net] ne "core_clk"} {
+      continue
+    }
+    dict lappend leaves [$net getName] "[$inst getName]/$pin"
+  }
+  return $leaves
+}
+
+proc leaf_driver {net_name} {
+  foreach iterm [[[ord::get_db_block] findNet $net_name] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        return $inst
+      }
+    }
+  }
+  return ""
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set value [get_property [get_pins $pin] arrival_max_rise]
+    if {$value eq ""} {
+      error "clock balance: no arrival at $pin"
+    }
+    set sum [expr {$sum + $value}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc delay_leaf {driver index} {
+  set block [ord::get_db_block]
+  set input [$driver findITerm A]
+  set source [$input getNet]
+  while {[$block findInst "clock_balance_$index"] ne "NULL" || [$block findNet "clock_balance_net_$index"] ne "NULL"} {
+    incr index
+  }
+  set buffer [odb::dbInst_create $block $::balance_master "clock_balance_$index"]
+  set net [odb::dbNet_create $block "clock_balance_net_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  $input disconnect
+  $input connect $net
+  $buffer setLocation {*}[$driver getLocation]
+  $buffer setPlacementStatus PLACED
+}
+
+# ------------------------------------------------------------------------------
+# Rounds
+# ------------------------------------------------------------------------------
+
+set leaves [core_clk_leaves]
+set_propagated_clock [all_clocks]
+set inserted 0
+set resized 0
+for {set round 1} {$round <= $balance_rounds} {incr round} {
+  estimate_parasitics -$balance_parasitics
+
+  set means {}
+  set weighted {}
+  dict for {net pins} $leaves {
+    set mean [mean_arrival $pins]
+    dict set means $net $mean
+    foreach pin $pins {
+      lappend weighted $mean
+    }
+  }
+  set weighted [lsort -real $weighted]
+  set target [lindex $weighted [expr {[llength $weighted] / 2}]]
+  set spread [expr {[lindex $weighted end] - [lindex $weighted 0]}]
+  puts [format "clock balance: round %d, %d leaves, median %.1f ps, leaf means %.1f to %.1f ps" \
+    $round [dict size $leaves] $target [lindex $weighted 0] [lindex $weighted end]]
+
+  set changed 0
+  dict for {net mean} $means {
+    set driver [leaf_driver $net]
+    if {$driver eq ""} {
+      continue
+    }
+    if {$mean < $target - $balance_tolerance} {
+      delay_leaf $driver $inserted
+      incr inserted
+      incr changed
+    } elseif {$mean > $target + $balance_tolerance} {
+      for {set level 0} {$level < 4 && $driver ne ""} {incr level} {
+        set size [lsearch $balance_sizes [[$driver getMaster] getName]]
+        if {$size >= 0 && $size < [llength $balance_sizes] - 1} {
+          $driver swapMaster [[ord::get_db] findMaster [lindex $balance_sizes [expr {$size + 1}]]]
+          incr resized
+          incr changed
+          break
+        }
+        set driver [leaf_driver [[[$driver findITerm A] getNet] getName]]
+      }
+    }
+  }
+  if {!$changed} {
+    break
+  }
+}
+puts "clock balance: $inserted buffers inserted, $resized drivers sized up"
