@@ -143,7 +143,7 @@ cts: $(PLACE_TARGET)
 .PHONY: global-route
 global-route: cts
 	@$(STAGE) global_route $(BUILD)/5_1_grt.odb \
-	  "$(BUILD)/4_1_cts.odb flow/settings.tcl flow/load.tcl flow/scan_chains.tcl flow/clock_balance.tcl flow/global_route.tcl $(SDC_FLOW)" \
+	  "$(BUILD)/4_1_cts.odb flow/settings.tcl flow/load.tcl flow/global_route.tcl $(SDC_FLOW)" \
 	  "$(OPENROAD) flow/global_route.tcl"
 	$(call corner_reports,grt,$(BUILD)/5_1_grt.odb,global_route.tcl)
 

@@ -7,7 +7,7 @@ Kirkoswald-MMU integration notes
 
 Kirkoswald-MMU is the nested address translation engine behind the
 second-level TLB of each core, one instance per core. It is a flat ASAP7 block
-of about 245 x 153 um with 11 SRAM macros, clocked by core_clk at 900 MHz, with
+of 258 x 161.25 um with 11 SRAM macros, clocked by core_clk at 900 MHz, with
 a register port on cfg_clk at 100 MHz. Its ports and registers are given in the
 Kirkoswald-MMU interface specification, and its design in the Kirkoswald-MMU
 specification.
@@ -69,11 +69,11 @@ Edge   Ports                                                            Pins
 =====  ===============================================================  =====
 west   miss_req_*, miss_rsp_*                                           180
 south  l2_req_*, l2_rsp_*                                               319
-north  inv_*, reg_*, cfg_clk, cfg_rst_n, west of x = 196 um             179
-east   core_clk, core_rst_n, scan_*, south of y = 114.75 um             38
+north  inv_*, reg_*, cfg_clk, cfg_rst_n, west of x = 206.4 um           179
+east   core_clk, core_rst_n, scan_*, south of y = 120.9 um              38
 =====  ===============================================================  =====
 
-The north-east corner, 49 x 38.25 um, is a keep-out for the core's thermal
+The north-east corner, 51.6 x 40.31 um, is a keep-out for the core's thermal
 sensor and process monitor. The block places no cells or macros there and no
 routing below M8. Signals use M1 to M7. M8 and M9 carry power from the block's
 own bump array, a 50 um checkerboard of 8 VDD and 7 VSS bumps with the first
@@ -149,8 +149,10 @@ The scan ports are on the east edge. scan_mode holds both internal resets
 released, and scan_en is the shift enable and the clock gates' test enable.
 There are 17 chains of SDFHx1 flops, which invert between cells. Chains 0 to 15
 are on core_clk and chain 16 on cfg_clk. The two reset synchronizers are not on
-any chain, and the macros are covered by BIST instead. Chain lengths are set
-when the chains are stitched at placement and come with the netlist. Shift runs
+any chain, and the macros are covered by BIST instead. The chains are stitched
+after global placement and ordered again by clock leaf after the clock tree,
+so their lengths (607 or 608 flops on core_clk, 245 on cfg_clk) and order
+come with the netlist. Shift runs
 at 100 MHz on both clocks. The block is checked with a shift simulation through
 every chain on the final netlist, and test patterns are not part of the
 hand-off.

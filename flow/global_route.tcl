@@ -88,22 +88,6 @@ report_worst_slack -min
 report_tns -min
 
 # ------------------------------------------------------------------------------
-# Leaf balance against the routes
-# ------------------------------------------------------------------------------
-
-global_route -start_incremental
-set balance_parasitics global_routing
-source flow/clock_balance.tcl
-detailed_placement
-check_placement -verbose
-global_connect
-global_route -end_incremental
-estimate_parasitics -global_routing
-report_clock_skew -setup
-report_worst_slack -max
-report_worst_slack -min
-
-# ------------------------------------------------------------------------------
 # Repair with routed wires
 # ------------------------------------------------------------------------------
 

@@ -36,8 +36,7 @@ Two steps now follow the tree, in the tree stage:
   membership changes, the ports stay.
 - Leaf balancing (``flow/clock_balance.tcl``): in rounds, a leaf whose mean
   arrival is more than 8 ps ahead of the median over all core_clk sinks gets
-  a BUFx2 ahead of its driver, and a late leaf's driver is sized up. The
-  same step runs again after global routing, with the routes' parasitics.
+  a BUFx2 ahead of its driver, and a late leaf's driver is sized up.
 
 3. Tree variants
 ================
@@ -67,6 +66,20 @@ spread between leaves within each branch remains. v5 brings every leaf's
 mean within 8 ps of the median except a few late leaves whose drivers are at
 the largest size. v5 became the stage's setting.
 
-These are estimates before routing. In the trial tree of Run 06 the west
-band's registers arrived about 140 ps later after global routing than the
-placement estimate said, which is why balancing runs again there.
+4. Tree stage and global route
+==============================
+
+In the tree stage (commit 22d8f85) balancing took ten rounds, inserted 412
+buffers and sized up 503 drivers, and the leaf means came to 394 to 444 ps.
+After repair the stage read -2.2 ps setup at SS and -29.2 ps hold at FF,
+where a gated leaf (walks[1].slot4, 201.7 ps) launches into an ungated one
+(rsp_slots, 307.3 ps): balancing at SS does not hold at FF.
+
+With the routes' parasitics the same tree read leaf means of 409.6 to
+502.9 ps. Balancing again after global routing, each round routed before
+the next estimate, did not converge: in five rounds it inserted 568
+buffers and sized up 708 drivers, the median rose from 442.8 to 480.6 ps
+and the latest leaf from 502.9 to 544.3 ps, because the late leaves'
+drivers were already BUFx16f and sizing up their neighbours loaded the
+branch above. That step was dropped from the global route stage. The
+latest leaves are core_clk_regs leaves 20, 21 and 23.

@@ -98,6 +98,24 @@ hold are at SS unless the record says otherwise; "ideal" means ideal clocks.
      - --
      - --
      - --
+   * - 08 grid sizing at placement (IR, estimated activity)
+     - 61addc5 placement, trial grids
+     - detailed placement
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - 09 clock tree variants and the tree stage
+     - 1934164 placement, tree stage at 22d8f85
+     - clock tree
+     - -2.2 (SS)
+     - -2.2
+     - -29.2 (FF)
+     - --
+     - --
+     - --
 
 The records are 01_synthesis_walks.rst, 02_placement.rst,
 03_sustained_rate.rst, 04_ir_placed.rst, 05_mutants.rst,
