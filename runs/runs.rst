@@ -116,8 +116,17 @@ hold are at SS unless the record says otherwise; "ideal" means ideal clocks.
      - --
      - --
      - --
+   * - 10 first full pass, WALKS 10
+     - 1934164 (placement), 22d8f85 (tree), 5043e43 (routing)
+     - detailed route; ECO not finished
+     - -45.9 (SS)
+     - -2,051
+     - -19.6 (FF)
+     - 0
+     - 0 (router)
+     - 22,197 with macros (router's report)
 
-The records are 01_synthesis_walks.rst, 02_placement.rst,
-03_sustained_rate.rst, 04_ir_placed.rst, 05_mutants.rst,
-06_route_trial.rst and 07_core_reset_reload.rst. layout_placed.png is the placed block at commit 61addc5
-(``flow/placed_png.py``).
+The records are the files named after each run in this folder.
+layout_placed.png is the placed block at commit 61addc5
+(``flow/placed_png.py``), and layout_routed.png the routed block of run 10,
+drawn by the same script from the routed database's DEF.

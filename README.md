@@ -9,39 +9,43 @@ pipeline issuing one lookup per cycle, and 11 SRAM macros (an eight-way
 host-group cache of 256 groups, its tag macro, and a 256-entry page-walk
 cache).
 
-![Placed block at WALKS = 10, commit 61addc5](runs/layout_placed.png)
+![Routed block at WALKS = 10, run 10](runs/layout_routed.png)
 
-The block is **not signed off**. It has reached detailed placement with ideal
-clocks. The clock tree, routing, GDS and the full `signoff` run are open
-(section "Open").
+The block is **not signed off**. The RTL is frozen at commit 59fdc83, and
+the outline at 258 x 161.25 um (41,602.5 um2), sized from the synthesized
+netlist at 52% utilization and 1.6:1. The first full pass (run 10) reached
+a detailed route with no router violation. The ECO, fill and GDS stages and
+the whole `signoff` run are open (section "Open").
 
 ## Targets against measured results
 
-Each figure names the run that gave it and the commit it was made at. Figures
-at placement use ideal clocks and estimated parasitics, and figures that rest
+Each figure names the run that gave it and the commit it was made at.
+Figures before sign-off use OpenROAD's own parasitics, and figures that rest
 on the macros' typical-only timing views are estimates.
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained rate, cycles per translation | 9.0 at most | 8.999 | `make bench` (signoff bench), 61addc5 |
-| Host-group hit latency, cycles | 7 at most | 6 | `make bench`, 61addc5 |
-| Setup, func mode, SS, placed | WNS -55 ps or better at placement | +16.4 ps (TNS 0 ps) | `make timing`, 61addc5 |
-| Setup, mbist mode, SS, placed | as above | +16.8 ps (TNS 0 ps) | `make timing`, 61addc5 |
-| Setup, shift mode, SS, placed | as above | +826 ps | `make timing`, 61addc5 |
-| Hold, every mode, SS, placed | 0 or better | +36.5 ps | `make timing`, 61addc5 |
-| Setup and hold at SS and FF, routed | met in every mode | no routed database; a trial global route (WALKS = 8) read -84.7 ps setup at SS and -54.8 ps hold at FF | `make global-route`, before 0a28366 (run 06) |
-| Port budgets (miss 445, L2 555, inv 500 ps, reg 4.5 ns) | in the SDC | sdc 33 of 33 items pass | `make early`, 61addc5 |
-| SLVT share of cells | 25% at most | 0.0% at synthesis | `make synth`, 61addc5 |
-| core_clk skew | 80 ps at most | 94 ps over registers and macro clock pins at SS on a trial tree (WALKS = 8), not a sign-off figure | `make cts`, before 0a28366 (run 06) |
-| Static IR drop at the virus power | 2.4% at most | 6.33% on VDD, 7.46% on VSS at placement, with estimated activity (not the virus workload) | `make ir-placed`, 61addc5 (run 04) |
-| Utilization outside the keep-out | 52% at the floorplan | 58.7% at floorplan, 61.9% placed | `make check-floorplan`, 61addc5 |
-| Cell count | about 50,000 (limit 100,000 x 1.5) | 55,056 synthesized, 49,685 without buffers and ties | `make synth`, 61addc5 |
-| Scan shift and memory BIST on the final netlist | pass | not run: no final netlist | open |
+| Sustained rate, cycles per translation | 9.0 at most | 8.999 | `make bench` (signoff bench), 61addc5 and 1934164 |
+| Host-group hit latency, cycles | 7 at most | 6 | `make bench`, 61addc5 and 1934164 |
+| Setup, routed, SS | 0 or better | -45.9 ps (TNS -2,051 ps), before the ECO stage | `make route`, 5043e43 (run 10) |
+| Hold, routed, FF | 0 or better | -19.6 ps (TNS -368 ps), before the ECO stage | `make route`, 5043e43 (run 10) |
+| Setup and hold in every mode and corner, sign-off | met | not run: no final database | open |
+| Port budgets (miss 445, L2 555, inv 500 ps, reg 4.5 ns) | in the SDC | sdc 33 of 33 items pass | `make early`, 5043e43 flow |
+| SLVT share of cells | 25% at most | 0.0% at synthesis; not yet measured on the final layout | `make synth`, 1934164 |
+| core_clk skew | 80 ps at most | 84.5 ps over registers and macro clock pins at SS on a trial tree with leaf balancing, placement parasitics; the routed tree is not yet measured by `make check-layout` | run 09, 22d8f85 |
+| Static IR drop at the virus power | 2.4% at most | 2.56% on VDD, 3.55% on VSS at placement with the sized grid and estimated activity (not the virus workload) | `make ir-trial`, 61addc5 placement (run 08) |
+| Utilization outside the keep-out | 52% at the floorplan | 52.7% at the floorplan, 55.8% placed | `make check-floorplan`, 1934164 |
+| Cell count | about 50,000 (limit 100,000 x 1.5) | 53,288 synthesized, 48,026 without buffers and ties | `make synth`, 59fdc83 RTL |
+| Scan shift through every chain | pass | 17 of 17 chains flush on the placed netlist (607 or 608 flops on core_clk, 245 on cfg_clk) | `make placed-scan-shift`, 5043e43 flow |
+| Memory BIST and reset on the final netlist | pass | not run: no final netlist | open |
+| Line and branch coverage over all bench runs | 90% | 3 of 3 coverage items pass (99.77% lines, 99.73% branches at run 05) | `make coverage`, 5043e43 |
 
-The bench's figures come from `signoff run signoff/kirkoswald_mmu.toml
---only lock,design,bench`, which passes 16 of 16 items at commits 61addc5 and
-59fdc83. A CI run on a clean clone of 61addc5 passed all nine steps in 29
-minutes. The run records in `runs/` give the tool's own lines.
+## RTL freeze
+
+The RTL is frozen at commit 59fdc83. Later RTL changes need a reason from a
+report, a review finding or a failing test. The outline was fixed at the
+same point from the measured netlist (Kirkoswald-MMU specification, section
+14.1), and the power grid from the IR runs of run 08.
 
 ## Closed
 
@@ -49,39 +53,49 @@ minutes. The run records in `runs/` give the tool's own lines.
   (`doc/interface.rst`), integration notes (`doc/integration.rst`) and the
   project's review table (`doc/design_review.rst`, findings R1 to R17).
 - Murphi models of the message protocol and of the lookup pipeline
-  (`make model`, outside CI). All six configurations pass, and each of the
-  seven counterexamples is kept as a `bug-NAME` run that must fail. See the
-  Kirkoswald-MMU protocol models document (`doc/models.rst`).
-- Full RTL at WALKS = 10 (`rtl/`, one module per file) and a self-checking
-  bench written from the specification (`tb/`), with a reference model as
-  its scoreboard. All twelve runs pass, in about 12 s of run time.
-- Mutation check: 29 of 30 mutants and 19 of 20 in control logic caught
-  (run 05), in CI from commit 61addc5. Coverage over all runs is 99.77% of
-  lines and 99.73% of branches (run 05); it joins CI at RTL freeze.
-- The four-state reset check in Icarus (`scripts/reset_x_check.sh`), which
-  passes on the RTL and fails on `tests/cases/reset_x_bad.patch`.
-- Constraints by mode (`flow/sdc/`), the flow from ORFS synthesis through the
-  project's own floorplan, macro, pin, grid, scan-swap and placement stages
-  (`flow/`), the floorplan check (`scripts/check_floorplan.tcl`, which fails on
-  `tests/cases/bad_floorplan.tcl`), and CI (`.ci/run`).
+  (`make model`, outside CI). See `doc/models.rst`.
+- Full RTL at WALKS = 10 (`rtl/`) and a self-checking bench (`tb/`). All
+  twelve runs pass. Mutation check: 29 of 30 mutants and 19 of 20 in control
+  logic caught (run 05). Coverage is in CI (`make coverage`).
+- The fill order checker of finding R7 (`make r7-check`), bound into the
+  lookup and run over every bench run, which fires on
+  `tests/cases/r7_fill_bad.patch` (`make r7-check-bad`).
+- The four-state reset check in Icarus on the RTL and on a netlist
+  (`scripts/reset_x_check.sh`, `--netlist`), with a bad input for each.
+- Scan: flops swapped after the floorplan, 17 chains stitched after global
+  placement and ordered again by clock leaf after the tree, and a shift
+  simulation through every chain (`scripts/scan_shift.sh`), which fails on
+  five planted breaks (`tests/cases/scan_shift_bad.sh`).
+- Flow stages from synthesis to detailed routing, each saving its database
+  (`flow/`), with the ECO, fill, stream and hand-off view stages written.
+- The floorplan check (`scripts/check_floorplan.tcl`) and the final layout
+  check (`scripts/check_layout.tcl`: SLVT share, skew and clock slew per
+  corner, keep-out, pins, macros), each failing on its planted faults.
+- CI (`.ci/run`): validate, bench, mutants, coverage, r7-check,
+  r7-check-bad, reset-x, reset-x-bad, place, early, check-floorplan,
+  check-floorplan-bad, placed-scan-shift, placed-scan-shift-bad. Each step
+  passed on the build of commit 5043e43's flow; the clean-clone CI run of the
+  landing is the figure of record.
 
 ## Open
 
-Every open sign-off item stands in `signoff/pending` with its figure. The main
-ones are listed below.
+Every open sign-off item stands in `signoff/pending` with its figure.
 
-- Utilization is above the plan's 52%, because the netlist has more cell area
-  (7,147 um2) than the 5,500 um2 estimate. The outline is resized from
-  the measured netlist at RTL freeze.
-- The IR drop at placement is above 2.4%. The grid is not yet sized from the
-  IR map (finding R9), and the cell power behind the estimate is to be checked
-  against the virus workload.
-- The RTL assertion of finding R7 (no lookup between a group's first and last
-  fill beat) is not written; R7 is covered at the ports by `+test=random`.
-- Clock tree, routing, fill, GDS, ECO and the whole `signoff` run in every
-  mode and corner, scan stitching, and the project's scan shift, skew, SLVT
-  and IR scripts on the final layout.
-- Hand-off views (LEF, Liberty, SPEF, final netlist) are not built yet.
+- The ECO, fill and GDS stages on the routed database of run 10, then the
+  whole `signoff` run in every mode and corner with `--record`
+  (`make signoff`), the sustained workload's IR map (`make ir-sustained`),
+  the layout checks (`make check-layout`), the netlist checks and the
+  hand-off views (`make views`).
+- Setup at SS: the L2 return's walk id into the walk contexts misses by
+  45.9 ps on the routed block (run 10).
+- Hold at FF and core_clk skew: gated branches come out about 100 ps early
+  at FF, because leaf balancing is done at SS (runs 09 and 10).
+- IR drop above 2.4% at placement with the sized grid (run 08).
+- Residual weaknesses: a second core reset while a reload transfer is in
+  flight, with a register write during it, can release the core with old
+  values; two walks whose groups share a cache index can keep evicting each
+  other; a host invalidation does not clear the PWC; the R7 checker runs
+  outside sign-off's bench, which refuses a bind into the design.
 
 ## Tools
 
@@ -101,7 +115,10 @@ Icarus Verilog, KLayout, and rumur for `make model`.
 | `make ir-placed` | static IR drop of the placed grid from the bump array |
 | `make model` | the Murphi models |
 | `make mutants` | sign-off's mutation check of the bench |
-| `make cts`, `make global-route` | trial clock tree and global route after placement |
+| `make gds` | every stage through fill and the GDS, into `build/flow` |
+| `make signoff` | `make gds`, the whole sign-off run with `--record`, and the project's final checks |
+| `make check-layout` | the project's checks of the final layout at SS, TT and FF |
+| `make coverage`, `make r7-check` | sign-off's coverage check, and the fill order checker |
 | `scripts/reset_x_check.sh` | the four-state reset check |
 | `make ci` | what CI runs (`.ci/run` calls it) |
 
