@@ -8,10 +8,15 @@ Run 10: First full pass to a routed block, WALKS = 10
 ``make gds`` on the frozen outline (258 x 161.25 um) and the G1 grid of
 Run 08, 8 threads. The stages through placement ran at commit 1934164 with
 the scan_en setup false path, the tree stage at 22d8f85 (Run 09), and global
-and detailed routing at 5043e43. The ECO, fill and stream stages had not
-finished when this record was written, so there is no GDS and no sign-off
-run yet. Each stage's database is kept, and the next run starts at the ECO
-stage.
+and detailed routing at 5043e43. The ECO stage then stopped with an error
+in its first setup repair, so fill and stream did not run: there is no GDS
+and no sign-off run yet. Each stage's database is kept, and the next run
+starts at the ECO stage.
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'clone27709/Y' and net 'net27692' ...
+   Error: eco.tcl, 94 RSZ-0074
 
 2. Results
 ==========
@@ -65,8 +70,10 @@ its own estimate, and the routes rebuilt at the end of the round read
 4. What follows
 ===============
 
-The ECO stage repairs setup and hold on the routed database at both corners
-with extracted parasitics. The skew between gated and free branches at FF,
+The ECO stage must repair setup and hold on the routed database at both
+corners with extracted parasitics. Its repair runs inside an incremental
+global route, which could not rebuild a route tree for a net that the
+global route stage had cloned (RSZ-0074). It is not fixed yet. The skew between gated and free branches at FF,
 and the walk-id path, are the two causes to remove before the next full
 run. Not run yet: fill, GDS, the whole sign-off run, the project's layout
 checks on the final database, and the hand-off views.

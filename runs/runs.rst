@@ -118,7 +118,7 @@ hold are at SS unless the record says otherwise; "ideal" means ideal clocks.
      - --
    * - 10 first full pass, WALKS 10
      - 1934164 (placement), 22d8f85 (tree), 5043e43 (routing)
-     - detailed route; ECO not finished
+     - detailed route; ECO stopped (RSZ-0074)
      - -45.9 (SS)
      - -2,051
      - -19.6 (FF)

@@ -14,7 +14,8 @@ cache).
 The block is **not signed off**. The RTL is frozen at commit 59fdc83, and
 the outline at 258 x 161.25 um (41,602.5 um2), sized from the synthesized
 netlist at 52% utilization and 1.6:1. The first full pass (run 10) reached
-a detailed route with no router violation. The ECO, fill and GDS stages and
+a detailed route with no router violation. The ECO stage stopped with an
+error, and the fill and GDS stages and
 the whole `signoff` run are open (section "Open").
 
 ## Targets against measured results
@@ -81,7 +82,9 @@ same point from the measured netlist (Kirkoswald-MMU specification, section
 
 Every open sign-off item stands in `signoff/pending` with its figure.
 
-- The ECO, fill and GDS stages on the routed database of run 10, then the
+- The ECO stage stopped on the routed database of run 10 with RSZ-0074
+  (no route tree for a cloned net inside the incremental global route), so
+  fill and GDS did not run. After it: the
   whole `signoff` run in every mode and corner with `--record`
   (`make signoff`), the sustained workload's IR map (`make ir-sustained`),
   the layout checks (`make check-layout`), the netlist checks and the
