@@ -70,6 +70,7 @@ floorplan: synth
 
 .PHONY: place
 place: floorplan
+	@mkdir -p $(BUILD)/reports
 	@$(STAGE) global_place $(BUILD)/3_1_global_place.odb \
 	  "$(BUILD)/2_5_scan.odb flow/settings.tcl flow/load.tcl flow/global_place.tcl $(SDC_FLOW)" \
 	  "$(OPENROAD) flow/global_place.tcl"
