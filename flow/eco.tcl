@@ -89,9 +89,31 @@ proc instance_state {} {
   return $state
 }
 
+# Resizer moves that build a buffer tree from the global routes stop on
+# this routed database with RSZ-0074 (clone27709's output net: the router's
+# route reaches 1 of its 11 loads, run 10, also after a fresh global route).
+# repair_timing forces the routed-design parasitics source, which builds
+# such trees, so its setup repair runs without rebuffering or cloning.
+# Slew repair runs first with the placement source, whose trees are Steiner
+# trees; nets that the repairs leave alone keep their extracted parasitics.
+proc count_slew_violations {} {
+  set file $::build/reports/eco_slew.txt
+  report_check_types -max_slew -violators > $file
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  return [regexp -all {VIOLATED} $text]
+}
+puts "eco: [count_slew_violations] slew violations before repair"
+
 set before [instance_state]
 global_route -start_incremental
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 80
+est::set_parasitics_src placement
+repair_design -slew_margin 10 -cap_margin 10 -max_utilization 80
+puts "eco: [count_slew_violations] slew violations after repair_design"
+report_worst_slack -max
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 80 \
+  -skip_buffering -skip_gate_cloning
 repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 5 -max_utilization 80
 set_placement_padding -global -left 0 -right 0
 detailed_placement
@@ -99,8 +121,7 @@ check_placement -verbose
 global_connect
 set after [instance_state]
 
-# Wires of every net on a new, resized or moved instance are removed, so the
-# router connects them afresh.
+# Nets on a new, resized or moved instance, counted for the record
 set touched {}
 dict for {name state} $after {
   if {[dict exists $before $name] && [dict get $before $name] eq $state} {
@@ -113,20 +134,24 @@ dict for {name state} $after {
     }
   }
 }
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: [dict size $touched] nets rerouted"
+puts "eco: [dict size $touched] nets on changed instances"
 
 global_route -end_incremental
 
-# A detailed route on the whole block costs minutes even for a few nets, so
-# it runs only when something changed.
-if {[dict size $touched]} {
-  detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+# With only the touched nets' wires removed, the detailed router took every
+# net from its guides again while the old wires stayed (track assignment
+# over all nets, 1,109,298 violations at 30% of the first iteration, run
+# 11). So every signal net's wires are removed and the whole block is
+# routed afresh from the guides, as in the routing stage.
+set removed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr removed
+  }
 }
+puts "eco: wires of $removed nets removed"
+detailed_route -output_drc $build/reports/eco_drc.rpt -save_guide_updates -verbose 1
 
 check_supplies
 write_db $output_db
