@@ -136,9 +136,12 @@ endef
 
 .PHONY: cts
 cts: $(PLACE_TARGET)
-	@$(STAGE) cts $(BUILD)/4_1_cts.odb \
+	@$(STAGE) cts_tree $(BUILD)/4_0_tree.odb \
 	  "$(BUILD)/3_2_placed.odb flow/settings.tcl flow/load.tcl flow/scan_chains.tcl flow/scan_restitch.tcl flow/clock_balance.tcl flow/cts.tcl $(SDC_FLOW)" \
 	  "$(OPENROAD) flow/cts.tcl"
+	@$(STAGE) cts $(BUILD)/4_1_cts.odb \
+	  "$(BUILD)/4_0_tree.odb flow/settings.tcl flow/load.tcl flow/cts.tcl $(SDC_FLOW)" \
+	  "KMMU_CTS_STEP=repair $(OPENROAD) flow/cts.tcl"
 	$(call corner_reports,cts,$(BUILD)/4_1_cts.odb,cts.tcl)
 
 .PHONY: global-route

@@ -53,6 +53,57 @@ if {[llength $corners] == 1} {
 }
 
 # ------------------------------------------------------------------------------
+# Repair, in a session of its own
+# ------------------------------------------------------------------------------
+
+# The tree session saves its database (the tree, the macro clock hook-up,
+# the chains ordered by leaf and leaf balancing) as 4_0_tree.odb, and repair
+# starts from it in a session of its own, so that a change to repair reruns
+# only repair.
+set tree_db $build/4_0_tree.odb
+if {[info exists ::env(KMMU_CTS_STEP)] && $::env(KMMU_CTS_STEP) eq "repair"} {
+  read_db $tree_db
+  source $platform_dir/setRC.tcl
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+  set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock M5-$signal_layer_max
+  set_wire_rc -clock -layer M5
+
+  # The port delays are counted from the registers' mean clock arrival,
+  # which exists only now.
+  set ::clock_tree_built 1
+  read_constraints $constraints
+  estimate_parasitics -placement
+  report_clock_skew -setup
+  report_clock_skew -hold
+  report_worst_slack -max
+  report_tns -max
+  report_worst_slack -min
+  report_tns -min
+
+  # The hold margin covers the fast corner's 50 ps hold at every macro input
+  # with room for the extraction that follows routing.
+  repair_design
+  repair_timing -setup -setup_margin 15 -repair_tns 100 -max_utilization 75
+  repair_timing -hold -hold_margin 20 -setup_margin 0 -max_buffer_percent 30 -max_utilization 75
+
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+  optimize_mirroring
+  check_placement -verbose
+  global_connect
+  check_supplies
+
+  estimate_parasitics -placement
+  report_worst_slack -max
+  report_tns -max
+  report_worst_slack -min
+  report_tns -min
+
+  write_db $output_db
+  exit
+}
+
+# ------------------------------------------------------------------------------
 # Placed design
 # ------------------------------------------------------------------------------
 
@@ -169,42 +220,6 @@ estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
 
-# ------------------------------------------------------------------------------
-# Port budgets against the built tree
-# ------------------------------------------------------------------------------
-
-# The port delays are counted from the registers' mean clock arrival, which
-# exists only now, so the constraints are read again.
-set ::clock_tree_built 1
-read_constraints $constraints
-estimate_parasitics -placement
-
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
-
-# ------------------------------------------------------------------------------
-# Repair at both corners
-# ------------------------------------------------------------------------------
-
-# The hold margin covers the fast corner's 50 ps hold at every macro input
-# with room for the extraction that follows routing.
-repair_design
-repair_timing -setup -setup_margin 15 -repair_tns 100 -max_utilization 75
-repair_timing -hold -hold_margin 20 -setup_margin 0 -max_buffer_percent 30 -max_utilization 75
-
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-optimize_mirroring
-check_placement -verbose
 global_connect
-check_supplies
+write_db $tree_db
 
-estimate_parasitics -placement
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
-
-write_db $output_db

@@ -47,11 +47,15 @@ proc scan_tail_sink {index} {
   set net [$bterm getNet]
   for {set depth 0} {$depth < 20} {incr depth} {
     set driver ""
+    set loads 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
       }
     }
+    incr loads [llength [$net getBTerms]]
     if {$driver eq ""} {
       error "scan: scan_out\[$index\] has no driver"
     }
@@ -61,6 +65,14 @@ proc scan_tail_sink {index} {
     }
     if {![string match BUF* $master_name]} {
       error "scan: scan_out\[$index\] is driven by [[$driver getInst] getName] ($master_name)"
+    }
+    # A buffer whose output also feeds functional logic stays on its net:
+    # moving its input to the new tail would rewire that logic (run 11:
+    # load_slew18373 drove scan_out and a host-cache compare, and 44
+    # registers then failed sign-off's equivalence check). The sink is then
+    # the pin or port below it.
+    if {$loads > 1} {
+      return $sink
     }
     set sink [[$driver getInst] findITerm A]
     set net [$sink getNet]
@@ -130,7 +142,16 @@ set chains [lmap chain $chains {end_off_synchronizer $chain}]
 # Stitch
 # ------------------------------------------------------------------------------
 
-foreach tail $tails {
+# A port's net keeps the port's name after the port leaves it. Written as
+# Verilog, such a net is the port itself, so the old tail's functional loads
+# would read the new tail (run 11: load_slew18374 on scan_out[2]). The net is
+# renamed before the port moves.
+for {set index 0} {$index < $chain_count} {incr index} {
+  set tail [lindex $tails $index]
+  set net [$tail getNet]
+  if {[string match *dbBTerm* $tail] && $net ne "NULL" && [$net getName] eq [$tail getName]} {
+    $net rename "scan_tail_functional_$index"
+  }
   $tail disconnect
 }
 foreach group [dict values $flops] {

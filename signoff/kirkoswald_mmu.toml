@@ -111,14 +111,14 @@ names  = [
   "inv_data[82]", "inv_data[83]", "inv_data[84]", "inv_data[85]", "inv_data[86]",
   "inv_data[87]", "inv_data[88]", "inv_data[89]", "inv_data[90]", "inv_data[91]",
   "inv_data[92]", "inv_data[93]", "inv_data[94]", "inv_data[95]",
-  "reg_addr[0]", "reg_addr[1]", "scan_in",
+  "reg_addr[0]", "reg_addr[1]",
 ]
-reason = "reserved invalidation fields and the byte offset of the register address are ignored by definition, and the scan inputs drive nothing until the chains are stitched"
+reason = "reserved invalidation fields and the byte offset of the register address are ignored by definition"
 
 [[allow]]
 what   = "constant_output"
-names  = ["l2_req_data[0]", "l2_req_data[1]", "l2_req_data[2]", "l2_req_data[55]", "scan_out"]
-reason = "L2 reads are 8-byte aligned, the id's top bit is 0 with WALKS at 8, and the scan outputs are tied low until the chains are stitched"
+names  = ["l2_req_data[0]", "l2_req_data[1]", "l2_req_data[2]"]
+reason = "L2 reads are 8-byte aligned"
 
 # ------------------------------------------------------------------------------
 # Crossings
