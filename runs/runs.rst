@@ -125,8 +125,22 @@ hold are at SS unless the record says otherwise; "ideal" means ideal clocks.
      - 0
      - 0 (router)
      - 22,197 with macros (router's report)
+   * - 11 ECO, fill, GDS, whole sign-off run
+     - run 10 databases; ECO and fill at d8c7f61, 9fbc91e
+     - GDS; SIGNOFF FAIL (functional miss from the tree stage)
+     - -34.1 (SS, sign-off)
+     - -1,700 (172 endpoints)
+     - +4.4 (FF)
+     - 0
+     - 0 (router); sign-off drc passes
+     - 9,390 (sign-off, cells)
 
 The records are the files named after each run in this folder.
 layout_placed.png is the placed block at commit 61addc5
-(``flow/placed_png.py``), and layout_routed.png the routed block of run 10,
-drawn by the same script from the routed database's DEF.
+(``flow/placed_png.py``), and layout_routed.png the final block of run 11,
+drawn by the same script from 6_final.def. ir_sustained_VDD.png and
+ir_sustained_VSS.png are the sustained workload's static IR maps of run 11
+(``scripts/ir_map.py`` on sign-off's ir/NET.voltage.csv; white no drop, red
+the worst 2 um bin, the keep-out and the host bank's rows in blue, the worst
+instance crossed in black). signoff.csv holds the figures of run 11's whole
+sign-off run (``--record``).

@@ -9,37 +9,44 @@ pipeline issuing one lookup per cycle, and 11 SRAM macros (an eight-way
 host-group cache of 256 groups, its tag macro, and a 256-entry page-walk
 cache).
 
-![Routed block at WALKS = 10, run 10](runs/layout_routed.png)
+![Final block at WALKS = 10, run 11](runs/layout_routed.png)
 
 The block is **not signed off**. The RTL is frozen at commit 59fdc83, and
 the outline at 258 x 161.25 um (41,602.5 um2), sized from the synthesized
-netlist at 52% utilization and 1.6:1. The first full pass (run 10) reached
-a detailed route with no router violation. The ECO stage stopped with an
-error, and the fill and GDS stages and
-the whole `signoff` run are open (section "Open").
+netlist at 52% utilization and 1.6:1. Run 11 took the block through the ECO,
+fill and GDS stages and ran the whole `signoff` run on it: SIGNOFF FAIL. Its
+final netlist fails the bench, because the clock tree stage's scan re-order
+rewired two functional loads; that stage is fixed at commit 2b63b8c (the
+rebuilt tree database passes sign-off's equivalence check), but the block
+has not yet been routed again with it (section "Open").
 
 ## Targets against measured results
 
 Each figure names the run that gave it and the commit it was made at.
-Figures before sign-off use OpenROAD's own parasitics, and figures that rest
-on the macros' typical-only timing views are estimates.
+"Sign-off" figures come from `signoff run` on the final database of run 11
+(flow as of commit 9fbc91e, stages through routing from run 10); figures
+that rest on the macros' typical-only timing views are estimates.
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained rate, cycles per translation | 9.0 at most | 8.999 | `make bench` (signoff bench), 61addc5 and 1934164 |
-| Host-group hit latency, cycles | 7 at most | 6 | `make bench`, 61addc5 and 1934164 |
-| Setup, routed, SS | 0 or better | -45.9 ps (TNS -2,051 ps), before the ECO stage | `make route`, 5043e43 (run 10) |
-| Hold, routed, FF | 0 or better | -19.6 ps (TNS -368 ps), before the ECO stage | `make route`, 5043e43 (run 10) |
-| Setup and hold in every mode and corner, sign-off | met | not run: no final database | open |
-| Port budgets (miss 445, L2 555, inv 500 ps, reg 4.5 ns) | in the SDC | sdc 33 of 33 items pass | `make early`, 5043e43 flow |
-| SLVT share of cells | 25% at most | 0.0% at synthesis; not yet measured on the final layout | `make synth`, 1934164 |
-| core_clk skew | 80 ps at most | 84.5 ps over registers and macro clock pins at SS on a trial tree with leaf balancing, placement parasitics; the routed tree is not yet measured by `make check-layout` | run 09, 22d8f85 |
-| Static IR drop at the virus power | 2.4% at most | 2.56% on VDD, 3.55% on VSS at placement with the sized grid and estimated activity (not the virus workload) | `make ir-trial`, 61addc5 placement (run 08) |
-| Utilization outside the keep-out | 52% at the floorplan | 52.7% at the floorplan, 55.8% placed | `make check-floorplan`, 1934164 |
-| Cell count | about 50,000 (limit 100,000 x 1.5) | 53,288 synthesized, 48,026 without buffers and ties | `make synth`, 59fdc83 RTL |
-| Scan shift through every chain | pass | 17 of 17 chains flush on the placed netlist (607 or 608 flops on core_clk, 245 on cfg_clk) | `make placed-scan-shift`, 5043e43 flow |
-| Memory BIST and reset on the final netlist | pass | not run: no final netlist | open |
-| Line and branch coverage over all bench runs | 90% | 3 of 3 coverage items pass (99.77% lines, 99.73% branches at run 05) | `make coverage`, 5043e43 |
+| Sustained rate, cycles per translation | 9.0 at most | 8.999 | sign-off bench, run 11 (RTL 59fdc83) |
+| Host-group hit latency, cycles | 7 at most | 6 | sign-off bench, run 11 |
+| Setup, every mode and corner | 0 or better | -34.1 ps at SS in func and mbist (miss_req_valid to the walk contexts, 172 endpoints, TNS -1.7 ns); TT +122.1, FF +200.6; shift +828.4 at SS | sign-off, run 11, 9fbc91e |
+| Hold, every mode and corner | 0 or better | +4.4 ps (FF, func and shift); SS +28.8, TT +21.4 | sign-off, run 11, 9fbc91e |
+| Port registers' clock arrival | 55.6 ps from the mean | 77.7 (SS), 80.3 (TT), 83.1 ps (FF) | sign-off clocks, run 11 |
+| Clock-pin slew at TT | 60 ps | 141.5 ps, 143 pins over | sign-off clocks, run 11 |
+| Port budgets (miss 445, L2 555, inv 500 ps, reg 4.5 ns) | in the SDC | sdc 33 of 33 items pass | sign-off, run 11 |
+| SLVT share of cells | 25% at most | 1.1% (757 of 67,674) | `make check-layout`, run 11 |
+| core_clk skew over registers and macro clock pins | 80 ps at most, each corner | 127.3 (SS), 128.6 (TT), 131.0 ps (FF) | `make check-layout`, run 11 |
+| Static IR drop, virus workload | 2.4% at most | not measured: the workload fails on the final netlist | sign-off power/ir, run 11 |
+| Static IR drop, sustained workload | 2.4% at most | VDD 0.76% (4.78 mV at hgc_tag), VSS 0.82% (5.17 mV at x 64.5, y 60.5 um); 81.06 mW | `make ir-sustained`, run 11 |
+| Utilization outside the keep-out | 52% at the floorplan | 52.7% at the floorplan, 58.7% final (fillers left out) | `make check-floorplan` 1934164; `make check-layout` run 11 |
+| Cell count | about 50,000 (limit 100,000 x 1.5) | 53,277 synthesized, 48,026 without buffers and ties | sign-off size, run 11 |
+| Routing | no violation | 0 router violations; sign-off routing and antenna pass, drc passes on the 89 of 442 windows it drew, lvs passes (metal and vias traced to the cells' pins; the kit has no device deck) | run 11 |
+| Scan shift through every chain | pass | 17 of 17 chains on the final netlist | `make scan-shift`, run 11 |
+| Reset on the final netlist (four-state) | pass | pass, 1,265 samples | `make reset-x-netlist`, run 11 |
+| Memory BIST and bench on the final netlist | pass | synthesised netlist passes; final netlist fails 4 of 12 bench runs (virus, invalidate, random, sweep) | sign-off gatesim, run 11 |
+| Line and branch coverage over all bench runs | 90% | 3 of 3 coverage items pass (99.77% lines, 99.73% branches at run 05) | sign-off coverage, run 11 |
 
 ## RTL freeze
 
@@ -67,38 +74,46 @@ same point from the measured netlist (Kirkoswald-MMU specification, section
   placement and ordered again by clock leaf after the tree, and a shift
   simulation through every chain (`scripts/scan_shift.sh`), which fails on
   five planted breaks (`tests/cases/scan_shift_bad.sh`).
-- Flow stages from synthesis to detailed routing, each saving its database
-  (`flow/`), with the ECO, fill, stream and hand-off view stages written.
+- Every flow stage from synthesis to GDS and the hand-off views, each saving
+  its database (`flow/`); `make signoff` runs them and the final checks.
+- The first whole sign-off run with `--record` (run 11, `runs/signoff.csv`),
+  the sustained workload's IR run, and the project's final checks on its
+  database: check-layout at three corners, scan shift, reset, views, each
+  bad-input variant failing as it must (`runs/11_eco_and_signoff.rst`).
 - The floorplan check (`scripts/check_floorplan.tcl`) and the final layout
   check (`scripts/check_layout.tcl`: SLVT share, skew and clock slew per
   corner, keep-out, pins, macros), each failing on its planted faults.
 - CI (`.ci/run`): validate, bench, mutants, coverage, r7-check,
   r7-check-bad, reset-x, reset-x-bad, place, early, check-floorplan,
-  check-floorplan-bad, placed-scan-shift, placed-scan-shift-bad. Each step
-  passed on the build of commit 5043e43's flow; the clean-clone CI run of the
-  landing is the figure of record.
+  check-floorplan-bad, placed-scan-shift, placed-scan-shift-bad (14 of 14 on
+  a clean clone of commit c1e3f40).
 
 ## Open
 
 Every open sign-off item stands in `signoff/pending` with its figure.
 
-- The ECO stage stopped on the routed database of run 10 with RSZ-0074
-  (no route tree for a cloned net inside the incremental global route), so
-  fill and GDS did not run. After it: the
-  whole `signoff` run in every mode and corner with `--record`
-  (`make signoff`), the sustained workload's IR map (`make ir-sustained`),
-  the layout checks (`make check-layout`), the netlist checks and the
-  hand-off views (`make views`).
-- Setup at SS: the L2 return's walk id into the walk contexts misses by
-  45.9 ps on the routed block (run 10).
-- Hold at FF and core_clk skew: gated branches come out about 100 ps early
-  at FF, because leaf balancing is done at SS (runs 09 and 10).
-- IR drop above 2.4% at placement with the sized grid (run 08).
+- The final netlist of run 11 fails the bench (gatesim), equiv (44
+  registers) and rtl: the tree stage's scan re-order rewired two functional
+  loads. Fixed in `flow/scan_restitch.tcl` at 2b63b8c; the rebuilt tree
+  database passes `signoff run --only equiv` (run 11, section 6). Global and
+  detailed routing, ECO, fill and the whole sign-off run must be run again
+  on it. Power and the virus workload's IR map wait on this.
+- Clock tree: skew 127 to 131 ps against 80, port registers up to 83 ps
+  from the mean against 55.6, clock-pin slew 141.5 ps at TT against 60, and
+  three clock buffers over the 320 ps slew limit at FF. Leaves of 30 sinks
+  and an upper tree net with 308 ps of slew; leaf balancing to the median
+  cannot speed the late leaves. Needs smaller leaves, slew repair on tree
+  nets and balancing at both corners.
+- Setup at SS: -34.1 ps on miss_req_valid into the walk contexts (input
+  budget path with a 26-load buffer and a 217 ps gate stage).
+- The ECO stage reroutes the whole block (about 2 hours): the router did not
+  keep the untouched nets' wires (run 11).
 - Residual weaknesses: a second core reset while a reload transfer is in
   flight, with a register write during it, can release the core with old
   values; two walks whose groups share a cache index can keep evicting each
   other; a host invalidation does not clear the PWC; the R7 checker runs
-  outside sign-off's bench, which refuses a bind into the design.
+  outside sign-off's bench, which refuses a bind into the design. The
+  sustained workload's IR figure is from a netlist with the re-order fault.
 
 ## Tools
 
@@ -121,6 +136,8 @@ Icarus Verilog, KLayout, and rumur for `make model`.
 | `make gds` | every stage through fill and the GDS, into `build/flow` |
 | `make signoff` | `make gds`, the whole sign-off run with `--record`, and the project's final checks |
 | `make check-layout` | the project's checks of the final layout at SS, TT and FF |
+| `make ir-sustained` | sign-off's power and IR checks for the sustained workload |
+| `scripts/ir_map.py` | a PNG of an IR map from sign-off's ir/NET.voltage.csv |
 | `make coverage`, `make r7-check` | sign-off's coverage check, and the fill order checker |
 | `scripts/reset_x_check.sh` | the four-state reset check |
 | `make ci` | what CI runs (`.ci/run` calls it) |
