@@ -155,6 +155,22 @@ needs smaller leaves and slew repair on its upper nets first.
 6. Check of the scan re-order fix
 =================================
 
-See the table row and the notes in the README's "Open" section: the tree
-stage was run again with both fixes on a copy of the placed database, and
-``signoff run --only equiv`` judged its databases.
+The tree stage of commit 2b63b8c (tree session writing 4_0_tree.odb, repair
+in a session of its own) was run on a copy of run 10's placed database
+(8 threads), and ``signoff run --only equiv -D layout=...`` judged each
+database against the synthesised netlist:
+
+==================================================  ==============================
+Database                                            equiv registers item
+==================================================  ==============================
+4_1_cts, run 10 (old re-order)                      44 of 9,974 differ
+4_0_tree, tail walk fixed, port nets not renamed    11 of 9,974 differ
+4_0_tree, both fixes (2b63b8c)                      pass
+4_1_cts, both fixes (2b63b8c)                       pass
+==================================================  ==============================
+
+The repaired tree read -11.6 ps setup at SS (TNS -134) and -19.7 ps hold at
+FF (TNS -482) in the stage's report sessions, against -2.2 and -29.2 ps in
+run 10. These databases were copied into the project's build folder, so
+the next run starts at global routing; routing, ECO, fill and the whole
+sign-off run have not been run on them.

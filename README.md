@@ -86,7 +86,7 @@ same point from the measured netlist (Kirkoswald-MMU specification, section
 - CI (`.ci/run`): validate, bench, mutants, coverage, r7-check,
   r7-check-bad, reset-x, reset-x-bad, place, early, check-floorplan,
   check-floorplan-bad, placed-scan-shift, placed-scan-shift-bad (14 of 14 on
-  a clean clone of commit c1e3f40).
+  a clean clone of commit 2b63b8c).
 
 ## Open
 
@@ -95,7 +95,8 @@ Every open sign-off item stands in `signoff/pending` with its figure.
 - The final netlist of run 11 fails the bench (gatesim), equiv (44
   registers) and rtl: the tree stage's scan re-order rewired two functional
   loads. Fixed in `flow/scan_restitch.tcl` at 2b63b8c; the rebuilt tree
-  database passes `signoff run --only equiv` (run 11, section 6). Global and
+  databases (before and after repair) pass `signoff run --only equiv`
+  (run 11, section 6; tree stage -11.6 ps setup at SS, -19.7 ps hold at FF). Global and
   detailed routing, ECO, fill and the whole sign-off run must be run again
   on it. Power and the virus workload's IR map wait on this.
 - Clock tree: skew 127 to 131 ps against 80, port registers up to 83 ps
