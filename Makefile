@@ -8,6 +8,8 @@ BUILD     ?= build/flow
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 WALKS     ?= 10
 THREADS   := 8
+# Detailed routing, alone on the machine, takes most of the cores
+ROUTE_THREADS := 11
 
 ORFS_WORK   = $(BUILD)/orfs
 ORFS_RESULT = $(ORFS_WORK)/results/asap7/kirkoswald_mmu/base
@@ -155,14 +157,14 @@ global-route: cts
 route: global-route
 	@$(STAGE) detail_route $(BUILD)/5_2_route.odb \
 	  "$(BUILD)/5_1_grt.odb flow/settings.tcl flow/load.tcl flow/detail_route.tcl" \
-	  "$(OPENROAD) flow/detail_route.tcl"
+	  "KMMU_ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/detail_route.tcl"
 	$(call corner_reports,route,$(BUILD)/5_2_route.odb,detail_route.tcl)
 
 .PHONY: eco
 eco: route
 	@$(STAGE) eco $(BUILD)/5_3_eco.odb \
 	  "$(BUILD)/5_2_route.odb flow/settings.tcl flow/load.tcl flow/eco.tcl $(SDC_FLOW)" \
-	  "$(OPENROAD) flow/eco.tcl"
+	  "KMMU_ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco.tcl"
 	$(call corner_reports,eco,$(BUILD)/5_3_eco.odb,eco.tcl)
 
 .PHONY: fill

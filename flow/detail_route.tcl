@@ -12,6 +12,11 @@ proc read_liberty {file} {
 
 source flow/load.tcl
 
+# Routing runs on more threads than the other stages
+if {[info exists ::env(KMMU_ROUTE_THREADS)]} {
+  set_thread_count $::env(KMMU_ROUTE_THREADS)
+}
+
 set constraints {flow/sdc/flow.sdc flow/sdc/common.sdc flow/sdc/ports_functional.sdc}
 set output_db $build/5_2_route.odb
 file mkdir $build/reports
@@ -22,11 +27,11 @@ file mkdir $build/reports
 
 if {[info exists ::env(KMMU_CORNER)]} {
   read_db $output_db
-  set ::clock_tree_built 1
-  read_constraints $constraints
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $build/5_2_route_$corners.spef
   read_spef $build/5_2_route_$corners.spef
+  set ::clock_tree_built 1
+  read_constraints $constraints
 
   set report $build/reports/route_$corners.txt
   report_worst_slack -max > $report

@@ -22,6 +22,11 @@ proc read_liberty {file} {
 
 source flow/load.tcl
 
+# Routing runs on more threads than the other stages
+if {[info exists ::env(KMMU_ROUTE_THREADS)]} {
+  set_thread_count $::env(KMMU_ROUTE_THREADS)
+}
+
 set constraints {flow/sdc/flow.sdc flow/sdc/common.sdc flow/sdc/ports_functional.sdc}
 set rc_rules $platform_dir/rcx_patterns.rules
 set output_db $build/5_3_eco.odb
@@ -33,11 +38,11 @@ file mkdir $build/reports
 
 if {[llength $corners] == 1} {
   read_db $output_db
-  set ::clock_tree_built 1
-  read_constraints $constraints
   extract_parasitics -ext_model_file $rc_rules
   write_spef $build/5_3_eco_$corners.spef
   read_spef $build/5_3_eco_$corners.spef
+  set ::clock_tree_built 1
+  read_constraints $constraints
 
   set report $build/reports/eco_$corners.txt
   report_worst_slack -max > $report
@@ -57,8 +62,6 @@ if {[llength $corners] == 1} {
 # ------------------------------------------------------------------------------
 
 read_db $build/5_2_route.odb
-set ::clock_tree_built 1
-read_constraints $constraints
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-$signal_layer_max -clock M5-$signal_layer_max
@@ -71,6 +74,12 @@ write_spef $build/5_2_route.spef
 foreach corner $corners {
   read_spef -corner $corner $build/5_2_route.spef
 }
+
+# The port budgets count from the registers' mean clock arrival, measured
+# when the SDC is read. Read before the SPEF, the mean came out 17 ps early
+# and the flow's input paths 17 ps better than sign-off's (run 11).
+set ::clock_tree_built 1
+read_constraints $constraints
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
