@@ -118,11 +118,20 @@ puts "eco: [count_slew_violations] slew violations before repair"
 set before [instance_state]
 global_route -start_incremental
 est::set_parasitics_src placement
-repair_design -slew_margin 10 -cap_margin 10 -max_utilization 80
+# A signal wire's own delay matches a buffer's (about 30 ps at SS) at about
+# 100 um (32 ohm and 0.17 fF a micron). One 26-load net reached a far load
+# 217 ps after its driver, the worst setup path of run 11. On run 11's
+# routed database this split 351 long wires and took setup from -45.9 to
+# -34.3 ps before timing repair, although the resizer warns (RSZ-0065)
+# that wires under 151 um get slower.
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 100 -max_utilization 80
 puts "eco: [count_slew_violations] slew violations after repair_design"
 report_worst_slack -max
+
+# Removing one of the new wire buffers stops setup repair with GRT-0703 (no
+# route segment reaches the pin), so buffers stay.
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 80 \
-  -skip_buffering -skip_gate_cloning
+  -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 5 -max_utilization 80
 set_placement_padding -global -left 0 -right 0
 detailed_placement
