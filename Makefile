@@ -167,11 +167,16 @@ eco: route
 	  "KMMU_ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco.tcl"
 	$(call corner_reports,eco,$(BUILD)/5_3_eco.odb,eco.tcl)
 
+# ECO=0 fills the routed database as it stands, without the ECO stage
+ECO        ?= 1
+FILL_STAGE  = $(if $(filter 0,$(ECO)),route,eco)
+FILL_INPUT  = $(if $(filter 0,$(ECO)),$(BUILD)/5_2_route.odb,$(BUILD)/5_3_eco.odb)
+
 .PHONY: fill
-fill: eco
+fill: $(FILL_STAGE)
 	@$(STAGE) fill $(BUILD)/6_final.odb \
-	  "$(BUILD)/5_3_eco.odb flow/settings.tcl flow/load.tcl flow/fill.tcl" \
-	  "$(OPENROAD) flow/fill.tcl"
+	  "$(FILL_INPUT) flow/settings.tcl flow/load.tcl flow/fill.tcl" \
+	  "KMMU_FILL_INPUT=$(FILL_INPUT) $(OPENROAD) flow/fill.tcl"
 
 .PHONY: gds
 gds: fill

@@ -4,7 +4,7 @@
 
 source flow/load.tcl
 
-read_db $build/5_3_eco.odb
+read_db $::env(KMMU_FILL_INPUT)
 
 # Plain fillers only: decap cells added after routing can break spacing to
 # the routed wires.
