@@ -56,6 +56,14 @@ proc leaf_driver {net_name} {
   return ""
 }
 
+# The net that a leaf's pins sit on now, which a delay buffer on a mixed
+# leaf has changed.
+proc pin_net_name {pin_name} {
+  set cut [string last / $pin_name]
+  set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr {$cut - 1}]]]
+  return [[[$inst findITerm [string range $pin_name [expr {$cut + 1}] end]] getNet] getName]
+}
+
 proc mean_arrival {pins} {
   set sum 0.0
   foreach pin $pins {
@@ -68,21 +76,49 @@ proc mean_arrival {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
+# A leaf net that also feeds tree buffers gets its delay on the register
+# and macro pins alone, since a buffer ahead of its driver would delay the
+# leaves below as well.
 proc delay_leaf {driver index} {
   set block [ord::get_db_block]
   set input [$driver findITerm A]
   set source [$input getNet]
+  set leaf [[$driver findITerm Y] getNet]
+  set sinks {}
+  set branches 0
+  foreach iterm [$leaf getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match *DF* [$master getName]]} {
+      lappend sinks $iterm
+    } elseif {[string match BUF* [$master getName]] && [[[$iterm getInst] findITerm Y] getNet] ne "NULL"} {
+      incr branches
+    }
+  }
   while {[$block findInst "clock_balance_$index"] ne "NULL" || [$block findNet "clock_balance_net_$index"] ne "NULL"} {
     incr index
   }
   set buffer [odb::dbInst_create $block $::balance_master "clock_balance_$index"]
   set net [odb::dbNet_create $block "clock_balance_net_$index"]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $source
-  [$buffer findITerm Y] connect $net
-  $input disconnect
-  $input connect $net
-  $buffer setLocation {*}[$driver getLocation]
+  if {$branches} {
+    [$buffer findITerm A] connect $leaf
+    [$buffer findITerm Y] connect $net
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lassign [[lindex $sinks 0] getAvgXY] found x y
+    $buffer setLocation $x $y
+  } else {
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $input disconnect
+    $input connect $net
+    $buffer setLocation {*}[$driver getLocation]
+  }
   $buffer setPlacementStatus PLACED
 }
 
@@ -114,7 +150,7 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
 
   set changed 0
   dict for {net mean} $means {
-    set driver [leaf_driver $net]
+    set driver [leaf_driver [pin_net_name [lindex [dict get $leaves $net] 0]]]
     if {$driver eq ""} {
       continue
     }

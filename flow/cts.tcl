@@ -140,13 +140,138 @@ foreach inst [$block getInsts] {
 # Clock trees
 # ------------------------------------------------------------------------------
 
-# Clusters of 30 sinks within 60 um take a level off the register tree and
-# brought core_clk's setup TNS from -87 to -14 ns before repair; with the
-# defaults (20 sinks, 50 um) the ungated leaves came 155 ps after the gated.
+# Clusters of 16 sinks within 30 um keep the clock pins' slew at the typical
+# corner under the 60 ps limit. With 30 sinks within 60 um, 165 pins passed
+# 50 ps and the worst reached 76 ps (placement estimate, 142 ps routed);
+# with 16 within 30, 6 passed 50 ps and the worst was 54 ps.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
-  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
   -repair_clock_nets
+
+# ------------------------------------------------------------------------------
+# Far loads of upper tree nets
+# ------------------------------------------------------------------------------
+
+# The H-tree ends in the open core, and the clusters beside the west macros
+# hang on branch points up to 100 um away (clknet_4_4, 12 leaf drivers, 308
+# ps of routed slew at FF). Each group of far loads gets a copy of its
+# driver, fed from the same net, so that no leaf gains a stage.
+set split_distance 40.0
+
+proc upper_tree_nets {port} {
+  set pending [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  set upper {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set buffers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      set output NULL
+      if {[string match BUF* $master_name]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          incr buffers
+        }
+      } elseif {[string match ICG* $master_name] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set output [[$inst findITerm GCLK] getNet]
+      }
+      if {$output ne "NULL"} {
+        lappend pending $output
+      }
+    }
+    if {$buffers > 2} {
+      lappend upper $net
+    }
+  }
+  return $upper
+}
+
+proc split_far_loads {net index} {
+  set block [ord::get_db_block]
+  set limit [dbu $::split_distance]
+  set driver ""
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    return 0
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]
+        || [[$inst findITerm Y] getNet] eq "NULL"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance > $limit} {
+      lappend far [list $iterm $x $y $distance]
+    }
+  }
+
+  # Groups grow from the farthest load outward; a lone far load stays.
+  set far [lsort -integer -index 3 -decreasing $far]
+  set clones 0
+  while {[llength $far]} {
+    lassign [lindex $far 0] seed seed_x seed_y
+    set group {}
+    set rest {}
+    foreach item $far {
+      lassign $item iterm x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $limit} {
+        lappend group $item
+      } else {
+        lappend rest $item
+      }
+    }
+    set far $rest
+    if {[llength $group] < 2} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach item $group {
+      incr sum_x [lindex $item 1]
+      incr sum_y [lindex $item 2]
+    }
+    while {[$block findInst "clock_split_$index"] ne "NULL" || [$block findNet "clock_split_net_$index"] ne "NULL"} {
+      incr index
+    }
+    set clone [odb::dbInst_create $block [$driver getMaster] "clock_split_$index"]
+    set clone_net [odb::dbNet_create $block "clock_split_net_$index"]
+    $clone_net setSigType CLOCK
+    [$clone findITerm A] connect [[$driver findITerm A] getNet]
+    [$clone findITerm Y] connect $clone_net
+    foreach item $group {
+      set iterm [lindex $item 0]
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    $clone setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $clone setPlacementStatus PLACED
+    incr clones
+    incr index
+  }
+  return $clones
+}
+
+set split_count 0
+foreach port {core_clk cfg_clk} {
+  foreach net [upper_tree_nets $port] {
+    incr split_count [split_far_loads $net $split_count]
+  }
+}
+puts "cts: $split_count tree buffers copied for far loads"
 
 # Leaves of the ungated core_clk tree: nets reached from the port through
 # tree buffers alone, whose loads include registers
