@@ -134,13 +134,32 @@ hold are at SS unless the record says otherwise; "ideal" means ideal clocks.
      - 0
      - 0 (router); sign-off drc passes
      - 9,390 (sign-off, cells)
+   * - 12 rebuild from the fixed tree, whole sign-off run
+     - tree 2b63b8c, routing e5a0036, fill 167a134 (ECO=0)
+     - GDS without ECO; SIGNOFF OPEN (slack, clocks, electrical)
+     - -35.6 (SS, sign-off)
+     - -507 (66 endpoints)
+     - +0.8 (FF)
+     - 0
+     - 0 (router); sign-off drc passes
+     - 9,260.9 (sign-off, cells)
+   * - 13 tree trial: 16-sink leaves, driver copies
+     - run 12 placement; tree at 8b49907 (trial copy)
+     - clock tree and its repair (placement estimate)
+     - -5.4 (SS)
+     - -14
+     - +4.5 (FF)
+     - --
+     - --
+     - --
 
 The records are the files named after each run in this folder.
 layout_placed.png is the placed block at commit 61addc5
-(``flow/placed_png.py``), and layout_routed.png the final block of run 11,
-drawn by the same script from 6_final.def. ir_sustained_VDD.png and
-ir_sustained_VSS.png are the sustained workload's static IR maps of run 11
-(``scripts/ir_map.py`` on sign-off's ir/NET.voltage.csv; white no drop, red
-the worst 2 um bin, the keep-out and the host bank's rows in blue, the worst
-instance crossed in black). signoff.csv holds the figures of run 11's whole
-sign-off run (``--record``).
+(``flow/placed_png.py``), and layout_routed.png the final block of run 12,
+drawn by the same script from 6_final.def. ir_virus_VDD.png,
+ir_virus_VSS.png, ir_sustained_VDD.png and ir_sustained_VSS.png are the
+static IR maps of both workloads in run 12 (``scripts/ir_map.py`` on
+sign-off's ir/NET.voltage.csv; white no drop, red the worst 2 um bin, the
+keep-out and the host bank's rows in blue, the worst instance crossed in
+black). signoff.csv holds the figures of run 12's whole sign-off run
+(``--record``).
