@@ -73,7 +73,29 @@ against 215 (the baseline's hold repair stopped 12.7 ps short with RSZ-0064,
 this one met its 20 ps margin). Standard-cell area after repair is 0.8%
 larger.
 
-5. Open points
+5. In the flow
+==============
+
+The committed tree stage (8b49907) was then run in the project's build on 8
+threads. Its tree log matches the trial line for line (57 copies, the same
+balancing rounds), its report sessions read -5.4 ps setup at SS and +4.5 ps
+hold at FF, and ``signoff run --only equiv`` passes on the repaired tree
+database. Global routing followed. The stage's own session read, after its
+second repair round:
+
+.. code-block:: text
+
+   global route: after repair round 2
+   worst slack max -67.36
+   tns max -2047.67
+   worst slack min 13.97
+   Design area 22192 um^2 56% utilization.
+
+Setup is 70 ps worse than run 12's global route (+2.6 ps) while hold
+improved by 4 ps. The paths were not read, so the cause is not known yet.
+Detailed routing has not been run on this tree.
+
+6. Open points
 ==============
 
 - Skew at SS rose from 38 to 56 ps in repair; the cause was not traced.

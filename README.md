@@ -89,7 +89,7 @@ same point from the measured netlist (Kirkoswald-MMU specification, section
 - CI (`.ci/run`): validate, bench, mutants, coverage, r7-check,
   r7-check-bad, reset-x, reset-x-bad, place, early, check-floorplan,
   check-floorplan-bad, placed-scan-shift, placed-scan-shift-bad (14 of 14 on
-  a clean clone of commit 2b63b8c).
+  a clean clone of commit 0c94df9).
 
 ## Open
 
@@ -105,7 +105,9 @@ Every open sign-off item stands in `signoff/pending` with its figure.
   tree stage now builds 16-sink leaves, copies upper tree drivers for far
   loads and balances mixed leaves (8b49907); in run 13, by placement
   estimate, that gave 56/43/50 ps of skew, port registers within 26 ps and
-  55.6 ps of TT clock-pin slew. It has not been routed.
+  55.6 ps of TT clock-pin slew. In the flow its global route read -67.4 ps
+  setup at SS (run 12: +2.6) and +14.0 ps hold; the cause is not traced,
+  and it has not been routed.
 - The ECO stage reroutes the whole block: the router did not keep the
   untouched nets' wires (run 11).
 - The global route stage's report sessions rebuild routes from the saved
