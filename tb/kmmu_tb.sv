@@ -180,6 +180,10 @@ module kmmu_tb;
   longint      latency_sum       = 0;
   response_t   last_response     = '0;
 
+  // latency of each host-only response by its page, while a test asks for it
+  bit          record_latency    = 1'b0;
+  int          page_latency[bit [35:0]];
+
   // counts since the last core reset, as the registers hold them
   int unsigned count_walks       = 0;
   int unsigned count_faults      = 0;
@@ -233,6 +237,8 @@ module kmmu_tb;
                      model::response_text(got), model::response_text(expected)));
     last_latency = int'(rsp_first_cycle - accept_cycle[got.tag]);
     latency_sum += longint'(last_latency);
+    if (record_latency && r.kind)
+      page_latency[r.vpn] = last_latency;
     last_response = got;
     live[got.tag] = 1'b0;
     legacy[got.tag].delete();
@@ -2198,6 +2204,447 @@ module kmmu_tb;
   endtask
 
   // ==========================================================================
+  // Test: reload_race
+  // ==========================================================================
+
+  // Every sweep point has its own slot of cfg_clk cycles at a fixed time, so a point
+  // replayed alone meets the same phase between the two clocks as in the sweep
+  localparam int RACE_FIRST_EDGE       = 100;
+  localparam int RACE_SLOT_EDGES       = 48;
+  localparam int RACE_HANDSHAKE_POINTS = 96;
+
+  // The handshake closes two crossings into cfg_clk (3 cycles each) after the core
+  // captures the reload, so the reload sweep runs this far past the rise of miss_req_ready
+  localparam int RACE_CLOSE_CYCLES     = 60;
+
+  longint      race_first_edge    = RACE_FIRST_EDGE;
+  bit [11:0]   race_lpid;
+  bit [40:0]   race_bases[3];
+  int          race_current       = 0;
+  int unsigned race_points        = 0;
+  int          race_reload_points = 0;
+  real         race_longest       = 0.0;
+  string       race_failed[$];
+
+  // cfg_clk rises at 3.7005 ns and every 10 ns after it
+  function automatic real cfg_edge_time(longint edge_number);
+    return 3.7005 + 10.0 * real'(edge_number);
+  endfunction
+
+  function automatic longint last_cfg_edge_before(real time_ns);
+    return longint'($floor((time_ns - 3.7005) / 10.0));
+  endfunction
+
+  task automatic wait_until(real time_ns);
+    if (time_ns > $realtime)
+      #(time_ns - $realtime);
+  endtask
+
+  function automatic string race_sweep_name(bit handshake);
+    if (handshake)
+      return "handshake";
+    return "reload";
+  endfunction
+
+  // The handshake sweep comes first, so no slot depends on the measured reload length
+  function automatic longint race_slot(bit handshake, int offset);
+    return longint'(race_first_edge + RACE_SLOT_EDGES * (1 + (handshake ? 0 : RACE_HANDSHAKE_POINTS) + offset));
+  endfunction
+
+  // Base the core holds before a point: a handshake point writes two new bases, a reload
+  // point one
+  function automatic int race_base_before(bit handshake, int offset);
+    return handshake ? (2 * offset) % 3 : (2 * RACE_HANDSHAKE_POINTS + offset) % 3;
+  endfunction
+
+  // A new page mapped only under the configuration the model holds, so a walk on any
+  // other configuration reads an empty group and ends with a host fault
+  function automatic request_t race_probe();
+    images.delete();
+    model::image_add(hpt_base, hpt_size);
+    return host_only(race_lpid, model::new_data_page(race_lpid, 2'b11));
+  endfunction
+
+  // HPT_BASE_LO write sampled by the port at cfg_clk rising edge edge_number. The driver
+  // is idle, so a command posted after edge edge_number - 2 is driven at edge_number - 1.
+  task automatic race_write(longint edge_number, int base);
+    wait_until(cfg_edge_time(edge_number - 2) + 1.0);
+    if (u_reg.active || u_reg.queue.size() != 0)
+      model::fail($sformatf("bench: register port busy before the write at cfg edge %0d", edge_number));
+    void'(u_reg.post(1'b1, REG_BASE_LO, {race_bases[base][24:0], 7'(model::rand64())}));
+    reg_base_lo = {race_bases[base][24:0], 7'b0};
+  endtask
+
+  task automatic race_reset_level(bit level);
+    core_rst_n = level;
+    if (!level)
+      core_resets++;
+  endtask
+
+  // Reload points reset the core, then reset it again offset core_clk cycles after the
+  // release, while the reload transfer is in flight. Handshake points write HPT_BASE_LO
+  // and reset the core offset cycles after the write. Either way a write lands at the last
+  // cfg_clk edge before the final release, and the core must come out on that value.
+  task automatic race_point(bit handshake, int offset, int unsigned seed);
+    longint      slot = race_slot(handshake, offset);
+    real         start = cfg_edge_time(slot);
+    real         reset_time;
+    real         release_time;
+    longint      write_edge;
+    bit          late_write;
+    int          target;
+    int unsigned errors_before = errors;
+    int unsigned count_before = responses;
+    string       label = $sformatf("%s point %0d", race_sweep_name(handshake), offset);
+    response_t   got;
+
+    if ($realtime > start - 1.0)
+      model::fail($sformatf("bench: %s starts at %0.3f ns, after its slot at %0.3f ns", label, $realtime, start));
+    if (!quiet())
+      model::fail($sformatf("bench: %s starts with traffic in flight", label));
+
+    // reload sweep
+    if (!handshake) begin
+      reset_time = start + 3.0 + real'(8 + offset) * period_ns;
+      release_time = reset_time + 8.0 * period_ns;
+      write_edge = last_cfg_edge_before(release_time);
+      target = (race_current + 1) % 3;
+      fork
+        begin
+          wait_until(start + 3.0);
+          race_reset_level(1'b0);
+          #(8.0 * period_ns);
+          race_reset_level(1'b1);
+          wait_until(reset_time);
+          race_reset_level(1'b0);
+          hpt_base = race_bases[target];
+          send(race_probe());
+          #(8.0 * period_ns);
+          race_reset_level(1'b1);
+        end
+        race_write(write_edge, target);
+      join
+
+    // handshake sweep, with the first write at edge slot + 2
+    end else begin
+      target = (race_current + 1) % 3;
+      race_write(slot + 2, target);
+      reset_time = cfg_edge_time(slot + 2) + 0.3 + real'(offset) * period_ns;
+      release_time = reset_time + 8.0 * period_ns;
+      write_edge = last_cfg_edge_before(release_time);
+      late_write = write_edge >= slot + 5;
+      if (late_write)
+        target = (race_current + 2) % 3;
+      else
+        write_edge = slot + 2;
+      fork
+        begin
+          wait_until(reset_time);
+          race_reset_level(1'b0);
+          hpt_base = race_bases[target];
+          send(race_probe());
+          #(8.0 * period_ns);
+          race_reset_level(1'b1);
+        end
+        if (late_write)
+          race_write(write_edge, target);
+      join
+    end
+
+    // first translation after the release, then one after every transfer has settled
+    wait_responses(count_before + 1, 3000, label);
+    race_current = target;
+    wait_quiet();
+    wait_until(cfg_edge_time(write_edge) + 120.0);
+    run_bounded(race_probe(), $sformatf("%s, settled", label), got);
+    expect_reg(REG_STATUS, 32'h3, "STATUS after the release");
+    race_points++;
+    if ($realtime - start > race_longest)
+      race_longest = $realtime - start;
+
+    if (errors != errors_before) begin
+      race_failed.push_back(label);
+      $display("INFO reload_race: %s failed (write at cfg edge %0d, release at %0.3f ns); replay with +test=reload_race +seed=%0d +sweep=%s +offset=%0d",
+               label, write_edge, release_time, seed, race_sweep_name(handshake), offset);
+    end
+  endtask
+
+  // A core reset in its own slot sets the length of the reload sweep
+  task automatic race_calibrate();
+    longint released;
+    wait_until(cfg_edge_time(RACE_FIRST_EDGE) + 3.0);
+    race_reset_level(1'b0);
+    #(8.0 * period_ns);
+    race_reset_level(1'b1);
+    released = core_cycle;
+    while (miss_req_ready !== 1'b1 && core_cycle - released < 2000)
+      @(posedge core_clk);
+    if (miss_req_ready !== 1'b1)
+      model::fail("reload_race: miss_req_ready still low 2000 cycles after a core reset");
+    race_reload_points = int'(core_cycle - released) + RACE_CLOSE_CYCLES;
+    $display("INFO reload_race: miss_req_ready rises %0d core_clk cycles after the release of a core reset, so the reload sweep has %0d points",
+             core_cycle - released, race_reload_points);
+    wait_quiet();
+  endtask
+
+  task automatic test_reload_race(int unsigned seed);
+    string sweep = "";
+    int    offset = -1;
+    bit    replay;
+
+    replay = $value$plusargs("sweep=%s", sweep) && $value$plusargs("offset=%d", offset);
+
+    // after another test in the same run, the slots start later
+    if (last_cfg_edge_before($realtime) + 10 > race_first_edge)
+      race_first_edge = last_cfg_edge_before($realtime) + 10;
+    race_lpid = 12'(model::rand64());
+    race_bases[0] = random_base();
+    race_bases[1] = race_bases[0] ^ (41'd1 << 10);
+    race_bases[2] = race_bases[0] ^ (41'd1 << 11);
+    race_current = replay ? race_base_before(sweep == "handshake", offset) : 0;
+    images.delete();
+    model::image_add(race_bases[race_current], 6'd9);
+    configure(race_bases[race_current], 6'd9);
+    race_calibrate();
+
+    if (replay) begin
+      $display("INFO reload_race: replay of the %s point at offset %0d", sweep, offset);
+      if (sweep == "reload" && offset >= 0 && offset < race_reload_points)
+        race_point(1'b0, offset, seed);
+      else if (sweep == "handshake" && offset >= 0 && offset < RACE_HANDSHAKE_POINTS)
+        race_point(1'b1, offset, seed);
+      else
+        model::fail($sformatf("no sweep point %s at offset %0d", sweep, offset));
+    end else begin
+      for (int k = 0; k < RACE_HANDSHAKE_POINTS; k++)
+        race_point(1'b1, k, seed);
+      for (int k = 0; k < race_reload_points; k++)
+        race_point(1'b0, k, seed);
+    end
+
+    $display("INFO reload_race: %0d of %0d points failed, the longest took %0.1f ns of its %0d ns slot",
+             race_failed.size(), race_points, race_longest, 10 * RACE_SLOT_EDGES);
+    foreach (race_failed[i])
+      if (i < 16)
+        $display("INFO reload_race: failed at %s", race_failed[i]);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Test: index_conflict
+  // ==========================================================================
+
+  // Host-only walks whose groups share one cache index under different tags. Each host
+  // step reads its group at most once between restarts, and a walk responds within
+  // 110 + 9D + 37 (WALKS - 1) cycles of acceptance (Kirkoswald-MMU specification,
+  // section 7.4), where D is the L2 latency.
+  function automatic int conflict_refill_bound(int walks);
+    return 1;
+  endfunction
+
+  function automatic int conflict_cycle_bound(int walks);
+    return 110 + 9 * int'(u_l2.latency) + 37 * (10 - 1);
+  endfunction
+
+  task automatic conflict_round(bit [11:0] lpid, int walks, int spacing, bit show_walks,
+                                inout int worst_latency, inout int worst_refills);
+    bit [35:0]   pages[10];
+    bit [47:0]   groups[10];
+    int unsigned reads_before[10];
+    int          index = model::urange(0, 255);
+    int          cycle_bound = conflict_cycle_bound(walks);
+    int          refill_bound = conflict_refill_bound(walks);
+    int          latency;
+    int          refills;
+    int          round_latency = 0;
+    int          round_refills = 0;
+    int unsigned count_before;
+    longint      start;
+    longint      age;
+    bit          stuck = 1'b0;
+    string       label = $sformatf("%0d walks, spacing %0d, index %0d", walks, spacing, index);
+
+    for (int j = 0; j < walks; j++) begin
+      pages[j] = model::new_gppn(lpid, -1, index + 256 * j);
+      void'(model::host_map(lpid, pages[j], model::new_rpn(), 2'(j)));
+      groups[j] = model::group_address(lpid, pages[j]);
+    end
+    wait_quiet();
+    page_latency.delete();
+    record_latency = 1'b1;
+    foreach (reads_before[j])
+      reads_before[j] = (j < walks) ? u_l2.count_at(groups[j]) : 0;
+
+    // requests spaced by acceptance slots
+    count_before = responses;
+    start = core_cycle;
+    for (int j = 0; j < walks; j++) begin
+      send(host_only(lpid, pages[j]));
+      wait_cycles(spacing);
+    end
+    while (responses < count_before + walks && !stuck) begin
+      @(posedge core_clk);
+      for (int t = 0; t < 16; t++) begin
+        age = core_cycle - accept_cycle[t];
+        if (live[t] && age > longint'(cycle_bound))
+          stuck = 1'b1;
+      end
+      if (core_cycle - start > 20000)
+        stuck = 1'b1;
+    end
+    record_latency = 1'b0;
+
+    // each walk against the bound
+    for (int j = 0; j < walks; j++) begin
+      refills = int'(u_l2.count_at(groups[j]) - reads_before[j]);
+      latency = page_latency.exists(pages[j]) ? page_latency[pages[j]] : -1;
+      if (show_walks || latency < 0 || latency > cycle_bound || refills > refill_bound)
+        $display("INFO index_conflict: %s: walk %0d (gppn %h) %s, %0d refills", label, j, pages[j],
+                 (latency < 0) ? "unfinished" : $sformatf("took %0d cycles", latency), refills);
+      if (latency < 0)
+        model::fail($sformatf("index_conflict: %s: walk %0d unfinished after %0d cycles, %0d refills (bound %0d cycles)",
+                       label, j, core_cycle - start, refills, cycle_bound));
+      else if (latency > cycle_bound)
+        model::fail($sformatf("index_conflict: %s: walk %0d took %0d cycles (bound %0d)", label, j, latency, cycle_bound));
+      if (refills > refill_bound)
+        model::fail($sformatf("index_conflict: %s: walk %0d refilled %0d times (bound %0d)", label, j, refills, refill_bound));
+      if (latency > round_latency)
+        round_latency = latency;
+      if (refills > round_refills)
+        round_refills = refills;
+    end
+    $display("INFO index_conflict: %s: worst walk %0d cycles, most refills %0d (bounds %0d cycles, %0d refills)",
+             label, round_latency, round_refills, cycle_bound, refill_bound);
+    if (round_latency > worst_latency)
+      worst_latency = round_latency;
+    if (round_refills > worst_refills)
+      worst_refills = round_refills;
+
+    // A core reset clears walks that never finish, so the later rounds still run
+    if (stuck) begin
+      req_queue.delete();
+      core_reset_pulse();
+      wait_quiet();
+    end
+  endtask
+
+  // Ten walks kept in flight on one index: a finished walk is replaced at once by a walk
+  // on a group that no walk in flight uses. Each walk is held to the ten-walk bound.
+  task automatic conflict_stream(bit [11:0] lpid, int total, inout int worst_latency, inout int worst_refills);
+    localparam int GROUPS = 16;
+    bit [35:0]   pages[GROUPS];
+    bit [47:0]   groups[GROUPS];
+    bit          busy[GROUPS];
+    int unsigned reads_before[GROUPS];
+    longint      sent_cycle[GROUPS];
+    int          index = model::urange(0, 255);
+    int          walks = 10;
+    int          cycle_bound = conflict_cycle_bound(walks);
+    int          refill_bound = conflict_refill_bound(walks);
+    int          in_flight = 0;
+    int          sent = 0;
+    int          finished = 0;
+    int          latency;
+    int          refills;
+    int          next = 0;
+    int          late = 0;
+    bit          stuck = 1'b0;
+    longint      start = core_cycle;
+    string       label = $sformatf("stream of %0d walks, index %0d", total, index);
+
+    for (int g = 0; g < GROUPS; g++) begin
+      pages[g] = model::new_gppn(lpid, -1, index + 256 * g);
+      void'(model::host_map(lpid, pages[g], model::new_rpn(), 2'(g)));
+      groups[g] = model::group_address(lpid, pages[g]);
+      busy[g] = 1'b0;
+    end
+    wait_quiet();
+    page_latency.delete();
+    record_latency = 1'b1;
+
+    while (finished < total && !stuck) begin
+
+      // refill the walk contexts
+      while (in_flight < walks && sent < total) begin
+        while (busy[next])
+          next = (next + 1) % GROUPS;
+        busy[next] = 1'b1;
+        reads_before[next] = u_l2.count_at(groups[next]);
+        sent_cycle[next] = core_cycle;
+        send(host_only(lpid, pages[next]));
+        in_flight++;
+        sent++;
+      end
+      @(posedge core_clk);
+
+      // finished walks, and walks past the bound
+      for (int g = 0; g < GROUPS; g++) begin
+        if (!busy[g])
+          continue;
+        refills = int'(u_l2.count_at(groups[g]) - reads_before[g]);
+        if (page_latency.exists(pages[g])) begin
+          latency = page_latency[pages[g]];
+          page_latency.delete(pages[g]);
+          busy[g] = 1'b0;
+          in_flight--;
+          finished++;
+          if (latency > cycle_bound || refills > refill_bound) begin
+            late++;
+            if (late <= 8)
+              model::fail($sformatf("index_conflict: %s: walk on group %0d took %0d cycles with %0d refills (bounds %0d cycles, %0d refills)",
+                             label, g, latency, refills, cycle_bound, refill_bound));
+          end
+          if (latency > worst_latency)
+            worst_latency = latency;
+          if (refills > worst_refills)
+            worst_refills = refills;
+        end else if (core_cycle - sent_cycle[g] > longint'(4 * cycle_bound)) begin
+          model::fail($sformatf("index_conflict: %s: walk on group %0d unfinished after %0d cycles, %0d refills (bound %0d cycles)",
+                         label, g, core_cycle - sent_cycle[g], refills, cycle_bound));
+          stuck = 1'b1;
+        end
+      end
+    end
+    record_latency = 1'b0;
+    $display("INFO index_conflict: %s: %0d finished in %0d cycles, %0d over the bounds, worst %0d cycles, most refills %0d",
+             label, finished, core_cycle - start, late, worst_latency, worst_refills);
+
+    if (stuck) begin
+      req_queue.delete();
+      core_reset_pulse();
+      wait_quiet();
+    end
+  endtask
+
+  task automatic test_index_conflict();
+    bit [11:0] lpid = 12'(model::rand64());
+    int        spacings[6] = '{0, 1, 2, 3, 5, 8};
+    int        worst_latency = 0;
+    int        worst_refills = 0;
+
+    // 16 groups at every index
+    setup(6'd12);
+
+    // two walks, the second offered in each cycle of the first one's refill
+    for (int spacing = 0; spacing <= int'(u_l2.latency) + 10; spacing++)
+      conflict_round(lpid, 2, spacing, 1'b0, worst_latency, worst_refills);
+    $display("INFO index_conflict: two walks: worst %0d cycles, most refills %0d", worst_latency, worst_refills);
+
+    // ten walks, one per walk context
+    worst_latency = 0;
+    worst_refills = 0;
+    foreach (spacings[i])
+      conflict_round(lpid, 10, spacings[i], 1'b1, worst_latency, worst_refills);
+    $display("INFO index_conflict: ten walks: worst %0d cycles, most refills %0d", worst_latency, worst_refills);
+
+    // ten walks in flight, replaced as they finish
+    worst_latency = 0;
+    worst_refills = 0;
+    conflict_stream(lpid, 100, worst_latency, worst_refills);
+    check_counters();
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -2210,8 +2657,10 @@ module kmmu_tb;
     void'($value$plusargs("seed=%d", seed));
     model::random_seed(seed);
     case (test_name)
-      "sustained", "mbist", "core_reset", "cfg_reset", "resets": watchdog_ns = 60000.0;
-      "sweep":                                                   watchdog_ns = 400000.0;
+      "sustained", "mbist", "core_reset", "cfg_reset": watchdog_ns = 60000.0;
+      "sweep":                                         watchdog_ns = 400000.0;
+      "reload_race":                                   watchdog_ns = 200000.0;
+      "resets":                                        watchdog_ns = 260000.0;
       default:                                                   watchdog_ns = 40000.0;
     endcase
 
@@ -2232,13 +2681,21 @@ module kmmu_tb;
       "virus":      test_virus();
       "mbist":      test_mbist();
       "invalidate": test_invalidate();
-      "counterexamples": test_counterexamples();
+      "counterexamples": begin
+        test_counterexamples();
+        test_index_conflict();
+      end
       "core_reset": test_core_reset();
       "cfg_reset":  test_cfg_reset();
-      "resets":     test_resets();
+      "resets": begin
+        test_resets();
+        test_reload_race(seed);
+      end
       "regs":       test_regs();
       "sweep":      test_sweep();
       "random":     test_random();
+      "reload_race": test_reload_race(seed);
+      "index_conflict": test_index_conflict();
       default:      model::fail($sformatf("unknown test %s", test_name));
     endcase
     $display("INFO %s: %0d responses (%0d faults), %0d invalidations, %0d L2 reads, seed %0d",
