@@ -192,3 +192,33 @@ case through it, with the fix now in the plan, the run that covers it and where 
        8'h5A at level 3).
      - +test=sustained
      - passes: 8.999 cycles per translation at low addresses (+test=sustained, commit 61addc5)
+   * - R18
+     - A second core reset during the reload could release the core with
+       values from before a register write.
+     - A core reset at its minimum length falls while the reload transfer of
+       an earlier core reset is in flight, and HPT_SIZE is written during it.
+       After the reset the core captures the transfer still held for the
+       earlier reload request, whose reload mark releases it, and the written
+       value follows in the next transfer after miss_req_ready has risen.
+     - serious
+     - Only the second transfer captured after a core reset releases the core.
+       It starts after the first one's request has fallen, so it carries every
+       write acknowledged before the release of core_rst_n. The reload mark
+       bit is removed.
+     - +test=resets (its reload sweep, which also runs alone as +test=reload_race)
+     - fails at commit 55dd889 (33 of 190 reload points, offsets 18 to 46 and 51 to 54, kept in tests/cases); passes with the fix, 0 of 260 points (run 15)
+   * - R19
+     - Walks whose host groups share a cache index could evict each other
+       without end.
+     - Walk A's group fill ends, and walk B's fill at the same index takes the
+       next four slots before A's repeated lookup. A misses and refills
+       again, and the same can then happen to B, so the number of refills has
+       no bound.
+     - serious
+     - Each fill beat is compared with the key of the walk that read the
+       group, and the host step ends with that walk's own entry, or a host
+       fault, without a second lookup. A host step reads its group at most
+       once between restarts, and a walk completes within 443 + 9D cycles at
+       WALKS = 10 (Kirkoswald-MMU specification, section 7.4).
+     - +test=counterexamples (its index conflict rounds, which also run alone as +test=index_conflict), and the pipeline_conflict runs of ``make model``
+     - fails at commit 55dd889 (a walk took 3,591 cycles and 63 refills against a bound of 1,466 and 20); passes with the fix, at most 1 refill a walk, worst walk 57 cycles (run 15)

@@ -236,10 +236,12 @@ invalidation against a request accepted     The new walk is marked if it reaches
 during it                                   window, and otherwise reads the cleared valid bits.
 two walks missing on one group              Each walk reads the group, so the L2 sees two reads of one
                                             address with different ids. Each fill rewrites the group, and
-                                            both walks then hit. The order of the reads and fills is free.
-two walks missing on different groups at    Each fill replaces the other. A walk whose group was replaced
-one index                                   before its repeated lookup refills again. A tag mismatch never
-                                            gives a fault. The number of refills is not bounded.
+                                            each walk takes its result from its own read. The order of the
+                                            reads and fills is free.
+two walks missing on different groups at    Each fill replaces the other in the cache, but each walk takes
+one index                                   its result from its own read, so each host step reads its group
+                                            once. A tag mismatch never gives a fault. The time bound is in
+                                            the Kirkoswald-MMU specification, section 7.4.
 two walks missing on one PWC entry          Both read the entry and both fill it with the same data. The
                                             order is free.
 lookup against a fill of the same group     No lookup reads a group between its first and last fill beat.

@@ -24,7 +24,8 @@ registers, the beat register r1, the host-group and PWC macros, the hvalid and
 pvalid flops, the walk contexts, the request path, the response register and
 the invalidation unit. It has only the stalls and bypasses that the
 specification states: the reserved fill slot, the probe slot, clears winning
-over sets, and poisoning.
+over sets, poisoning, and the own fill compare that ends a host step two
+cycles after the last beat of its group read.
 
 Memory is modelled by version. Each table location changes at most once, and
 a cached copy, an L2 snapshot or a value used by a walk carries the version
@@ -43,7 +44,8 @@ Item                            kmmu_messages.m      kmmu_pipeline.m
 Walks                           2                    2
 Partitions, contexts, vpn       1, 1, 1              1, 1, 1
 Guest-physical pages            2                    2
-Host groups                     1 (2 slots)          1 (2 slots)
+Host groups                     1 (2 slots)          1 (2 slots), or 2 at
+                                                     one index (CONFLICT)
 HGC indices                     1                    1
 PWC indices                     1                    1
 Nested walk steps               H0 G2 H3 G1 H4       G2 H4
@@ -81,6 +83,8 @@ Ownership    After inv_ack no valid HGC entry or PWC entry holds a removed
 Ownership    A walk never has two L2 reads out, and a beat never arrives for a
              walk that has no read out (ids unique).
 Ownership    A dropped read never sets valid bits (pipeline).
+Progress     A host step reads its group at most once between restarts
+             (pipeline), whatever the other walk's fills do at the index.
 Data         A response never uses a version of an added entry that is older
              than its request. Other stale values are allowed only until the
              invalidation that covers them is acknowledged.
@@ -96,22 +100,29 @@ Deadlock     From every reachable state, a state with every walk free and no
 ==========
 
 The configurations that ``make -C model model`` runs are listed below with
-their results. Every run passed.
+their results, from one run with 4 threads after the own fill compare of
+finding R19 was added. Every run passed, and the whole target took 6 minutes
+22 seconds, compilation included.
 
-===================  ===================================================  =========  =======
-Run                  Configuration                                        States     Time
-===================  ===================================================  =========  =======
-messages_host        host-only walks, host entry removed and added        172,676    5 s
-messages_nested      nested and host-only walks, host entry removed,      790,707    29 s
-                     leaf entry moved
-messages_guest       nested and host-only walks, level-2 entry removed,   319,655    10 s
-                     leaf entry moved
-pipeline_host        host-only walks, host entry removed, host page and   56,472     48 s
-                     partition invalidations
-pipeline_add         host-only walks, host entry added                    8,286      6 s
-pipeline_guest       nested and host-only walks, level-2 entry moved,     171,228    152 s
-                     guest page and partition invalidations
-===================  ===================================================  =========  =======
+=====================  ===================================================  =========  =======
+Run                    Configuration                                        States     Time
+=====================  ===================================================  =========  =======
+messages_host          host-only walks, host entry removed and added        162,838    5 s
+messages_nested        nested and host-only walks, host entry removed,      740,239    22 s
+                       leaf entry moved
+messages_guest         nested and host-only walks, level-2 entry removed,   292,283    8 s
+                       leaf entry moved
+pipeline_host          host-only walks, host entry removed, host page and   57,910     40 s
+                       partition invalidations
+pipeline_add           host-only walks, host entry added                    8,194      4 s
+pipeline_guest         nested and host-only walks, level-2 entry moved,     180,553    146 s
+                       guest page and partition invalidations
+pipeline_conflict      host-only walks on two groups at one index, no       1,947      1 s
+                       memory change or invalidation
+pipeline_conflict_inv  host-only walks on two groups at one index, host     84,945     70 s
+                       entry removed, host page and partition
+                       invalidations
+=====================  ===================================================  =========  =======
 
 Most of the pipeline time is spent in rumur's liveness pass, because every
 state has up to 1,440 input combinations.
@@ -140,6 +151,11 @@ not at the miss. When a host fill writes its last beat, every other walk whose
 current host step uses the same index clears its fetched flag. A walk whose
 flag was cleared refetches once more instead of faulting.
 
+This rule was later replaced by the own fill compare (5.6), which takes the
+fault from the walk's own read and so cannot see another walk's older fill.
+The message model keeps the repeated lookup and the fetched flag behind
+BUG_RELOOKUP, and bug-fetched_at_miss sets both switches.
+
 5.2 Restart mark between beats of a host fill (bug-drop_mid_fill)
 -----------------------------------------------------------------
 
@@ -155,6 +171,11 @@ Proposed rule: l2_drop is sampled for a host group read when its beat 0 takes
 its slot, and holds for all four beats. A restart mark that arrives after beat
 0 lets the remaining beats write, and the last beat writes hvalid[index] =
 8'h00, as for a poisoned fill. The walk still restarts at the last beat.
+
+With the own fill compare a lookup never faults, so the message model shows
+the half-written group only under the repeated-lookup rule, and
+bug-drop_mid_fill also sets BUG_RELOOKUP. bug-drop_mid_fill_pipe needs no
+such switch, because its lookup between the beats fails an assertion.
 
 5.3 Fill slot after a partition clear (bug-poison_host)
 -------------------------------------------------------
@@ -189,6 +210,24 @@ models would catch their failure. ``bug-restart_at_mark`` restarts a walk as
 soon as it is marked, with its read still out, and the walk then has two reads
 out. ``bug-ack_ignores_done`` sends inv_ack without waiting for a matching
 DONE or sending walk, and a stale translation is delivered after inv_ack.
+
+5.6 Repeated lookup after the walk's own fill (bug-relookup)
+------------------------------------------------------------
+
+This case uses the pipeline model with two groups at one index
+(pipeline_conflict) and the earlier rule, in which a walk repeats its lookup
+after its refill. Walk 0 asks for page 1 and walk 1 for page 0, in different
+groups, and both miss. Walk 0's read returns and fills its group, and walk 1's
+read returns in the next cycle, so its four fill slots come before walk 0's
+repeated lookup and replace the group. Walk 0 misses again and queues a second
+group read for the same host step, which fails the progress property. Walk 1
+can lose its group to walk 0 in the same way, so the number of refills has no
+bound (finding R19).
+
+Rule: in the INDEX cycle of each fill beat the entries are compared with the
+walk's key, which the fill op carries, and two cycles after the last beat the
+host step ends with the walk's own entry or a host fault, without a second
+lookup. A dropped read restarts the walk at that point.
 
 6. Decisions
 ============
@@ -225,16 +264,20 @@ state. The RTL and the testbench must follow them.
 12. A guest page invalidation matches only the walks and responses with its
     ctx and vpn, or a recorded PWC index. Software invalidates every vpn whose
     translation a non-leaf change affects.
+13. A group read ends for its walk in the cycle after its beat 3 fill op has
+    left INDEX. Until then the walk waits on L2, so a mark in those cycles
+    restarts it instead of ending the step.
 
 7. What the models leave out
 ============================
 
 The items below are not checked, and the reason for each is given.
 
-* More than one group per index, so tag replacement and two walks that evict
-  each other's group are not modelled. The liveness check is "a finished
-  state can be reached", not fairness, so it would not show such starvation
-  anyway.
+* More than one group per index in the message model. The pipeline model has
+  two groups at one index only in the pipeline_conflict runs, and there it
+  checks the refills of a host step as a safety property, because the
+  liveness check is "a finished state can be reached", not fairness, and would
+  not show starvation.
 * Two partitions, contexts or vpns, and so lpid and ctx mismatches and walks
   that share a PWC entry through different vpns.
 * Levels 4 and 3, and the H0, H3 and G1 steps in the pipeline model. They use

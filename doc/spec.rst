@@ -274,35 +274,51 @@ invalidation.
 A host lookup of (lpid, gppn) ends in one of the results below, computed in
 COMPARE.
 
-==============  ===============================================  ==============================
-Result          Condition                                        Action at UPDATE
-==============  ===============================================  ==============================
-hit             tag match, and some way w has hvalid, entry      take rpn and perm of the way
-                valid bit [127] and key equal to (lpid, gppn)
-full, no match  tag match, all eight hvalid set, no hit          host fault if the step's
-                                                                 fetched flag is set, else
-                                                                 refill
-other miss      tag mismatch, or not all eight hvalid set        refill
-==============  ===============================================  ==============================
+======  ===============================================  ==============================
+Result  Condition                                        Action at UPDATE
+======  ===============================================  ==============================
+hit     tag match, and some way w has hvalid, entry      take rpn and perm of the way
+        valid bit [127] and key equal to (lpid, gppn)
+miss    anything else, a full group with no match        refill
+        included
+======  ===============================================  ==============================
 
 With two or more ways hitting, which is a table error, the lowest-numbered way
 wins. A multi-hit is not a fault, and it is not reported at the ports or
-registers. After a refill the walk repeats the same lookup. The fetched flag
-is set by the last beat of the walk's own refill, not at the miss. The last
-beat of any other group fill at the same index clears the fetched flag of every
-other walk, because that fill may carry an older copy of the group. The flag is
-also cleared when the walk moves to its next step and when it restarts. A new page
-added to a full group that is cached therefore costs one refill and is then
-found.
+registers. A lookup never ends in a host fault, so a new page added to a full
+group that is cached costs one refill and is then found.
 
 A refill is an L2 group read. Its beat k writes the macro pair 2k and 2k + 1 in
 its own bank slot, and the four slots are consecutive. Beat 3 also writes
-hgc_tag and sets hvalid[index] to 8'hFF, or to 8'h00 if the fill is poisoned
-(section 8). These valid bits are written at the edge that ends beat 3's INDEX
-cycle, together with the macro write, so the walk's repeated lookup, which
-issues in the cycle after beat 3's ISSUE cycle at the earliest, sees them.
-Because a fill overwrites every slot, hvalid is never left set for another
+hgc_tag, and hvalid[index] is set to 8'hFF, or to 8'h00 if the fill is
+poisoned (section 8), at the edge that ends the cycle after beat 3's INDEX
+cycle. Lookups read hvalid in READ, so a lookup that issues after beat 3 sees
+the group and its valid bits together. Because a fill overwrites every slot,
+hvalid is never left set for another
 group.
+
+The walk that read the group does not look it up again. In the INDEX cycle of
+each fill beat, the two entries of the beat are compared with the walk's key
+(lpid, gppn), which the fill op carries in the ISSUE register, with the same
+rule as a way compare: entry valid bit [127] and key equal. The first matching
+entry in beat order, and within a beat the lower one, gives rpn and perm. The
+result is registered after beat 3 and ends the host step in the next cycle, as
+below.
+
+=======================  =====================================================
+Own fill                 Outcome for the walk
+=======================  =====================================================
+an entry matches         host step done with its rpn and perm, as for a hit
+no entry matches         host fault, because the group was read for this step
+read dropped             the walk restarts (section 7.2)
+=======================  =====================================================
+
+The outcome does not depend on hvalid, on poisoning or on other fills at the
+index. A poisoned fill still gives its walk a result, because an invalidation
+that covers the walk's own page marks the walk, which then restarts. Another
+walk's fill at the same index can replace the group in the cache, but never
+the result of this walk, so each host step reads its group at most once
+between restarts.
 
 5. Page-walk cache
 ==================
@@ -359,9 +375,10 @@ G1    guest, level 1 (always misses)          leaf read, final gppn, leaf perm
 H4    host, final gppn                        response
 ====  ======================================  ===================================
 
-A host miss inserts a group fill and then repeats the same host lookup. A guest
-miss at G4, G3 or G2 inserts an entry read and a PWC fill, and the walk goes
-on to the next host step with the returned entry, without a second lookup.
+A host miss inserts a group read, and the step ends with the walk's own entry
+from that read (section 4), without a second lookup. A guest miss at G4, G3 or
+G2 inserts an entry read and a PWC fill, and the walk goes on to the next host
+step with the returned entry, also without a second lookup.
 
 Each walk context holds the fields below.
 
@@ -378,7 +395,6 @@ leaf perm                   {execute, write} of the leaf entry
 host step pages             gppn of each host step (root, level-3, level-2 and
                             level-1 table, final), each with a known bit
 PWC indices                 index used at G4, G3 and G2, each with a known bit
-fetched                     the current host step has refilled its group
 restart                     restart mark (sticky)
 l2_out, l2_drop             an L2 read is outstanding, its data is to be dropped
 status                      status for the response
@@ -408,9 +424,10 @@ scheduler reserves the current ISSUE slot from the registered r1 valid, and the
 beat moves to r2, which is aligned with the ISSUE register and drives the macro
 write data in INDEX. There is no combinational path from l2_rsp_valid to the
 issue choice. A group read takes four consecutive slots, one per beat, so no
-lookup reads a group between its first and last beat. The walk that owns a read
-is updated from its last beat, so for a first beat in cycle b it may issue
-again in cycle b + 5.
+lookup reads a group between its first and last beat. The walk that owns an
+entry read is updated from its last beat, so for a first beat in cycle b it may
+issue again in cycle b + 5. The walk that owns a group read is updated from its
+own fill compare two cycles later, and may issue again in cycle b + 7.
 
 Each op enables exactly the macros below.
 
@@ -468,6 +485,57 @@ miss_req_ready is a flop, computed one cycle ahead. It is high when a walk
 context is free, the configuration is loaded, no BIST is pending or active and
 the core domain is out of reset.
 
+7.4 Forward progress
+--------------------
+
+Each host step reads its group at most once between restarts (section 4), so a
+walk that is not restarted makes at most 5 group reads and 4 entry reads
+(G4, G3 and G2 misses and the leaf), whatever the other walks read at the same
+cache index. Every restart begins the walk again, and the bounds below then
+count from the last restart.
+
+The time from acceptance to miss_rsp_valid is bounded under the conditions
+below, which the bound needs and which hold in normal traffic:
+
+* no invalidation is in progress and no BIST start is pending;
+* l2_req_ready and miss_rsp_ready are high;
+* every read's first beat arrives at most D cycles after its acceptance cycle.
+
+The time that each step takes on its own, from its issue to the next issue, is
+given below. The H4 times run to miss_rsp_valid. A read adds one more cycle if
+it waits in the request queue, and it waits at most one, because the queue
+takes at most one read per cycle and sends one per cycle while l2_req_ready is
+high.
+
+=====================  ======  ==================================================
+Step                   Cycles  Made of
+=====================  ======  ==================================================
+hit                    5       issue to UPDATE, then the next issue
+host miss (H0 to H4)   12 + D  acceptance 5 cycles after issue, own fill compare
+                               two cycles after the last beat
+guest miss (G4 to G1)  10 + D  acceptance 5 cycles after issue, update from the
+                               last beat
+=====================  ======  ==================================================
+
+The slowest walk alone misses at every step. It is issued in cycle 1, and its
+response is valid by cycle 1 + 4(12 + D) + 4(10 + D) + (12 + D) + 9 =
+110 + 9D. The best case gives 51 + D (section 2).
+
+A walk also waits to issue. In each cycle in which walk W is ready and not
+issued, the slot goes to a fill beat or to an older ready walk, because the
+scheduler takes the oldest ready walk. Each older walk, accepted before W,
+takes at most 9 lookup slots, 5 x 4 group fill slots and 3 PWC fill slots,
+32 in all. A newer walk cannot issue while W is ready, so it adds only the
+fill of the one read that it may have out, at most 4 slots, in each of W's 9
+waits to issue, 36 in all. With WALKS - 1 other walks, the waits add up to at
+most 36 (WALKS - 1) cycles. A walk that finishes while the response register
+is being loaded waits in DONE behind at most WALKS - 1 others.
+
+The bound is therefore 110 + 9D + 37 (WALKS - 1) cycles. At WALKS = 10 it is
+443 + 9D cycles, which is 560 cycles for the bench's L2 latency of D = 13.
+Note that D counts the time a return waits for the L2 return bus, which
+several reads due at once can lengthen.
+
 8. Invalidation
 ===============
 
@@ -519,8 +587,10 @@ map, because PWC entries are tagged by ctx and vpn, not by the table's page.
 
 The fill, restart and invalidation rules of sections 6 to 8 are model-checked
 at two walks and one cache index, as described in the Kirkoswald-MMU protocol
-models document. The rule for the fetched flag, the drop decided at beat 0 and
-poisoning up to the valid-bit write came from its counterexamples.
+models document, and the own fill compare also at two groups that share the
+index. The drop decided at beat 0 and poisoning up to the valid-bit write came
+from its counterexamples, and the earlier rule of a repeated lookup after the
+refill fails there with a second group read for one host step.
 
 9. Faults
 =========
@@ -532,8 +602,8 @@ Status       Code    Cause                                                gppn r
 ===========  ======  ===================================================  =========================
 guest fault  2'b01   an entry read from L2 at level 4, 3, 2 or 1 has      page of the guest table
                      valid bit 0                                          holding that entry
-host fault   2'b10   full group with no match after the step's own        page whose host
-                     refill                                               translation faulted
+host fault   2'b10   no valid entry for the key in the group that the     page whose host
+                     step read for itself (section 4)                     translation faulted
 ===========  ======  ===================================================  =========================
 
 A PWC entry with valid bit 0 never hits, so a guest fault always comes from an
@@ -602,9 +672,9 @@ single bit passes a two-flop synchronizer (kmmu_sync_bit).
 ======================  =========  ==============================================
 Crossing                Direction  Protocol
 ======================  =========  ==============================================
-configuration           cfg->core  held-data four-phase handshake, 48 bits
+configuration           cfg->core  held-data four-phase handshake, 47 bits
 reload request          core->cfg  level, high from the first cycle after a core
-                                   reset until a reload transfer is captured
+                                   reset until config_loaded is set
 counters                core->cfg  held-data four-phase handshake, 96 bits,
                                    repeated continuously
 BIST start and done     both       level request, level done, fail and fail map
@@ -622,12 +692,25 @@ a transfer is sent by the next transfer. The time from a write to its use in
 the core is given in the Kirkoswald-MMU interface specification, section 3.
 
 In the first cycle after a core reset the core raises the reload request. The
-cfg side then starts a transfer whose top bit marks it as a reload, and the
-core sets config_loaded and drops the request only when it captures such a
-transfer. A transfer already in flight when the core leaves reset updates the
-core's copies but does not release it, because a register written during the
-reset is carried only by the reload. Counters live in the core domain and the cfg side holds a
-snapshot a few cycles old.
+cfg side starts a transfer whenever it is idle and a write is pending or the
+reload request is high. The core loads its copies from every transfer that it
+captures, but it sets config_loaded, and drops the reload request, only when it
+captures the second transfer after its reset. The first may have started
+before the reset ended, because the cfg side sees the reload request fall two
+to three cfg_clk cycles after a core reset is asserted, and its data is then
+older than a write made during the reset. The second starts only after the
+first one's request has fallen, and the core saw that request high after its
+reset, so the second carries every write acknowledged before the release of
+core_rst_n. A write acknowledged later is used within the time given in the
+interface specification, as in normal operation.
+
+The first transfer is captured at most 47 ns after the release of core_rst_n
+(two core_clk cycles of release, three cfg_clk cycles for the request to reach
+the cfg side and start a transfer, one for the request and three core_clk
+cycles to capture). Each later transfer is captured at most 77 ns after the one
+before it, so config_loaded is set within 125 ns of the release, and
+miss_req_ready rises one cycle later. Counters live in the core domain and the
+cfg side holds a snapshot a few cycles old.
 
 13. Resets
 ==========
@@ -678,28 +761,40 @@ core until one is written or the core asks for a reload.
 -------------------------------------------
 
 The outcome of each reset in each phase of the configuration transfer is given
-below. "Current values" means the cfg registers as last written.
+below. "Current values" means the cfg registers as last written. The phases are
+the same for a transfer that a write started and for one that a reload request
+started, so the table also covers a second core reset during the reload that
+follows a first one. After a core reset the core is released by the second
+transfer that it captures (section 12), with current values that include every
+write acknowledged before the release of core_rst_n. Its first capture may
+carry older values, which no walk uses, because miss_req_ready is still low.
 
 ====================================  ==================================  ===============================  ============================
 Phase                                 core_rst_n alone                    cfg_rst_n alone                  both
 ====================================  ==================================  ===============================  ============================
-idle                                  reload, core loads current values   core keeps its copies            reload of reset values
-write acknowledged, request not yet   the pending transfer or the         write lost in the core, core     reload of reset values
-raised                                reload loads current values         keeps its copies
-request high, core not captured       core captures the transfer after    core captures it before the cfg  reload of reset values
-                                      its reset, then the reload sets     flops reset (within 4.4 ns)
-                                      config_loaded
-core acknowledge high                 core loads current values through   request falls, core drops its    reload of reset values
-                                      the held request or a reload        acknowledge, copies kept
+idle                                  two transfers follow, the second    core keeps its copies            reload of reset values
+                                      releases the core
+write acknowledged, request not yet   the pending transfer is captured    write lost in the core, core     reload of reset values
+raised                                first, the next one releases the    keeps its copies
+                                      core
+request high, core not captured       core captures the held transfer     core captures it before the cfg  reload of reset values
+                                      after its reset as its first, the   flops reset (within 4.4 ns)
+                                      next one releases it
+core acknowledge high                 core captures the held transfer     request falls, core drops its    reload of reset values
+                                      again as its first, or the request  acknowledge, copies kept
+                                      has fallen, and the next transfer
+                                      releases it
 request low, acknowledge high         acknowledge falls, transfer ends,   core drops its acknowledge,      reload of reset values
-                                      reload follows                      copies kept
-acknowledge low, not yet seen by cfg  reload follows                      cfg idle after reset             reload of reset values
+                                      two transfers follow                copies kept
+acknowledge low, not yet seen by cfg  two transfers follow                cfg idle after reset             reload of reset values
 ====================================  ==================================  ===============================  ============================
 
 A reload request that is high when the cfg side is reset is served after the
-cfg reset ends, so a core reset followed by a cfg reset before the reload
-completes leaves the core on the reset values. In every case miss_req_ready
-stays low until config_loaded is set.
+cfg reset ends. A core reset followed by a cfg reset before config_loaded is
+set therefore releases the core with the reset values, unless the core
+captured its second transfer before the cfg reset cleared the request, in
+which case it keeps those values as for a cfg reset alone. In every case
+miss_req_ready stays low until config_loaded is set.
 
 The counter transfer runs from the core to the cfg side. Its outcomes are
 below.

@@ -15,10 +15,13 @@ messages_guest      = kmmu_messages.m CHANGE_HOST0=false CHANGE_HOST1=false CHAN
 pipeline_host       = kmmu_pipeline.m
 pipeline_add        = kmmu_pipeline.m CHANGE_HOST0=false CHANGE_HOST1=true
 pipeline_guest      = kmmu_pipeline.m NESTED_WALKS=true CHANGE_HOST0=false CHANGE_GUEST2=true
+pipeline_conflict   = kmmu_pipeline.m CONFLICT=true CHANGE_HOST0=false PARTITION_INV=false
+pipeline_conflict_inv = kmmu_pipeline.m CONFLICT=true
 
 # Counterexamples: each must end in a property violation
-fetched_at_miss     = $(messages_host) BUG_FETCHED_AT_MISS=true
-drop_mid_fill       = $(messages_host) BUG_DROP_MID_FILL=true
+fetched_at_miss     = $(messages_host) BUG_RELOOKUP=true BUG_FETCHED_AT_MISS=true
+relookup            = $(pipeline_conflict) BUG_RELOOKUP=true
+drop_mid_fill       = $(messages_host) BUG_RELOOKUP=true BUG_DROP_MID_FILL=true
 drop_mid_fill_pipe  = $(pipeline_host) BUG_DROP_MID_FILL=true
 poison_host         = $(pipeline_host) BUG_POISON_READS_ONLY=true
 poison_guest        = $(pipeline_guest) BUG_POISON_READS_ONLY=true
@@ -26,9 +29,10 @@ restart_at_mark     = $(messages_host) BUG_RESTART_AT_MARK=true
 ack_ignores_done    = $(messages_host) BUG_ACK_IGNORES_DONE=true
 
 PASS_RUNS = messages_host messages_nested messages_guest \
-            pipeline_host pipeline_add pipeline_guest
+            pipeline_host pipeline_add pipeline_guest pipeline_conflict \
+            pipeline_conflict_inv
 BUG_RUNS  = fetched_at_miss drop_mid_fill drop_mid_fill_pipe poison_host \
-            poison_guest restart_at_mark ack_ignores_done
+            poison_guest restart_at_mark ack_ignores_done relookup
 
 .PHONY: model bugs $(addprefix run-,$(PASS_RUNS)) $(addprefix bug-,$(BUG_RUNS))
 

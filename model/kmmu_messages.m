@@ -13,7 +13,8 @@ const
   NESTED_WALKS      : true;   -- requests of kind 0 allowed
 
   -- draft rules that the model showed to fail (false: proposed rule)
-  BUG_FETCHED_AT_MISS   : false;
+  BUG_RELOOKUP          : false;  -- repeated lookup after the walk's own fill
+  BUG_FETCHED_AT_MISS   : false;  -- with BUG_RELOOKUP: fetched set at the miss
   BUG_RESTART_AT_MARK   : false;
   BUG_ACK_IGNORES_DONE  : false;
   BUG_DROP_MID_FILL     : false;
@@ -49,7 +50,7 @@ type
     gppn      : page_t;
     known     : array [page_t] of boolean;
     pwc_known : boolean;
-    fetched   : boolean;
+    fetched   : boolean;        -- repeated-lookup rule only
     restart   : boolean;
     drop      : boolean;
     status    : status_t;
@@ -298,7 +299,7 @@ ruleset w : walk_t do
         case H3: wk.step := G1; wk.fetched := false; undefine wk.gppn;
         case H4: finish(w, TRANSLATED);
         end;
-      elsif full & wk.fetched then
+      elsif BUG_RELOOKUP & full & wk.fetched then
         wk.used[host_loc(g)] := hgc_entry[g];
         finish(w, HOST_FAULT);
       else
@@ -359,6 +360,7 @@ ruleset w : walk_t do
   ==>
   var k : beat_t;
       v : ver_t;
+      g : page_t;
       other : boolean;
   begin
     if reads[w].state = R_SAMPLED then
@@ -396,7 +398,7 @@ ruleset w : walk_t do
       v := reads[w].data[0];
 
       -- a group written by another walk's read does not count as fetched
-      if reads[w].class = R_GROUP & !reads[w].dropping & !BUG_FETCHED_AT_MISS then
+      if BUG_RELOOKUP & reads[w].class = R_GROUP & !reads[w].dropping & !BUG_FETCHED_AT_MISS then
         for o : walk_t do
           other := o != w & active(o) & host_step(o);
           if other then
@@ -407,10 +409,24 @@ ruleset w : walk_t do
 
       if walks[w].drop then
         start_walk(w);
-      elsif reads[w].class = R_GROUP then
+      elsif reads[w].class = R_GROUP & BUG_RELOOKUP then
         walks[w].state := W_READY;
         if !BUG_FETCHED_AT_MISS then
           walks[w].fetched := !reads[w].poison;
+        end;
+      elsif reads[w].class = R_GROUP then
+        -- the host step ends with the walk's own entry from this read
+        g := walks[w].gppn;
+        v := reads[w].data[g];
+        walks[w].used[host_loc(g)] := v;
+        if !host_valid(g, v) then
+          finish(w, HOST_FAULT);
+        else
+          switch walks[w].step
+          case H0: walks[w].step := G2; walks[w].state := W_READY; undefine walks[w].gppn;
+          case H3: walks[w].step := G1; walks[w].state := W_READY; undefine walks[w].gppn;
+          case H4: finish(w, TRANSLATED);
+          end;
         end;
       elsif reads[w].class = R_GUEST then
         walks[w].used[LOC_GUEST2] := v;

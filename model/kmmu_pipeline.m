@@ -11,11 +11,12 @@ const
   CHANGE_GUEST2     : false;  -- level-2 guest entry moved from page 0 to page 1
   NESTED_WALKS      : false;  -- requests of kind 0 allowed
   PARTITION_INV     : true;   -- partition invalidations allowed
+  CONFLICT          : false;  -- page 1 in another group at the same index
 
   -- draft rules that the model showed to fail (false: proposed rule)
-  BUG_FETCHED_AT_MISS   : false;
   BUG_DROP_MID_FILL     : false;
   BUG_POISON_READS_ONLY : false;
+  BUG_RELOOKUP          : false;  -- repeated lookup after the walk's own fill
 
   LOC_HOST0         : 0;
   LOC_HOST1         : 1;
@@ -25,6 +26,7 @@ type
   walk_t     : 0..WALKS-1;
   walk_opt_t : 0..WALKS;        -- WALKS: none
   page_t     : 0..1;
+  group_t    : 0..1;
   loc_t      : 0..2;
   ver_t      : 0..1;
   beat_t     : 0..3;
@@ -37,6 +39,7 @@ type
   rstate_t   : enum { R_NONE, R_QUEUED, R_SAMPLED, R_BEATS };
   op_t       : enum { OP_HOST_LOOKUP, OP_GUEST_LOOKUP, OP_PROBE, OP_HOST_FILL, OP_PWC_FILL };
   result_t   : enum { HIT, FULL_NO_MATCH, MISS };
+  cached_t   : enum { NO_GROUP, GROUP0, GROUP1 };
   itype_t    : enum { INV_HOST, INV_GUEST, INV_PARTITION };
   istate_t   : enum { I_IDLE, I_VALID, I_WINDOW, I_SHORT1, I_SHORT2, I_ACKWAIT };
 
@@ -46,7 +49,8 @@ type
     page      : page_t;
     step      : step_t;
     gppn      : page_t;
-    fetched   : boolean;
+    fetched   : boolean;        -- repeated-lookup rule only
+    group_reads : 0..1;         -- group reads of the current host step
     restart   : boolean;
     drop      : boolean;
     status    : status_t;
@@ -57,7 +61,9 @@ type
   read_r : record
     state     : rstate_t;
     class     : rclass_t;
+    group     : group_t;
     data      : array [page_t] of ver_t;
+    key_ver   : ver_t;          -- the walk's own entry in a group read
     poison    : boolean;
     marked    : boolean;
   end;
@@ -69,10 +75,12 @@ type
     walk      : walk_t;
     page      : page_t;
     beat      : beat_t;
+    group     : group_t;
     drop      : boolean;
     poison    : boolean;
     marked    : boolean;
     ver       : ver_t;
+    key_ver   : ver_t;
     tag_match : boolean;
     result    : result_t;
   end;
@@ -82,10 +90,12 @@ type
     walk      : walk_t;
     beat      : beat_t;
     class     : rclass_t;
+    group     : group_t;
     drop      : boolean;
     poison    : boolean;
     marked    : boolean;
     ver       : ver_t;
+    key_ver   : ver_t;
   end;
 
   inv_r : record
@@ -106,7 +116,7 @@ var
   acked      : array [loc_t] of ver_t;
 
   -- macros and valid flops
-  hgc_tag    : boolean;
+  hgc_tag    : cached_t;
   hgc_entry  : array [page_t] of ver_t;
   hvalid     : array [page_t] of boolean;
   pwc_tag    : boolean;
@@ -131,6 +141,17 @@ var
 function host_loc(p : page_t) : loc_t;
 begin
   if p = 0 then return LOC_HOST0; else return LOC_HOST1; end;
+end;
+
+-- with CONFLICT each page has its own group, else both share group 0
+function group_of(p : page_t) : group_t;
+begin
+  if CONFLICT then return p; else return 0; end;
+end;
+
+function cached(g : group_t) : cached_t;
+begin
+  if g = 0 then return GROUP0; else return GROUP1; end;
 end;
 
 function host_valid(p : page_t; v : ver_t) : boolean;
@@ -196,6 +217,7 @@ begin
     wk.restart := false;
     wk.drop := false;
     wk.fetched := false;
+    wk.group_reads := 0;
     undefine wk.used;
     undefine wk.status;
     if wk.kind = NESTED then
@@ -236,6 +258,11 @@ begin
   reads[w].class := c;
   reads[w].poison := false;
   reads[w].marked := false;
+  if c = R_GROUP then
+    assert walks[w].group_reads = 0 "host step read its group twice";
+    walks[w].group_reads := 1;
+    reads[w].group := group_of(walks[w].gppn);
+  end;
   walks[w].state := W_L2;
 end;
 
@@ -259,7 +286,7 @@ begin
     pending[l] := false;
     acked[l] := 0;
   end;
-  hgc_tag := false;
+  hgc_tag := NO_GROUP;
   undefine hgc_entry;
   for p : page_t do hvalid[p] := false; end;
   pwc_tag := false;
@@ -410,7 +437,6 @@ begin
           finish(w, HOST_FAULT, rsp_free);
           rsp_free := false;
         else
-          if BUG_FETCHED_AT_MISS then walks[w].fetched := true; end;
           queue_read(w, R_GROUP);
         end;
       else
@@ -432,6 +458,24 @@ begin
     end;
   end;
 
+  -- own fill compare: a group read ends when its last beat has passed INDEX,
+  -- with the walk's own entry from the beats
+  if !BUG_RELOOKUP & o_idx.valid & o_idx.op = OP_HOST_FILL & o_idx.beat = 3 then
+    w := o_idx.walk;
+    assert o_walks[w].state = W_L2 "group result for a walk not waiting on L2";
+    if walks[w].drop then
+      start_walk(w);
+    else
+      walks[w].used[host_loc(walks[w].gppn)] := o_idx.key_ver;
+      if host_valid(walks[w].gppn, o_idx.key_ver) then
+        finish(w, TRANSLATED, rsp_free);
+      else
+        finish(w, HOST_FAULT, rsp_free);
+      end;
+      rsp_free := false;
+    end;
+  end;
+
   -- COMPARE, then READ with the valid flops
   upd := o_cmp;
   cmp := o_idx;
@@ -440,7 +484,7 @@ begin
     case OP_HOST_LOOKUP:
       if o_idx.tag_match & o_hvalid[o_idx.page] & host_valid(o_idx.page, o_idx.ver) then
         cmp.result := HIT;
-      elsif o_idx.tag_match & forall p : page_t do o_hvalid[p] endforall then
+      elsif BUG_RELOOKUP & o_idx.tag_match & forall p : page_t do o_hvalid[p] endforall then
         cmp.result := FULL_NO_MATCH;
       else
         cmp.result := MISS;
@@ -457,8 +501,8 @@ begin
     switch o_iss.op
     case OP_HOST_LOOKUP, OP_PROBE:
       assert !half "lookup between first and last fill beat";
-      idx.tag_match := hgc_tag;
-      if hgc_tag then idx.ver := hgc_entry[o_iss.page]; end;
+      idx.tag_match := hgc_tag = cached(group_of(o_iss.page));
+      if idx.tag_match then idx.ver := hgc_entry[o_iss.page]; end;
     case OP_GUEST_LOOKUP:
       idx.tag_match := pwc_tag;
       if pwc_tag then idx.ver := pwc_data; end;
@@ -466,16 +510,21 @@ begin
       if !o_iss.drop then
         w := o_iss.walk;
         if o_iss.beat = 0 then half := true; end;
+        -- the slot of a page in another group holds no entry for that page
         if o_iss.beat < 2 then
-          hgc_entry[o_iss.beat] := o_iss.ver;
+          if group_of(o_iss.beat) = o_iss.group then
+            hgc_entry[o_iss.beat] := o_iss.ver;
+          else
+            undefine hgc_entry[o_iss.beat];
+          end;
         elsif o_iss.beat = 3 then
           assert o_iss.poison | !o_iss.marked "dropped read sets valid bits";
-          hgc_tag := true;
+          hgc_tag := cached(o_iss.group);
           hset := true;
           hset_val := !o_iss.poison;
           half := false;
           -- a group written by another walk's read does not count as fetched
-          if !BUG_FETCHED_AT_MISS then
+          if BUG_RELOOKUP then
             for v : walk_t do
               other := v != w & in_flight(v) & host_step(v);
               if other then walks[v].fetched := false; end;
@@ -506,6 +555,8 @@ begin
     if o_r1.class = R_GROUP then
       iss.op := OP_HOST_FILL;
       iss.beat := o_r1.beat;
+      iss.group := o_r1.group;
+      iss.key_ver := o_r1.key_ver;
       if BUG_DROP_MID_FILL then
         iss.drop := o_walks[o_r1.walk].drop;
       else
@@ -550,14 +601,15 @@ begin
     end;
   end;
 
-  -- beat register r1 and the walk update from the last beat
-  if o_r1.valid & o_r1.beat = 3 then
+  -- beat register r1 and the walk update from the last beat of an entry
+  -- read (a group read ends at its own fill compare)
+  if o_r1.valid & o_r1.beat = 3 & (o_r1.class = R_GUEST | BUG_RELOOKUP) then
     w := o_r1.walk;
     if walks[w].drop then
       start_walk(w);
     elsif o_r1.class = R_GROUP then
       walks[w].state := W_READY;
-      if !BUG_FETCHED_AT_MISS then walks[w].fetched := !o_r1.poison; end;
+      walks[w].fetched := !o_r1.poison;
     else
       walks[w].used[LOC_GUEST2] := o_r1.ver;
       walks[w].step := H4;
@@ -583,6 +635,10 @@ begin
       r1.class := reads[v].class;
       r1.poison := reads[v].poison;
       r1.marked := reads[v].marked;
+      if reads[v].class = R_GROUP then
+        r1.group := reads[v].group;
+        r1.key_ver := reads[v].data[walks[v].gppn];
+      end;
       if reads[v].class = R_GROUP & r1.beat < 2 then
         r1.ver := reads[v].data[r1.beat];
       elsif reads[v].class = R_GUEST & r1.beat = 3 then
@@ -703,7 +759,7 @@ end;
 invariant "no stale host entry held after inv_ack"
   !half ->
   forall p : page_t do
-    (hgc_tag & hvalid[p] & host_valid(p, hgc_entry[p]))
+    (hgc_tag = cached(group_of(p)) & hvalid[p] & host_valid(p, hgc_entry[p]))
     -> hgc_entry[p] >= acked[host_loc(p)]
   endforall;
 
@@ -727,3 +783,5 @@ cover "probe clears a way" !CHANGE_HOST0 | (inv.state = I_WINDOW & upd.valid
 cover "host fault" !CHANGE_HOST0 | (rsp != WALKS & walks[rsp].status = HOST_FAULT);
 cover "dropped fill beat" !(CHANGE_HOST0 | CHANGE_GUEST2) | iss.valid & iss.op = OP_HOST_FILL & iss.drop;
 cover "poisoned PWC fill" !CHANGE_GUEST2 | (iss.valid & iss.op = OP_PWC_FILL & iss.poison);
+cover "other group filled behind a walk's own fill" !CONFLICT | (idx.valid & idx.op = OP_HOST_FILL
+  & idx.beat = 3 & iss.valid & iss.op = OP_HOST_FILL & iss.beat = 0 & iss.group != idx.group);

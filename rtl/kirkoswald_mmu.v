@@ -128,13 +128,19 @@ module kirkoswald_mmu #(
   wire [2:0]  res_op;
   wire [3:0]  res_walk;
   wire        res_hit;
-  wire        res_full_no_match;
   wire        res_multi_hit;
   wire [35:0] res_rpn;
   wire [1:0]  res_perm;
   wire [63:0] res_entry;
   wire [40:0] res_group;
   wire [7:0]  res_index;
+
+  // Own fill compare
+  wire        group_done;
+  wire [3:0]  group_walk;
+  wire        group_hit;
+  wire [35:0] group_rpn;
+  wire [1:0]  group_perm;
 
   // L2 port
   wire         l2q_valid;
@@ -146,7 +152,6 @@ module kirkoswald_mmu #(
   wire [3:0]   beat_walk;
   wire         beat_last;
   wire [63:0]  beat_entry;
-  wire [WALKS-1:0] fetched_clear;
   wire         fill_host;
   wire         fill_pwc;
   wire [3:0]   fill_walk;
@@ -260,7 +265,6 @@ module kirkoswald_mmu #(
     .res_op            (res_op),
     .res_walk          (res_walk),
     .res_hit           (res_hit),
-    .res_full_no_match (res_full_no_match),
     .res_rpn           (res_rpn),
     .res_perm          (res_perm),
     .res_entry         (res_entry),
@@ -275,8 +279,12 @@ module kirkoswald_mmu #(
     .beat_walk         (beat_walk),
     .beat_last         (beat_last),
     .beat_entry        (beat_entry),
-    .fetched_clear     (fetched_clear),
     .walk_restart      (walk_restart),
+    .group_done        (group_done),
+    .group_walk        (group_walk),
+    .group_hit         (group_hit),
+    .group_rpn         (group_rpn),
+    .group_perm        (group_perm),
     .inv_mark_window   (inv_mark_window),
     .inv_type          (inv_type),
     .inv_lpid          (inv_lpid),
@@ -355,7 +363,6 @@ module kirkoswald_mmu #(
     .beat_walk         (beat_walk),
     .beat_last         (beat_last),
     .beat_entry        (beat_entry),
-    .fetched_clear     (fetched_clear),
     .fill_host         (fill_host),
     .fill_pwc          (fill_pwc),
     .fill_walk         (fill_walk),
@@ -439,13 +446,17 @@ module kirkoswald_mmu #(
     .res_op            (res_op),
     .res_walk          (res_walk),
     .res_hit           (res_hit),
-    .res_full_no_match (res_full_no_match),
     .res_multi_hit     (res_multi_hit),
     .res_rpn           (res_rpn),
     .res_perm          (res_perm),
     .res_entry         (res_entry),
     .res_group         (res_group),
-    .res_index         (res_index)
+    .res_index         (res_index),
+    .group_done        (group_done),
+    .group_walk        (group_walk),
+    .group_hit         (group_hit),
+    .group_rpn         (group_rpn),
+    .group_perm        (group_perm)
   );
 
 endmodule

@@ -205,7 +205,7 @@ module kmmu_cfg_regs (
 
   reg         config_wanted;
   reg         config_held;
-  reg  [47:0] config_data;
+  reg  [46:0] config_data;
 
   wire        config_free  = ~config_req & ~config_ack_sync & ~config_held;
   wire        config_start = config_free & (config_wanted | reload_req_sync);
@@ -227,12 +227,9 @@ module kmmu_cfg_regs (
   end
 
   // Held data, loaded a cycle ahead of the request
-  // The top bit marks a transfer started for a reload request. Only such a
-  // transfer releases the core, because one already in flight when the core
-  // left reset may hold values written over during the reset.
   always @(posedge cfg_clk) begin
     if (cfg_rst_n && config_start) begin
-      config_data <= {reload_req_sync, size_master, base_master};
+      config_data <= {size_master, base_master};
     end
   end
 
@@ -242,20 +239,26 @@ module kmmu_cfg_regs (
 
   wire        config_capture = config_req_sync & ~config_ack;
 
-  // reload_req rises in the first cycle after a core reset, so the reload
-  // transfer starts after every write made during the reset
+  // Only the second transfer captured after a core reset releases the core.
+  // The first may have started before the reset ended, with values that a
+  // write during the reset replaced, while the second starts after the first
+  // one's request has fallen.
+  reg         config_seen;
+
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       hpt_base      <= 41'd0;
       hpt_size      <= HPT_SIZE_RESET;
+      config_seen   <= 1'b0;
       config_loaded <= 1'b0;
       config_ack    <= 1'b0;
       reload_req    <= 1'b0;
     end else if (config_capture) begin
       hpt_base      <= config_data[40:0];
       hpt_size      <= config_data[46:41];
+      config_seen   <= 1'b1;
       config_ack    <= 1'b1;
-      if (config_data[47]) begin
+      if (config_seen) begin
         config_loaded <= 1'b1;
         reload_req    <= 1'b0;
       end

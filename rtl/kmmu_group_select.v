@@ -5,12 +5,10 @@
 module kmmu_group_select (
   input  [32:0]  stored_tag,
   input  [32:0]  key_tag,
-  input          all_valid,
   input  [7:0]   way_match,
   input  [287:0] way_rpn,
   input  [15:0]  way_perm,
   output         hit,
-  output         full_no_match,
   output         multi_hit,
   output [7:0]   hit_ways,
   output [35:0]  rpn,
@@ -41,7 +39,6 @@ module kmmu_group_select (
   // Status
   assign hit_ways = {8{tag_match}} & way_match;
   assign hit = tag_match & any_match;
-  assign full_no_match = tag_match & all_valid & ~any_match;
   assign multi_hit = tag_match & second_match;
 
   // One-hot select

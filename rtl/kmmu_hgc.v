@@ -23,7 +23,6 @@ module kmmu_hgc (
   input          bist_expect,
   output [8:0]   bist_mismatch,
   output         hit,
-  output         full_no_match,
   output         multi_hit,
   output [7:0]   hit_ways,
   output [35:0]  rpn,
@@ -319,12 +318,10 @@ module kmmu_hgc (
 
   reg [33:0] stored_tag;
   reg [32:0] key_tag;
-  reg        all_valid;
 
   always @(posedge tag_clk) begin
     stored_tag <= tag_data;
     key_tag <= read_tag;
-    all_valid <= &valid_row;
   end
 
   assign bist_mismatch[8] = |(stored_tag ^ {34{bist_expect}});
@@ -333,12 +330,10 @@ module kmmu_hgc (
   kmmu_group_select u_select (
     .stored_tag    (stored_tag[32:0]),
     .key_tag       (key_tag),
-    .all_valid     (all_valid),
     .way_match     (way_match),
     .way_rpn       (way_rpn),
     .way_perm      (way_perm),
     .hit           (hit),
-    .full_no_match (full_no_match),
     .multi_hit     (multi_hit),
     .hit_ways      (hit_ways),
     .rpn           (rpn),

@@ -40,7 +40,6 @@ module kmmu_l2_port #(
   output     [3:0]       beat_walk,
   output                 beat_last,
   output     [63:0]      beat_entry,
-  output reg [WALKS-1:0] fetched_clear,
 
   // Fill slot
   output                 fill_host,
@@ -215,7 +214,6 @@ module kmmu_l2_port #(
   reg       r1_host;
   reg       r1_table;
   reg [3:0] r1_offset;
-  reg [7:0] r1_index;
   reg       r1_poison;
   reg       r1_restart;
 
@@ -223,7 +221,6 @@ module kmmu_l2_port #(
     r1_host = 1'b0;
     r1_table = 1'b0;
     r1_offset = 4'd0;
-    r1_index = 8'd0;
     r1_poison = 1'b0;
     r1_restart = 1'b0;
     for (k = 0; k < WALKS; k = k + 1) begin
@@ -231,7 +228,6 @@ module kmmu_l2_port #(
         r1_host = read_host[k];
         r1_table = read_table[k];
         r1_offset = read_offset[k];
-        r1_index = read_index[k];
         r1_poison = read_poison[k] | poison_now[k];
         r1_restart = walk_restart[k];
       end
@@ -259,7 +255,8 @@ module kmmu_l2_port #(
     end
   end
 
-  assign beat_valid = r1_valid;
+  // Group reads end in the lookup, after their own fill compare
+  assign beat_valid = r1_valid & ~r1_host;
   assign beat_walk = r1_id;
   assign beat_last = r1_beat == 2'd3;
   assign beat_entry = entry_now;
@@ -289,15 +286,6 @@ module kmmu_l2_port #(
   assign fill_beat_number = r1_beat;
   assign fill_drop = r1_host ? host_drop : ~entry_now[0];
   assign fill_poison = r1_poison | (r1_host & r1_restart);
-
-  // Written group fill at another walk's index
-  wire host_written_last = r1_valid & r1_host & beat_last & ~host_drop;
-
-  always @(*) begin
-    for (k = 0; k < WALKS; k = k + 1) begin
-      fetched_clear[k] = host_written_last & read_host[k] & (read_index[k] == r1_index) & (r1_id != k[3:0]);
-    end
-  end
 
   // Beat register r2, aligned with the ISSUE register
   always @(posedge clk) begin

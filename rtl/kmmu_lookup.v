@@ -37,13 +37,17 @@ module kmmu_lookup (
   output reg [2:0]   res_op,
   output reg [3:0]   res_walk,
   output reg         res_hit,
-  output reg         res_full_no_match,
   output reg         res_multi_hit,
   output reg [35:0]  res_rpn,
   output reg [1:0]   res_perm,
   output reg [63:0]  res_entry,
   output reg [40:0]  res_group,
-  output reg [7:0]   res_index
+  output reg [7:0]   res_index,
+  output reg         group_done,
+  output     [3:0]   group_walk,
+  output reg         group_hit,
+  output reg [35:0]  group_rpn,
+  output reg [1:0]   group_perm
 );
 
   localparam [2:0] OP_HOST_LOOKUP  = 3'd0;
@@ -145,6 +149,39 @@ module kmmu_lookup (
     read_group <= host_group;
   end
 
+  // Own fill compare
+  // Each beat of a group fill is compared with the key of the walk that read
+  // the group, which the fill op carries. The walk takes its result from here
+  // and not from a second lookup, which another walk's fill at the same index
+  // could overwrite first, so each host step reads its group once.
+  wire         fill_op       = iss_valid & (iss_op == OP_HOST_FILL);
+  wire [127:0] fill_low      = fill_beat[127:0];
+  wire [127:0] fill_high     = fill_beat[255:128];
+  wire         low_match     = fill_low[127] & (fill_low[111:100] == iss_lpid) & (fill_low[99:64] == iss_gppn);
+  wire         high_match    = fill_high[127] & (fill_high[111:100] == iss_lpid) & (fill_high[99:64] == iss_gppn);
+  wire         found_earlier = (iss_beat != 2'd0) & group_hit;
+
+  always @(posedge clk) begin
+    if (fill_op) begin
+      group_hit <= found_earlier | low_match | high_match;
+      if (!found_earlier) begin
+        group_rpn <= low_match ? fill_low[35:0] : fill_high[35:0];
+        group_perm <= low_match ? fill_low[37:36] : fill_high[37:36];
+      end
+    end
+  end
+
+  // Dropped fills also end here, so that their walk restarts
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      group_done <= 1'b0;
+    end else begin
+      group_done <= fill_op & last_beat;
+    end
+  end
+
+  assign group_walk = read_walk;
+
   // ==========================================================================
   // Valid flops and cache banks
   // ==========================================================================
@@ -181,7 +218,6 @@ module kmmu_lookup (
 
   // Host-group cache
   wire        host_hit;
-  wire        host_full_no_match;
   wire        host_multi_hit;
   wire [7:0]  host_hit_ways;
   wire [35:0] host_rpn;
@@ -208,7 +244,6 @@ module kmmu_lookup (
     .bist_expect   (bist_expect),
     .bist_mismatch (bist_mismatch[8:0]),
     .hit           (host_hit),
-    .full_no_match (host_full_no_match),
     .multi_hit     (host_multi_hit),
     .hit_ways      (host_hit_ways),
     .rpn           (host_rpn),
@@ -285,13 +320,11 @@ module kmmu_lookup (
     if (!rst_n) begin
       res_valid <= 1'b0;
       res_hit <= 1'b0;
-      res_full_no_match <= 1'b0;
       res_multi_hit <= 1'b0;
       res_probe_clear <= 1'b0;
     end else begin
       res_valid <= compare_valid;
       res_hit <= ((compare_host_lookup | compare_probe) & host_hit) | (compare_guest_lookup & pwc_hit);
-      res_full_no_match <= compare_host_lookup & host_full_no_match;
       res_multi_hit <= compare_host_lookup & host_multi_hit;
       res_probe_clear <= compare_probe;
     end

@@ -36,7 +36,6 @@ module kmmu_walk_table #(
   input      [2:0]             res_op,
   input      [3:0]             res_walk,
   input                        res_hit,
-  input                        res_full_no_match,
   input      [35:0]            res_rpn,
   input      [1:0]             res_perm,
   input      [63:0]            res_entry,
@@ -53,8 +52,14 @@ module kmmu_walk_table #(
   input      [3:0]             beat_walk,
   input                        beat_last,
   input      [63:0]            beat_entry,
-  input      [WALKS-1:0]       fetched_clear,
   output     [WALKS-1:0]       walk_restart,
+
+  // Own fill compare
+  input                        group_done,
+  input      [3:0]             group_walk,
+  input                        group_hit,
+  input      [35:0]            group_rpn,
+  input      [1:0]             group_perm,
 
   // Invalidation
   input                        inv_mark_window,
@@ -109,7 +114,6 @@ module kmmu_walk_table #(
 
   wire [WALKS*3-1:0]  state_bus;
   wire [WALKS-1:0]    restart_bus;
-  wire [WALKS-1:0]    fetched_bus;
   wire [WALKS*4-1:0]  tag_bus;
   wire [WALKS-1:0]    kind_bus;
   wire [WALKS*36-1:0] rpn_bus;
@@ -186,7 +190,6 @@ module kmmu_walk_table #(
   reg [1:0]  upd_old_perm;
   reg [35:0] upd_vpn;
   reg        upd_restart;
-  reg        upd_fetched;
 
   always @(*) begin
     upd_state = 3'd0;
@@ -198,7 +201,6 @@ module kmmu_walk_table #(
     upd_old_perm = 2'd0;
     upd_vpn = 36'd0;
     upd_restart = 1'b0;
-    upd_fetched = 1'b0;
     for (k = 0; k < WALKS; k = k + 1) begin
       if (res_walk == k[3:0]) begin
         upd_state = upd_state | state_bus[k*3 +: 3];
@@ -210,7 +212,6 @@ module kmmu_walk_table #(
         upd_old_perm = upd_old_perm | perm_bus[k*2 +: 2];
         upd_vpn = upd_vpn | walk_vpn[k*36 +: 36];
         upd_restart = upd_restart | restart_bus[k];
-        upd_fetched = upd_fetched | fetched_bus[k];
       end
     end
   end
@@ -221,14 +222,15 @@ module kmmu_walk_table #(
   wire upd_live = upd_fire & ~upd_restart;
 
   // Outcome
+  // A host lookup that misses always refills. Its fault, if any, comes from
+  // the walk's own fill.
   wire upd_host_hit = upd_host & res_hit;
-  wire upd_host_fault = upd_host & ~res_hit & res_full_no_match & upd_fetched;
-  wire upd_host_miss = upd_host & ~res_hit & ~upd_host_fault;
+  wire upd_host_miss = upd_host & ~res_hit;
   wire upd_guest_hit = ~upd_host & res_hit;
   wire upd_guest_miss = ~upd_host & ~res_hit;
   wire upd_last_step = upd_step == STEP_H4;
   wire upd_translated = upd_host_hit & upd_last_step;
-  wire upd_finish = upd_live & (upd_translated | upd_host_fault);
+  wire upd_finish = upd_live & upd_translated;
   wire upd_advance = upd_live & ((upd_host_hit & ~upd_last_step) | upd_guest_hit);
   wire upd_miss = upd_live & (upd_host_miss | upd_guest_miss);
 
@@ -236,7 +238,6 @@ module kmmu_walk_table #(
   wire [1:0]  upd_final_perm = upd_kind ? res_perm : (res_perm & upd_old_perm);
   wire [35:0] upd_rpn = upd_host_hit ? res_rpn : 36'd0;
   wire [1:0]  upd_perm = upd_translated ? upd_final_perm : 2'd0;
-  wire [1:0]  upd_status = upd_translated ? STATUS_OK : STATUS_HOST_FAULT;
   wire [35:0] upd_new_gppn = res_entry[47:12];
 
   // L2 read on a miss
@@ -260,39 +261,63 @@ module kmmu_walk_table #(
   assign l2q_index = res_index;
 
   // ==========================================================================
-  // Update from the last beat of an L2 read
+  // Update from a completed L2 read
   // ==========================================================================
+
+  // An entry read ends with its last beat in r1, and a group read two cycles
+  // after its last beat, when its own fill has been compared. Beats of two
+  // reads never interleave, so both never come in one cycle.
+  wire       return_valid = (beat_valid & beat_last) | group_done;
+  wire [3:0] return_walk = group_done ? group_walk : beat_walk;
 
   reg [2:0]  beat_state;
   reg [3:0]  beat_step;
+  reg        beat_kind;
   reg [3:0]  beat_tag;
   reg [35:0] beat_gppn;
+  reg [1:0]  beat_old_perm;
   reg        beat_restart;
 
   always @(*) begin
     beat_state = 3'd0;
     beat_step = 4'd0;
+    beat_kind = 1'b0;
     beat_tag = 4'd0;
     beat_gppn = 36'd0;
+    beat_old_perm = 2'd0;
     beat_restart = 1'b0;
     for (k = 0; k < WALKS; k = k + 1) begin
-      if (beat_walk == k[3:0]) begin
+      if (return_walk == k[3:0]) begin
         beat_state = beat_state | state_bus[k*3 +: 3];
         beat_step = beat_step | walk_step[k*4 +: 4];
+        beat_kind = beat_kind | kind_bus[k];
         beat_tag = beat_tag | tag_bus[k*4 +: 4];
         beat_gppn = beat_gppn | walk_gppn[k*36 +: 36];
+        beat_old_perm = beat_old_perm | perm_bus[k*2 +: 2];
         beat_restart = beat_restart | restart_bus[k];
       end
     end
   end
 
-  wire beat_fire = beat_valid & beat_last & (beat_state == STATE_WAIT);
+  wire beat_fire = return_valid & (beat_state == STATE_WAIT);
   wire beat_live = beat_fire & ~beat_restart;
   wire beat_guest = beat_step[0];
-  wire beat_finish = beat_live & beat_guest & ~beat_entry[0];
-  wire beat_advance = beat_live & beat_guest & beat_entry[0];
+  wire beat_last_step = beat_step == STEP_H4;
   wire beat_leaf = beat_step == STEP_G1;
+
+  // Outcome
+  // A group with no entry for the key ends the walk with a host fault.
+  wire beat_host_hit = ~beat_guest & group_hit;
+  wire beat_translated = beat_host_hit & beat_last_step;
+  wire beat_finish = beat_live & (beat_guest ? ~beat_entry[0] : ~beat_host_hit | beat_last_step);
+  wire beat_advance = beat_live & (beat_guest ? beat_entry[0] : beat_host_hit & ~beat_last_step);
+
+  // New values
   wire [35:0] beat_new_gppn = beat_entry[47:12];
+  wire [1:0]  beat_final_perm = beat_kind ? group_perm : (group_perm & beat_old_perm);
+  wire [35:0] beat_rpn = beat_translated ? group_rpn : 36'd0;
+  wire [1:0]  beat_perm = beat_translated ? beat_final_perm : 2'd0;
+  wire [1:0]  beat_status = beat_guest ? STATUS_GUEST_FAULT : (beat_translated ? STATUS_OK : STATUS_HOST_FAULT);
 
   // ==========================================================================
   // Response register
@@ -338,9 +363,9 @@ module kmmu_walk_table #(
 
   always @(*) begin
     if (cand_upd) begin
-      cand_data = {upd_gppn, upd_rpn, upd_perm, upd_status, upd_tag};
+      cand_data = {upd_gppn, upd_rpn, upd_perm, STATUS_OK, upd_tag};
     end else if (cand_beat) begin
-      cand_data = {beat_gppn, 36'd0, 2'd0, STATUS_GUEST_FAULT, beat_tag};
+      cand_data = {beat_gppn, beat_rpn, beat_perm, beat_status, beat_tag};
     end else begin
       cand_data = done_data;
     end
@@ -372,7 +397,7 @@ module kmmu_walk_table #(
 
   always @(*) begin
     for (k = 0; k < WALKS; k = k + 1) begin
-      cand_vec[k] = (cand_upd & (res_walk == k[3:0])) | (cand_beat & (beat_walk == k[3:0])) | (cand_done & done_oldest[k]);
+      cand_vec[k] = (cand_upd & (res_walk == k[3:0])) | (cand_beat & (return_walk == k[3:0])) | (cand_done & done_oldest[k]);
     end
   end
 
@@ -511,7 +536,6 @@ module kmmu_walk_table #(
       // Control flags
       reg  [2:0]  state;
       reg         restart;
-      reg         fetched;
 
       // Request fields
       reg  [3:0]  tag;
@@ -537,7 +561,7 @@ module kmmu_walk_table #(
       wire accept_here = accept_vec[walk];
       // Decoded from this walk's own state, because they also enable its clock gate
       wire update_here = res_lookup & (res_walk == WALK_ID) & (state == STATE_BUSY);
-      wire beat_here = beat_valid & beat_last & (beat_walk == WALK_ID) & (state == STATE_WAIT);
+      wire beat_here = return_valid & (return_walk == WALK_ID) & (state == STATE_WAIT);
       wire issued_here = issue_grant[walk];
       wire done_here = load_done & done_oldest[walk];
       wire restart_ready = (state == STATE_READY) & restart;
@@ -549,10 +573,12 @@ module kmmu_walk_table #(
       // Combined update of this walk
       wire        event_advance = update_here ? upd_advance : (beat_here & beat_advance);
       wire [35:0] event_gppn = update_here ? upd_new_gppn : beat_new_gppn;
-      wire        event_gppn_write = update_here ? ~upd_host : 1'b1;
+      wire        event_gppn_write = update_here ? ~upd_host : beat_guest;
       wire        event_finish = update_here ? upd_finish : (beat_here & beat_finish);
       wire        event_load = update_here ? load_upd : load_beat;
       wire        event_set_perm = beat_here & beat_advance & beat_leaf;
+      wire        event_host_hit = update_here ? upd_host_hit : (beat_here & beat_host_hit);
+      wire [35:0] event_rpn = update_here ? res_rpn : group_rpn;
       wire [3:0]  event_step = step + 4'd1;
       wire [2:0]  event_slot = event_step[3:1];
       wire        slot_write = event_advance & event_gppn_write;
@@ -589,19 +615,6 @@ module kmmu_walk_table #(
           restart <= 1'b1;
         end else if (restart_here | accept_here) begin
           restart <= 1'b0;
-        end
-      end
-
-      // Fetched flag for the current host step
-      // Set by the last beat of the walk's own refill. Another walk's fill at
-      // the same index may bring an older copy of the group, so it clears the flag.
-      always @(posedge clk) begin
-        if (!rst_n) begin
-          fetched <= 1'b0;
-        end else if (accept_here | restart_here | event_advance | fetched_clear[walk]) begin
-          fetched <= 1'b0;
-        end else if (beat_here & ~step[0]) begin
-          fetched <= 1'b1;
         end
       end
 
@@ -672,18 +685,18 @@ module kmmu_walk_table #(
 
       // Table rpn, leaf permission and response fields
       always @(posedge progress_clk) begin
-        if (update_here & ~restart & upd_host_hit) begin
-          rpn <= res_rpn;
+        if (event_host_hit & ~restart) begin
+          rpn <= event_rpn;
         end else if (event_finish) begin
-          rpn <= update_here ? upd_rpn : 36'd0;
+          rpn <= 36'd0;
         end
         if (event_set_perm) begin
           perm <= beat_entry[2:1];
         end else if (event_finish) begin
-          perm <= update_here ? upd_perm : 2'd0;
+          perm <= update_here ? upd_perm : beat_perm;
         end
         if (event_finish) begin
-          status <= update_here ? upd_status : STATUS_GUEST_FAULT;
+          status <= update_here ? STATUS_OK : beat_status;
         end
       end
 
@@ -754,7 +767,6 @@ module kmmu_walk_table #(
       // Outputs
       assign state_bus[walk*3 +: 3] = state;
       assign restart_bus[walk] = restart;
-      assign fetched_bus[walk] = fetched;
       assign tag_bus[walk*4 +: 4] = tag;
       assign kind_bus[walk] = kind;
       assign rpn_bus[walk*36 +: 36] = rpn;
