@@ -222,3 +222,59 @@ case through it, with the fix now in the plan, the run that covers it and where 
        WALKS = 10 (Kirkoswald-MMU specification, section 7.4).
      - +test=counterexamples (its index conflict rounds, which also run alone as +test=index_conflict), and the pipeline_conflict runs of ``make model``
      - fails at commit 55dd889 (a walk took 3,591 cycles and 63 refills against a bound of 1,466 and 20); passes with the fix, at most 1 refill a walk, worst walk 57 cycles (run 15)
+   * - R20
+     - miss_req_valid reached the walk clock-gate enables and the progress
+       load selects through about eight gate levels.
+     - The request gate and progress gate of each walk were enabled by the
+       accept term (miss_req_valid, miss_req_ready and the walk's allocation
+       bit), and the same term had first priority in the D multiplexer of
+       about 3,600 progress and age-matrix flops. The gate's clock pin is
+       about 300 ps earlier in the tree than the flops it drives, so setup
+       failed at the enable and at the D pins in the routed timing at SS.
+     - serious
+     - The lowest free walk loads the request in every cycle, its gates are
+       enabled from its registered state, and the age matrix marks it the
+       youngest in every cycle. Only the walk state takes the accept term.
+     - every bench run; routed timing at SS (flow run)
+     - bench passes (run 15); timing at global route in run 15
+   * - R21
+     - inv_page drove about 60 compare loads per bit from the north strip.
+     - inv_page[31] to u_walks.rsp_hold failed setup by 35.6 ps in run 12,
+       through a 31-load BUFx10 and an XNOR2 on a wire from the invalidation
+       port's registers to the west band.
+     - serious
+     - A second page register, walk_page, loaded like inv_page and without
+       reset, feeds only the walk table, so it is placed beside its loads.
+     - +test=invalidate, +test=sweep, +test=counterexamples; routed timing
+       at SS (flow run)
+     - bench passes (run 15); timing at global route in run 15
+   * - R22
+     - Port valid bits enabled wide registers.
+     - l2_rsp_valid enabled the 256-bit beat register r1, and inv_valid (in
+       the capture term) the 57 bits of the invalidation registers. Both
+       failed setup at the D pins in the routed timing at SS.
+     - minor
+     - r1's data loads in every cycle, and the invalidation fields in every
+       idle cycle. Neither is read at those times.
+     - every bench run; routed timing at SS (flow run)
+     - bench passes (run 15); timing at global route in run 15
+   * - R23
+     - The COMPARE stage's way select was a priority chain after the match
+       bits.
+     - Each way's select needed the OR of every lower match before the 8-way
+       AND-OR of the real page number, and the path from a way's capture
+       register to res_rpn failed setup in the routed timing at SS.
+     - minor
+     - A tree of two-way selects picks the lowest matching way in three
+       levels. The fields of a lookup without a hit change but are unused.
+     - +test=latency, +test=virus, +test=invalidate; routed timing at SS (flow
+       run)
+     - bench passes (run 15); timing at global route in run 15
+   * - R24
+     - The valid-row read was a shifter on the INDEX register.
+     - The path from read_index to each way's key_valid capture flop failed
+       setup in the routed timing at SS.
+     - minor
+     - The row is read by two AND-OR levels of decoded index lines.
+     - every bench run; routed timing at SS (flow run)
+     - bench passes (run 15); timing at global route in run 15

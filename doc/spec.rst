@@ -284,7 +284,10 @@ miss    anything else, a full group with no match        refill
 ======  ===============================================  ==============================
 
 With two or more ways hitting, which is a table error, the lowest-numbered way
-wins. A multi-hit is not a fault, and it is not reported at the ports or
+wins. It is selected by a tree of two-way selects, three levels after
+the match bits, and the fields that a lookup without a hit selects are
+unused. The valid bits of the indexed row are read through two AND-OR levels
+of decoded index lines. A multi-hit is not a fault, and it is not reported at the ports or
 registers. A lookup never ends in a host fault, so a new page added to a full
 group that is cached costs one refill and is then found.
 
@@ -469,6 +472,10 @@ as outstanding for poisoning from its request until the edge at which it writes
 its valid bits, so a window also poisons a beat held in r1 and a fill op held
 in the ISSUE register.
 
+The beat data register r1 loads l2_rsp_data in every cycle, and only its valid
+bit, id and beat number take l2_rsp_valid. The data is read only while r1 is
+valid.
+
 7.3 Responses and acceptance
 ----------------------------
 
@@ -484,6 +491,20 @@ the load, because that input arrives 445 ps into the cycle.
 miss_req_ready is a flop, computed one cycle ahead. It is high when a walk
 context is free, the configuration is loaded, no BIST is pending or active and
 the core domain is out of reset.
+
+The lowest free walk context loads the request fields from miss_req_data in
+every cycle, whether a request is accepted or not, and its step, key gppn,
+final host step page and known bits take their starting values at the same
+time. A free context is read by nothing, so the value it holds before
+acceptance does not matter. Only the walk's state takes miss_req_valid, so
+that input drives no clock-gate enable and no wide load select. The age matrix
+marks the lowest free walk as the youngest in every cycle in which a walk is
+free, and the order among walks in use, which is all that the scheduler and
+the response choice read, is the order of acceptance as before.
+miss_req_ready is computed from two results that do not depend on the port
+(whether any walk is free, and whether a walk other than the lowest free one
+is free), and the accept term only selects between them at the end of the
+path.
 
 7.4 Forward progress
 --------------------
@@ -541,6 +562,17 @@ several reads due at once can lengthen.
 
 One invalidation is processed at a time. The unit registers inv_data and then
 acts by type as follows.
+
+The invalidation registers (type, lpid, ctx and page) load inv_data in every
+cycle in which the unit is idle, so inv_valid drives no register enable except
+those of the state and the hold flags. No field is read while the unit is
+idle, and the capture cycle is the last idle cycle, so the registers hold the
+accepted invalidation. The page is held twice. inv_page feeds the host hash of
+the poison index, the PWC clear indices and the probe key, and walk_page,
+loaded in the same cycles from the same bits, feeds only the walk table, whose
+contexts and response register compare it against about 60 pages a bit. Each
+copy is then placed beside its own loads. walk_page has no reset, which also
+keeps synthesis from merging the two registers.
 
 A host page invalidation (lpid L, gppn P) runs in three steps.
 
@@ -648,6 +680,9 @@ nothing else. Shift runs at 100 MHz on both clocks.
 kmmu_clock_gate wraps ICGx1_ASAP7_75t_R with its test enable on scan_en. The
 capture register of each macro is gated (enable: the macro was read in the
 previous cycle), and so is each walk context (enable: a write to that walk).
+The walk gates are also enabled while the walk is the lowest free one, so
+while any walk is free the request and progress registers of one walk (about
+320 flops) are clocked in every cycle.
 The hvalid rows use plain load enables.
 
 12. Clocks, modes and crossings

@@ -168,6 +168,7 @@ module kirkoswald_mmu #(
   wire [11:0]      inv_lpid;
   wire [6:0]       inv_ctx;
   wire [35:0]      inv_page;
+  wire [35:0]      walk_page;
   wire             inv_capture;
   wire [WALKS-1:0] inv_match;
   wire             inv_holding;
@@ -289,7 +290,7 @@ module kirkoswald_mmu #(
     .inv_type          (inv_type),
     .inv_lpid          (inv_lpid),
     .inv_ctx           (inv_ctx),
-    .inv_page          (inv_page),
+    .inv_page          (walk_page),
     .inv_capture       (inv_capture),
     .inv_match         (inv_match),
     .inv_holding       (inv_holding),
@@ -394,6 +395,7 @@ module kirkoswald_mmu #(
     .inv_lpid          (inv_lpid),
     .inv_ctx           (inv_ctx),
     .inv_page          (inv_page),
+    .walk_page         (walk_page),
     .poison_host       (poison_host),
     .poison_host_index (poison_host_index),
     .poison_guest      (poison_guest),

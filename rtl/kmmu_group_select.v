@@ -32,7 +32,6 @@ module kmmu_group_select (
     end
   endgenerate
 
-  wire [7:0] selected_way = way_match & ~lower_match;
   wire       any_match = |way_match;
   wire       second_match = |(way_match & lower_match);
 
@@ -41,23 +40,33 @@ module kmmu_group_select (
   assign hit = tag_match & any_match;
   assign multi_hit = tag_match & second_match;
 
-  // One-hot select
-  // The fields are not gated with the tag match, to keep that compare off the
-  // select path. They are only used with hit.
-  reg [35:0] rpn_select;
-  reg [1:0]  perm_select;
-  integer    select_way;
+  // Priority select
+  // A tree of two-way selects, each taking its lower half when that half
+  // matched, gives the lowest matching way in three mux levels after the
+  // match bits. The fields are not gated with the tag match, to keep that
+  // compare off the select path. They are only used with hit.
+  wire [143:0] pair_rpn;
+  wire [7:0]   pair_perm;
+  wire [1:0]   quad_any;
+  wire [71:0]  quad_rpn;
+  wire [3:0]   quad_perm;
 
-  always @(*) begin
-    rpn_select = 36'b0;
-    perm_select = 2'b0;
-    for (select_way = 0; select_way < 8; select_way = select_way + 1) begin
-      rpn_select = rpn_select | ({36{selected_way[select_way]}} & way_rpn[select_way*36 +: 36]);
-      perm_select = perm_select | ({2{selected_way[select_way]}} & way_perm[select_way*2 +: 2]);
+  genvar pair;
+  generate
+    for (pair = 0; pair < 4; pair = pair + 1) begin : pairs
+      assign pair_rpn[pair*36 +: 36] = way_match[2*pair] ? way_rpn[2*pair*36 +: 36] : way_rpn[(2*pair+1)*36 +: 36];
+      assign pair_perm[pair*2 +: 2]  = way_match[2*pair] ? way_perm[2*pair*2 +: 2] : way_perm[(2*pair+1)*2 +: 2];
     end
-  end
+  endgenerate
 
-  assign rpn = rpn_select;
-  assign perm = perm_select;
+  assign quad_any[0] = |way_match[1:0];
+  assign quad_any[1] = |way_match[5:4];
+  assign quad_rpn    = {quad_any[1] ? pair_rpn[72 +: 36] : pair_rpn[108 +: 36], quad_any[0] ? pair_rpn[0 +: 36] : pair_rpn[36 +: 36]};
+  assign quad_perm   = {quad_any[1] ? pair_perm[4 +: 2] : pair_perm[6 +: 2], quad_any[0] ? pair_perm[0 +: 2] : pair_perm[2 +: 2]};
+
+  wire lower_any = |way_match[3:0];
+
+  assign rpn  = lower_any ? quad_rpn[0 +: 36] : quad_rpn[36 +: 36];
+  assign perm = lower_any ? quad_perm[0 +: 2] : quad_perm[2 +: 2];
 
 endmodule

@@ -30,6 +30,7 @@ module kmmu_invalidate (
   output reg [11:0]      inv_lpid,
   output reg [6:0]       inv_ctx,
   output reg [35:0]      inv_page,
+  output reg [35:0]      walk_page,
 
   // Poisoning of fills
   output                 poison_host,
@@ -70,20 +71,32 @@ module kmmu_invalidate (
   // Capture
   // ==========================================================================
 
-  // inv_valid is still high in the cycle of inv_ack
-  assign capture = (state == STATE_IDLE) & inv_valid & ~inv_ack;
+  wire idle = state == STATE_IDLE;
 
+  // inv_valid is still high in the cycle of inv_ack
+  assign capture = idle & inv_valid & ~inv_ack;
+
+  // The fields load in every idle cycle, to keep inv_valid off their enables.
+  // Nothing reads them while the unit is idle.
   always @(posedge clk) begin
     if (!rst_n) begin
       inv_type <= INV_HOST;
       inv_lpid <= 12'd0;
       inv_ctx <= 7'd0;
       inv_page <= 36'd0;
-    end else if (capture) begin
+    end else if (idle) begin
       inv_type <= inv_data[1:0];
       inv_lpid <= inv_data[16:5];
       inv_ctx <= inv_data[23:17];
       inv_page <= inv_data[59:24];
+    end
+  end
+
+  // Page copy for the walk table's compares, placed beside them
+  // It has no reset, which also keeps synthesis from merging it with inv_page.
+  always @(posedge clk) begin
+    if (idle) begin
+      walk_page <= inv_data[59:24];
     end
   end
 

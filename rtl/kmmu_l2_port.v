@@ -204,10 +204,10 @@ module kmmu_l2_port #(
     end
   end
 
+  // The beat data loads in every cycle, to keep l2_rsp_valid off 256 enables.
+  // It is read only while r1_valid is set.
   always @(posedge clk) begin
-    if (l2_rsp_valid) begin
-      r1_data <= l2_rsp_data;
-    end
+    r1_data <= l2_rsp_data;
   end
 
   // Read of the beat in r1

@@ -86,7 +86,40 @@ module kmmu_valid_array (
   endgenerate
 
   // Read port
-  assign host_row = host_bits[index*8 +: 8];
-  assign pwc_bit = pwc_bits[index];
+  // The row is picked by the low index bits within each group of 16 rows and
+  // then by the high bits, each an AND-OR of decoded lines. This is shallower
+  // than the shifter that an indexed part-select becomes.
+  wire [15:0] index_low  = 16'd1 << index[3:0];
+  wire [15:0] index_high = 16'd1 << index[7:4];
+
+  reg [127:0] group_host;
+  reg [15:0]  group_pwc;
+  reg [7:0]   read_host;
+  reg         read_pwc;
+  integer     group;
+  integer     member;
+
+  always @(*) begin
+    group_host = 128'd0;
+    group_pwc = 16'd0;
+    for (group = 0; group < 16; group = group + 1) begin
+      for (member = 0; member < 16; member = member + 1) begin
+        group_host[group*8 +: 8] = group_host[group*8 +: 8] | ({8{index_low[member]}} & host_bits[(group*16+member)*8 +: 8]);
+        group_pwc[group] = group_pwc[group] | (index_low[member] & pwc_bits[group*16+member]);
+      end
+    end
+  end
+
+  always @(*) begin
+    read_host = 8'd0;
+    read_pwc = 1'b0;
+    for (group = 0; group < 16; group = group + 1) begin
+      read_host = read_host | ({8{index_high[group]}} & group_host[group*8 +: 8]);
+      read_pwc = read_pwc | (index_high[group] & group_pwc[group]);
+    end
+  end
+
+  assign host_row = read_host;
+  assign pwc_bit = read_pwc;
 
 endmodule

@@ -150,6 +150,9 @@ module kmmu_walk_table #(
   wire [WALKS-1:0] accept_vec = {WALKS{accept}} & alloc_onehot;
 
   // Age matrix: older[i*WALKS+j] set when walk i was accepted before walk j
+  // The lowest free walk is made the youngest in every cycle, accepted or not,
+  // to keep miss_req_valid off these enables. Only the order among walks in
+  // use is read, and that order is the same.
   reg [WALKS*WALKS-1:0] older;
   integer row;
   integer col;
@@ -161,7 +164,7 @@ module kmmu_walk_table #(
           older[row*WALKS+col] <= row < col;
         end
       end
-    end else if (accept) begin
+    end else if (alloc_found) begin
       for (row = 0; row < WALKS; row = row + 1) begin
         for (col = 0; col < WALKS; col = col + 1) begin
           if (alloc_onehot[row]) begin
@@ -514,13 +517,17 @@ module kmmu_walk_table #(
   // ==========================================================================
 
   // Computed a cycle ahead from the walks free after this cycle
-  wire [WALKS-1:0] free_next = (free_vec & ~accept_vec) | load_vec;
+  // An accepted request takes the lowest free walk, so a second free walk is
+  // then needed. The accept term only selects between the two results at the
+  // end, to keep miss_req_valid late in the path.
+  wire free_other = |(free_vec & ~alloc_onehot);
+  wire free_next = (|load_vec) | (accept ? free_other : alloc_found);
 
   always @(posedge clk) begin
     if (!rst_n) begin
       miss_req_ready <= 1'b0;
     end else begin
-      miss_req_ready <= (|free_next) & config_loaded & ~bist_hold;
+      miss_req_ready <= free_next & config_loaded & ~bist_hold;
     end
   end
 
@@ -619,14 +626,18 @@ module kmmu_walk_table #(
       end
 
       // Clock gates
+      // The lowest free walk loads the request port in every cycle, so its gate
+      // enables and load selects need no miss_req_valid. A free walk's fields
+      // are read by nothing until it is accepted.
+      wire free = state == STATE_FREE;
       wire request_clk;
       wire progress_clk;
-      wire progress_write = accept_here | restart_here | update_here | beat_here;
+      wire progress_write = alloc_onehot[walk] | restart_here | update_here | beat_here;
 
       // Gates stay open in reset, so every flop sees the reset edges
       kmmu_clock_gate u_request_gate (
         .clk     (clk),
-        .enable  (accept_here | ~rst_n),
+        .enable  (alloc_onehot[walk] | ~rst_n),
         .scan_en (scan_en),
         .gclk    (request_clk)
       );
@@ -650,7 +661,7 @@ module kmmu_walk_table #(
 
       // Progress fields
       always @(posedge progress_clk) begin
-        if (accept_here) begin
+        if (free) begin
           step <= miss_req_data[4] ? STEP_H4 : STEP_H0;
           gppn <= miss_req_data[4] ? miss_req_data[59:24] : miss_req_data[95:60];
           slot4 <= miss_req_data[59:24];
@@ -772,7 +783,7 @@ module kmmu_walk_table #(
       assign rpn_bus[walk*36 +: 36] = rpn;
       assign perm_bus[walk*2 +: 2] = perm;
       assign status_bus[walk*2 +: 2] = status;
-      assign free_vec[walk] = state == STATE_FREE;
+      assign free_vec[walk] = free;
       assign done_vec[walk] = state == STATE_DONE;
       assign walk_ready[walk] = (state == STATE_READY) & ~restart;
       assign walk_step[walk*4 +: 4] = step;
