@@ -100,24 +100,32 @@ timing: place
 	  grep -E "^(worst|tns)" $(BUILD)/reports/timing_$$mode.txt | sed "s/^/$$mode: /"; \
 	done
 
-# Static IR drop of the placed grid from the bumps, at the slow corner
+# Static IR drop before routing, from the bumps at the slow corner, with the
+# virus workload's power scaled to sign-off's. It reads the tree stage's
+# database unless IR_DB names another (IR_TARGET= uses it as it stands).
+IR_DB     ?= $(BUILD)/4_1_cts.odb
+IR_TARGET ?= cts
 .PHONY: ir-placed
-ir-placed: $(PLACE_TARGET)
+ir-placed: $(IR_TARGET)
 	@$(STAGE) ir_placed $(BUILD)/reports/ir_placed.txt \
-	  "$(BUILD)/3_2_placed.odb flow/settings.tcl flow/load.tcl flow/ir_placed.tcl $(SDC_FUNC)" \
-	  "$(OPENROAD) flow/ir_placed.tcl"
+	  "$(IR_DB) flow/settings.tcl flow/load.tcl flow/ir_placed.tcl signoff/kirkoswald_mmu.toml $(SDC_FUNC)" \
+	  "KMMU_IR_DB=$(IR_DB) $(OPENROAD) flow/ir_placed.tcl"
 	@cat $(BUILD)/reports/ir_placed.txt
 
-# The same analysis on a trial grid: STRAPS overrides settings.tcl's straps
-# on a copy of the placed database in IR_BUILD.
+# The same analysis on a trial grid. The grid stage runs again on a copy of
+# IR_DB in IR_BUILD, with STRAPS over settings.tcl's straps, for example
+# STRAPS="M7 {0.544 5.4 1.0}"; CHANNELS=0 leaves out the host-bank channel
+# straps.
 IR_BUILD ?= $(BUILD)/ir_trial
+CHANNELS ?= 1
 .PHONY: ir-trial
-ir-trial: $(PLACE_TARGET)
-	mkdir -p $(IR_BUILD)
-	KMMU_SOURCE_DB=$(BUILD)/3_2_placed.odb KMMU_STRAPS="$(STRAPS)" KMMU_BUILD=$(IR_BUILD) \
-	  openroad -exit -no_init -threads 4 flow/ir_regrid.tcl > $(IR_BUILD)/regrid.log 2>&1
-	KMMU_IR_DB=$(IR_BUILD)/3_2_placed.odb KMMU_BUILD=$(IR_BUILD) \
-	  openroad -exit -no_init -threads 4 flow/ir_placed.tcl > $(IR_BUILD)/ir.log 2>&1
+ir-trial: $(IR_TARGET)
+	mkdir -p $(IR_BUILD)/logs
+	KMMU_PDN_INPUT=$(IR_DB) KMMU_PDN_OUTPUT=$(IR_BUILD)/ir_trial.odb KMMU_STRAPS="$(STRAPS)" \
+	  KMMU_CHANNEL_STRAPS=$(CHANNELS) KMMU_BUILD=$(IR_BUILD) KMMU_THREADS=4 \
+	  openroad -exit -no_init -threads 4 flow/pdn.tcl > $(IR_BUILD)/logs/regrid.log 2>&1
+	KMMU_IR_DB=$(IR_BUILD)/ir_trial.odb KMMU_BUILD=$(IR_BUILD) KMMU_THREADS=4 \
+	  openroad -exit -no_init -threads 4 flow/ir_placed.tcl > $(IR_BUILD)/logs/ir.log 2>&1
 	@cat $(IR_BUILD)/reports/ir_placed.txt
 
 # ------------------------------------------------------------------------------

@@ -966,28 +966,48 @@ y \\ x     25      75      125     175     225
 That gives 8 VDD and 7 VSS bumps, one per 5,000 um2 of each rail. The bump at
 (225, 125) is over the keep-out, where only M8 and M9 pass.
 
+The straps are sized from the virus workload's measured current. Sign-off
+measured 83.47 mW at SS on the final layout of run 12, 66.2 mW of it in the
+macros, which is 132.5 mA through each rail at 0.63 V. The first grid had been
+sized for an estimated 227 mW, and it read 0.77% on VDD and 0.89% on VSS in
+that run, about a third of the 2.4% limit of section 15.3. The grid is
+therefore thinned to a target of 1.6% at the virus power. The other 0.8
+points, a third of the limit, are kept for the larger clock tree, the ECO's
+buffers and the routed wires still to come.
+
+A grid is accepted on the analysis before routing of section 15.3. That
+analysis reads about 1.5 times sign-off's drop, so its own bar of 2.4% puts
+sign-off's figure near 1.6%.
+
+M8 and M9 form the bump grid and keep their straps. M6 carries the bank's
+result fields and keeps its straps as well. M5 and M7 are thinned, M7 to
+0.288 um and M5 to a pitch of 5.4 um. The capture flops, compares and leaf clock buffers in the gaps
+between the bank's macro columns draw the peaks of the virus current, so each
+gap keeps M5 at an effective pitch of 2.7 um with a second set of straps
+between the first.
+
 The straps are listed below. On every layer VDD and VSS alternate at half the
 pitch, and the first M9 VDD strap is at x = 12.5 um, so that each 20 um pad
-covers two straps of its own net. M7 and M8 are at the widest straps that the
-technology allows (0.544 and 2.0 um).
+covers two straps of its own net. The share of tracks is 2 x (width +
+minimum spacing) / pitch.
 
-=====  ==========  ==========  ====================================
-Layer  Width (um)  Pitch (um)  Direction and purpose
-=====  ==========  ==========  ====================================
-M1     0.018       0.54        rails, with the cell rows
-M2     0.018       0.54        rails, over the M1 rails
-M5     0.12        2.7         vertical, over cells and macros
-M6     0.288       5.4         horizontal
-M7     0.544       5.4         vertical
-M8     2.0         6.4         horizontal, bump grid
-M9     3.8         10.0        vertical, bump grid under the pads
-=====  ==========  ==========  ====================================
+=====  ==========  ==============  ==========  ======================================
+Layer  Width (um)  Pitch (um)      Tracks (%)  Direction and purpose
+=====  ==========  ==============  ==========  ======================================
+M1     0.018       0.54            --          rails, with the cell rows
+M2     0.018       0.54            --          rails, over the M1 rails
+M5     0.12        5.4 (2.7 in     5.3 (10.7)  vertical, over cells and macros
+                   the bank gaps)
+M6     0.288       5.4             11.9        horizontal
+M7     0.288       5.4             11.9        vertical
+M8     2.0         6.4             --          horizontal, bump grid
+M9     3.8         10.0            --          vertical, bump grid under the pads
+=====  ==========  ==============  ==========  ======================================
 
-These widths and pitches come from static IR runs on the first WALKS = 10
-placement with an estimated activity (Run 08 of the run records). The grid first built (M5 0.12 um at 5.4 um, M7 at 10.8 um, M8 and M9
-1.6 um at 10 um) read 6.33% on VDD and 7.46% on VSS there. Halving the M5
-pitch took VDD from 3.87% to 2.56% once M7 to M9 were widened, because the
-stacked vias from M2 to M5 carry each cell's current.
+The grid of run 08 had M5 at 2.7 um (10.7% of its tracks) and M7 at 0.544 um
+(21.3%). The vias between M6 and M7 use a cut pitch of 0.078 um and those
+between M8 and M9 one of 0.114 um, to meet the deck's via spacing. Run 14 of
+the run records gives the drop and the timing of each step.
 
 15. Budgets
 ===========
@@ -1065,6 +1085,14 @@ Static IR drop must stay within 3% on VDD and on VSS at 1.25 times the
 power-virus power. Static drop is linear in current, so the bar at the virus
 power is 3 / 1.25 = 2.4%, which is 15.1 mV of the 0.63 V supply at SS. The
 virus issues a host lookup every cycle and reads nine macros with every compare
-toggling. For IR analysis each 256x128 macro draws 4 mW and each other macro
-2 mW, 8 x 4 + 3 x 2 = 38 mW in all. The block is flat and its bumps are its
+toggling. For IR analysis each macro draws its Liberty power plus an
+allowance of 4 mW for a 256x128 macro and 2 mW for each other one, 8 x 4 +
+3 x 2 = 38 mW of allowance in all. The block is flat and its bumps are its
 own, so the whole 2.4% belongs to its grid.
+
+Before routing, ``make ir-placed`` analyses the tree stage's database from
+sign-off's bump feed points. It scales the cells' power, by region and by
+clock or other cell, and sets each macro's power, to sign-off's virus figures
+of run 12 (factors and figures in ``flow/ir_placed.tcl``). On run 12's final
+database it read 1.62 times sign-off's drop on VDD and 1.50 times on VSS.
+Its own figure must stay within 2.4% on VDD and on VSS.

@@ -76,11 +76,12 @@ set bump_first_vdd  {25.0 25.0}
 set bump_pad        20.0
 
 # Straps by layer: width, pitch of one net, offset of the first VDD strap
-# from the core's corner. M7 and M8 stop at the widths in the technology
-# LEF (0.544 and 2.0 um); VDD and VSS alternate at half the pitch.
-set strap_m5 {0.12  2.7  0.3}
+# from the core's corner. VDD and VSS alternate at half the pitch. M5 and M7
+# are sized from the virus current of run 12, and the gaps between the host
+# bank's macro columns get a second set of M5 straps in pdn.tcl.
+set strap_m5 {0.12  5.4  0.3}
 set strap_m6 {0.288 5.4  0.513}
-set strap_m7 {0.544 5.4  1.0}
+set strap_m7 {0.288 5.4  1.0}
 set strap_m8 {2.0   6.4  1.0}
 set strap_m9 {3.8   10.0 10.34}
 

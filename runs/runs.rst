@@ -152,6 +152,15 @@ hold are at SS unless the record says otherwise; "ideal" means ideal clocks.
      - --
      - --
      - --
+   * - 14 power grid from the virus current (IR and global route)
+     - tree of 55dd889 (trial copies)
+     - global route without repair
+     - -70.2 (two corners)
+     - -11,052
+     - -27.6 (two corners)
+     - 0
+     - --
+     - --
 
 The records are the files named after each run in this folder.
 layout_placed.png is the placed block at commit 61addc5
