@@ -811,7 +811,53 @@ module kmmu_tb;
                          vpn, u_l2.reads - reads_before));
       end
     end
+    full_group_hits(lpid);
     check_counters();
+  endtask
+
+  // Full host groups in 16 index ranges, so every way of every entry macro and
+  // every part of the valid-bit read is used. Each page must hit once its group is
+  // filled, and after a core reset, which clears the valid bits but not the macros,
+  // each must miss and find a remapped page.
+  task automatic full_group_hits(bit [11:0] lpid);
+    bit [35:0]   pages[$];
+    bit [35:0]   page;
+    bit [40:0]   group;
+    response_t   got;
+    int unsigned reads_before;
+
+    for (int range = 0; range < 16; range++) begin
+      page = model::new_gppn(lpid, 16 * range + int'(model::urange(0, 15)));
+      group = model::host_group(lpid, page);
+      void'(model::host_map(lpid, page, model::new_rpn(), 2'(range)));
+      pages.push_back(page);
+      while (model::group_has_room(lpid, page)) begin
+        page = model::new_gppn(lpid, -1, int'(group));
+        void'(model::host_map(lpid, page, model::new_rpn(), 2'(range)));
+        pages.push_back(page);
+      end
+    end
+    foreach (pages[i])
+      run_one(host_only(lpid, pages[i]), got);
+
+    reads_before = u_l2.reads;
+    foreach (pages[i]) begin
+      run_one(host_only(lpid, pages[i]), got);
+      if (last_latency != 6)
+        model::fail($sformatf("full group: page %h took %0d cycles (6)", pages[i], last_latency));
+    end
+    if (u_l2.reads != reads_before)
+      model::fail($sformatf("full group: %0d L2 reads for pages that were cached", u_l2.reads - reads_before));
+
+    core_reset_pulse();
+    foreach (pages[i])
+      model::host_remap(lpid, pages[i], model::new_rpn(), 2'(i));
+    reads_before = u_l2.reads;
+    foreach (pages[i])
+      run_one(host_only(lpid, pages[i]), got);
+    if (u_l2.reads - reads_before < 16)
+      model::fail($sformatf("full group: %0d group reads after a core reset (16 or more)", u_l2.reads - reads_before));
+    $display("INFO latency: %0d pages in 16 full groups hit, and missed after a core reset", pages.size());
   endtask
 
   // ==========================================================================
