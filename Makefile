@@ -80,7 +80,7 @@ place: floorplan
 	  "$(BUILD)/3_1_global_place.odb flow/settings.tcl flow/load.tcl flow/scan_chains.tcl flow/scan_stitch.tcl" \
 	  "$(OPENROAD) flow/scan_stitch.tcl"
 	@$(STAGE) detail_place $(BUILD)/3_2_placed.odb \
-	  "$(BUILD)/3_1_scan_chains.odb flow/settings.tcl flow/load.tcl flow/detail_place.tcl $(SDC_ALL)" \
+	  "$(BUILD)/3_1_scan_chains.odb flow/settings.tcl flow/load.tcl flow/scan_enable_tree.tcl flow/detail_place.tcl $(SDC_ALL)" \
 	  "$(OPENROAD) flow/detail_place.tcl"
 
 # Later stages take $(BUILD)/3_2_placed.odb from this target. Give it empty
@@ -159,7 +159,9 @@ global-route: cts
 	@$(STAGE) global_route $(BUILD)/5_1_grt.odb \
 	  "$(BUILD)/4_1_cts.odb flow/settings.tcl flow/load.tcl flow/global_route.tcl $(SDC_FLOW)" \
 	  "$(OPENROAD) flow/global_route.tcl"
-	$(call corner_reports,grt,$(BUILD)/5_1_grt.odb,global_route.tcl)
+	@for corner in $(CORNERS); do \
+	  grep -E "^(worst|tns)" $(BUILD)/reports/grt_$$corner.txt | sed "s/^/grt $$corner: /"; \
+	done
 
 .PHONY: route
 route: global-route

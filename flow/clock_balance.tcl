@@ -128,6 +128,8 @@ proc delay_leaf {driver index} {
 
 set leaves [core_clk_leaves]
 set_propagated_clock [all_clocks]
+set_placement_padding -global -left 1 -right 1
+detailed_placement
 set inserted 0
 set resized 0
 for {set round 1} {$round <= $balance_rounds} {incr round} {
@@ -174,5 +176,11 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
   if {!$changed} {
     break
   }
+
+  # A new buffer stands on its driver until legalised. Left to the repair
+  # session, legalisation moved balance buffers up to 23 um in the bank and
+  # put one gated leaf 100 ps late, so each round is legalised before the
+  # next one measures.
+  detailed_placement
 }
 puts "clock balance: $inserted buffers inserted, $resized drivers sized up"

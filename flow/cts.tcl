@@ -82,7 +82,7 @@ if {[info exists ::env(KMMU_CTS_STEP)] && $::env(KMMU_CTS_STEP) eq "repair"} {
 
   # The hold margin covers the fast corner's 50 ps hold at every macro input
   # with room for the extraction that follows routing.
-  repair_design
+  repair_design -slew_margin 20 -cap_margin 10
   repair_timing -setup -setup_margin 15 -repair_tns 100 -max_utilization 75
   repair_timing -hold -hold_margin 20 -setup_margin 0 -max_buffer_percent 30 -max_utilization 75
 

@@ -11,11 +11,20 @@ source $platform_dir/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # ------------------------------------------------------------------------------
+# Shift enable tree
+# ------------------------------------------------------------------------------
+
+source flow/scan_enable_tree.tcl
+
+# ------------------------------------------------------------------------------
 # Electrical repair
 # ------------------------------------------------------------------------------
 
+# Run 12's routed slew misses came from nets that passed here and at global
+# route: extraction read up to 18% more slew than either estimate (378 ps on
+# a 92-load BUFx10 net), so slew is repaired with a 20% margin.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 global_connect
 
 # ------------------------------------------------------------------------------

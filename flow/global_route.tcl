@@ -3,20 +3,13 @@
 # ==============================================================================
 
 # Repair sees the slow and the fast corner in one session, as in the tree
-# stage. A run with KMMU_CORNER reports the saved routing at that corner.
-set corners [expr {[info exists ::env(KMMU_CORNER)] ? $::env(KMMU_CORNER) : {slow fast}}]
-if {[llength $corners] > 1} {
-  define_corners {*}$corners
-}
+# stage, and the stage reports both from that session.
+set corners {slow fast}
+define_corners {*}$corners
 rename read_liberty read_liberty_corner
 proc read_liberty {file} {
   foreach corner $::corners {
-    set view [expr {$corner eq "fast" ? [string map {_SS_ _FF_} $file] : $file}]
-    if {[llength $::corners] > 1} {
-      read_liberty_corner -corner $corner $view
-    } else {
-      read_liberty_corner $view
-    }
+    read_liberty_corner -corner $corner [expr {$corner eq "fast" ? [string map {_SS_ _FF_} $file] : $file}]
   }
 }
 
@@ -38,33 +31,6 @@ proc route_setup {} {
   set_routing_layers -signal M2-$signal_layer_max -clock M5-$signal_layer_max
   set_global_routing_layer_adjustment M2-$signal_layer_max 0.25
   set_global_routing_layer_adjustment M2 0.5
-}
-
-# ------------------------------------------------------------------------------
-# Report at one corner
-# ------------------------------------------------------------------------------
-
-# Routing is rebuilt from the saved database, since the estimate from global
-# routes lives only in the session that made them.
-if {[llength $corners] == 1} {
-  read_db $output_db
-  set ::clock_tree_built 1
-  read_constraints $constraints
-  route_setup
-  global_route -allow_congestion
-  estimate_parasitics -global_routing
-
-  set report $build/reports/grt_$corners.txt
-  report_worst_slack -max > $report
-  report_tns -max >> $report
-  report_worst_slack -min >> $report
-  report_tns -min >> $report
-  report_clock_skew -setup >> $report
-  report_clock_skew -hold >> $report
-  report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $report
-  report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
-  puts [exec grep -E "^(worst|tns)" $report]
-  exit
 }
 
 # ------------------------------------------------------------------------------
@@ -92,12 +58,14 @@ report_tns -min
 # ------------------------------------------------------------------------------
 
 # Two rounds, because the first round's buffers and moves change the routes
-# that its estimate was taken from.
+# that its estimate was taken from. Run 12 came out of this stage with
+# +9.8 ps of hold and reached sign-off with +0.8 ps at FF, so hold is
+# repaired to 25 ps here to keep a margin through extraction.
 foreach round {1 2} {
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin 20 -cap_margin 10
   repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 75
-  repair_timing -hold -hold_margin 15 -setup_margin 0 -max_buffer_percent 30 -max_utilization 75
+  repair_timing -hold -hold_margin 25 -setup_margin 0 -max_buffer_percent 30 -max_utilization 75
   detailed_placement
   check_placement -verbose
   global_connect
@@ -112,5 +80,25 @@ foreach round {1 2} {
   report_tns -min
 }
 report_design_area
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+# The global routes and their estimate live only in this session: a later
+# session routes again from the saved database and reads other parasitics
+# (-163 against +2.6 ps of setup in run 12), so the reports are written here.
+foreach corner $corners {
+  set report $build/reports/grt_$corner.txt
+  report_worst_slack -max > $report
+  report_tns -max >> $report
+  report_worst_slack -min >> $report
+  report_tns -min >> $report
+  report_clock_skew -setup -scenes $corner >> $report
+  report_clock_skew -hold -scenes $corner >> $report
+  report_check_types -max_slew -max_capacitance -violators -scenes $corner >> $report
+  report_checks -path_delay max -scenes $corner -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $report
+  report_checks -path_delay min -scenes $corner -group_path_count 5 -digits 1 >> $report
+}
 
 write_db $output_db

@@ -4,7 +4,6 @@
 
 source flow/settings.tcl
 source $platform_dir/liberty_suppressions.tcl
-set_thread_count $threads
 set build $::env(KMMU_BUILD)
 
 foreach lef $lef_files {

@@ -24,3 +24,12 @@ set_case_analysis 0 [get_ports scan_mode]
 # from a half-period input budget to about 9,700 SE pins at 1.111 ns, would
 # only draw repair: it is a false path for setup, and keeps its hold check.
 set_false_path -setup -from [get_ports scan_en]
+
+# ------------------------------------------------------------------------------
+# Fanout
+# ------------------------------------------------------------------------------
+
+# Electrical repair builds a buffer tree by location for every net above 32
+# loads: the shift enable, the compare's page bits and the wide enables.
+# Single drivers of 90 loads left the slew limit after extraction (run 12).
+set_max_fanout 32 [current_design]
