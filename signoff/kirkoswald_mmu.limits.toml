@@ -121,3 +121,10 @@ max    = 9.0
 [[goal]]
 figure = "bench_host_hit_latency_cycles"
 max    = 7
+
+# Outline fixed at RTL freeze: 258.0 x 161.25 um = 41,602.5 um2, 1.6:1, 52%
+# utilization. The bounds are half a square micron either side.
+[[goal]]
+figure = "die_area_um2"
+min    = 41602.0
+max    = 41603.0
