@@ -34,13 +34,3 @@ set_input_delay  {*}$cfg_io -max 5000 $cfg_in
 set_input_delay  {*}$cfg_io -min 0    $cfg_in
 set_output_delay {*}$cfg_io -max 5000 $cfg_out
 set_output_delay {*}$cfg_io -min 0    $cfg_out
-
-# ------------------------------------------------------------------------------
-# Shift enable into the cfg chain
-# ------------------------------------------------------------------------------
-
-# scan_en also reaches the cfg_clk scan flops. The crossing bound of one
-# core_clk period in common.sdc is for functional data, whereas the tester
-# changes the enable half a scan period ahead of both clocks, so these paths
-# are held to the 10 ns shift period instead.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks cfg_clk]
