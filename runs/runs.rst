@@ -161,6 +161,24 @@ hold are at SS unless the record says otherwise; "ideal" means ideal clocks.
      - 0
      - --
      - --
+   * - 15 trial: flow changes on the old RTL
+     - 55dd889 RTL, flow of 9a77296 (6 threads)
+     - global route, first repair round
+     - -58.0 (SS)
+     - --
+     - -67.1 before repair (FF)
+     - --
+     - --
+     - --
+   * - 15 new RTL and grid, second pass
+     - 5939adf, 302918b, 9a77296
+     - global route, stopped before repair
+     - -0.8 (tree stage, SS)
+     - -1
+     - -21.2 (tree stage, FF)
+     - 489 (not converged)
+     - --
+     - --
 
 The records are the files named after each run in this folder.
 layout_placed.png is the placed block at commit 61addc5

@@ -11,25 +11,29 @@ cache).
 
 ![Final block at WALKS = 10, run 12](runs/layout_routed.png)
 
-The block is **not signed off**. The RTL is frozen at commit 59fdc83, and
+The block is **not signed off**. The RTL is frozen at commit 5939adf, and
 the outline at 258 x 161.25 um (41,602.5 um2), sized from the synthesized
-netlist at 52% utilization and 1.6:1. Run 12 rebuilt the block from the
-fixed clock tree stage through detailed routing, fill and GDS, without the
-ECO stage, and ran the whole `signoff` run on it: SIGNOFF OPEN, 25 checks
-pass, and slack, clocks and electrical stay open (section "Open"). The final
-netlist passes the bench, equivalence and the RTL comparison.
+netlist at 52% utilization and 1.6:1. The last whole `signoff` run is run
+12's, on the RTL of 59fdc83 and the grid of run 08: SIGNOFF OPEN, 25 checks
+pass, and slack, clocks and electrical stay open. Run 15 traced those misses,
+changed the RTL (two functional fixes and the late-input paths), the power
+grid (run 14) and the flow, and took the new design to global route, which
+did not converge. Its figures are in section "Run 15", and its record is
+`runs/15_closure_rtl_and_flow.rst`.
 
 ## Targets against measured results
 
 Each figure names the run that gave it and the commit it was made at.
 "Sign-off" figures come from `signoff run` on the final database of run 12
-(tree stage at 2b63b8c, routing at e5a0036, fill at 167a134 with `ECO=0`);
-figures that rest on the macros' typical-only timing views are estimates.
+(RTL 59fdc83, grid of run 08, tree stage at 2b63b8c, routing at e5a0036,
+fill at 167a134 with `ECO=0`), so they predate the RTL and grid of the
+present freeze; figures that rest on the macros' typical-only timing views
+are estimates. The bench rows were measured again on the present RTL.
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained rate, cycles per translation | 9.0 at most | 8.999 | sign-off bench, run 12 (RTL 59fdc83) |
-| Host-group hit latency, cycles | 7 at most | 6 | sign-off bench, run 12 |
+| Sustained rate, cycles per translation | 9.0 at most | 8.999 | sign-off bench, run 15 (RTL 5939adf) |
+| Host-group hit latency, cycles | 7 at most | 6 | sign-off bench, run 15 (RTL 5939adf) |
 | Setup, every mode and corner | 0 or better | -35.6 ps at SS in func and mbist (u_inv.inv_page[31] to u_walks.rsp_hold, 66 endpoints, TNS -0.51 ns); TT +143.8, FF +216.3; shift +825.6 at SS | sign-off, run 12, 167a134 |
 | Hold, every mode and corner | 0 or better | +0.8 ps (FF, func and shift); SS +4.4, TT +7.0 | sign-off, run 12, 167a134 |
 | Port registers' clock arrival | 55.6 ps from the mean | 70.6 (SS), 74.0 (TT), 77.8 ps (FF) | sign-off clocks, run 12 |
@@ -47,25 +51,52 @@ figures that rest on the macros' typical-only timing views are estimates.
 | Scan shift through every chain | pass | 17 of 17 chains on the final netlist | `make scan-shift`, run 12 |
 | Reset on the final netlist (four-state) | pass | pass | `make reset-x-netlist`, run 12 |
 | Memory BIST and bench on the final netlist | pass | gatesim 24 of 24 items on the final netlist | sign-off gatesim, run 12 |
-| Line and branch coverage over all bench runs | 90% | 3 of 3 coverage items pass (99.77% lines, 99.73% branches at run 05) | sign-off coverage, run 12 |
+| Line and branch coverage over all bench runs | 90% | 99.77% lines, 99.75% branches | sign-off coverage, run 15 (RTL 5939adf) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | sign-off mutants, run 15 (ed93c1c) |
 
 ## RTL freeze
 
-The RTL is frozen at commit 59fdc83. Later RTL changes need a reason from a
-report, a review finding or a failing test. The outline was fixed at the
-same point from the measured netlist (Kirkoswald-MMU specification, section
-14.1), and the power grid from the IR runs of run 08.
+The RTL was frozen at commit 59fdc83 and moved to 5939adf. Commit 50409a2
+fixes two faults that failing bench cases showed (review findings R18 and
+R19: a second core reset during the reload released the core with old
+values, and walks at one cache index could evict each other without bound).
+Commit 5939adf takes the port valids off wide enables and gives the walk
+table its own copy of the invalidation page, after run 12's routed timing and
+run 13's global route (R20 to R24). No cycle count changed. Later RTL changes
+need a reason from a report, a review finding or a failing test. The outline
+was fixed at the first freeze from the measured netlist (Kirkoswald-MMU
+specification, section 14.1). The grid is sized from the measured virus
+current (run 14).
+
+## Run 15
+
+The new RTL and grid, synthesized and placed at 5939adf and 302918b, with the
+tree and global route stages of the flow at 9a77296. These are flow figures
+at SS (setup) and FF (hold), not sign-off's.
+
+| Stage | Setup WNS (ps) | Setup TNS (ps) | Hold (ps) | Remarks |
+|---|---|---|---|---|
+| detailed placement | -69.7 | -6,083 | -- | old RTL with the same flow: -72.7 / -46,830 |
+| tree stage, after repair | -0.8 | -0.8 | -21.2 | the hgc tag clock gate's subtree about 75 ps late |
+| global route | -- | -- | -- | stopped before repair: no convergence after 56 extra iterations; 489 overflow (433 on M6) in the walk contexts north-west of the bank, 915,279 um of wire against 798,291 in run 13 |
 
 ## Closed
 
 - Specification (`doc/spec.rst`), port and register description
   (`doc/interface.rst`), integration notes (`doc/integration.rst`) and the
-  project's review table (`doc/design_review.rst`, findings R1 to R17).
+  project's review table (`doc/design_review.rst`, findings R1 to R24).
 - Murphi models of the message protocol and of the lookup pipeline
   (`make model`, outside CI). See `doc/models.rst`.
 - Full RTL at WALKS = 10 (`rtl/`) and a self-checking bench (`tb/`). All
-  twelve runs pass. Mutation check: 29 of 30 mutants and 19 of 20 in control
-  logic caught (run 05). Coverage is in CI (`make coverage`).
+  twelve runs pass (16 of 16 bench items, run 15). The resets run sweeps a
+  second core reset over every cycle of the reload and of the handshake with
+  a register write at each point, and the counterexamples run holds walks at
+  one cache index to the specification's bound; both failed on the RTL of
+  55dd889 (`tests/cases/reload_race_second_reset.txt`). Mutation check: 26 of
+  30 and 16 of 20 in control logic caught (run 15). Coverage is in CI.
+- The power grid sized from the measured virus current with straps added in
+  the host-bank gaps (run 14), and the flow's IR analysis before routing
+  calibrated to sign-off's virus power (`make ir-placed`).
 - The fill order checker of finding R7 (`make r7-check`), bound into the
   lookup and run over every bench run, which fires on
   `tests/cases/r7_fill_bad.patch` (`make r7-check-bad`).
@@ -89,35 +120,45 @@ same point from the measured netlist (Kirkoswald-MMU specification, section
 - CI (`.ci/run`): validate, bench, mutants, coverage, r7-check,
   r7-check-bad, reset-x, reset-x-bad, place, early, check-floorplan,
   check-floorplan-bad, placed-scan-shift, placed-scan-shift-bad (14 of 14 on
-  a clean clone of commit 0c94df9).
+  a clean clone of commit 44c5637, with an empty HOME).
 
 ## Open
 
-Every open sign-off item stands in `signoff/pending` with its figure.
+Every open sign-off item stands in `signoff/pending` with its figure. None
+of the items below has been routed on the present RTL and grid.
 
-- The ECO stage was not run in run 12 (its whole-block reroute takes about
-  2 hours). Its new long-wire split and setup repair (b678887) were tried
-  on run 11's routed database up to the reroute only (-45.9 to +6.4 ps in
-  its own session). Setup at SS is -35.6 ps and 122 signal pins exceed the
-  320 ps slew limit without it.
-- Clock tree: skew 105 to 112 ps against 80, port registers up to 77.8 ps
-  from the mean against 55.6, clock-pin slew 100.0 ps at TT against 60. The
-  tree stage now builds 16-sink leaves, copies upper tree drivers for far
-  loads and balances mixed leaves (8b49907); in run 13, by placement
-  estimate, that gave 56/43/50 ps of skew, port registers within 26 ps and
-  55.6 ps of TT clock-pin slew. In the flow its global route read -67.4 ps
-  setup at SS (run 12: +2.6) and +14.0 ps hold; the cause is not traced,
-  and it has not been routed.
-- The ECO stage reroutes the whole block: the router did not keep the
-  untouched nets' wires (run 11).
-- The global route stage's report sessions rebuild routes from the saved
-  guides and read far worse than the stage itself (-163 against +2.6 ps in
-  run 12); they are not a measure of the stage.
-- Residual weaknesses: a second core reset while a reload transfer is in
-  flight, with a register write during it, can release the core with old
-  values; two walks whose groups share a cache index can keep evicting each
-  other; a host invalidation does not clear the PWC; the R7 checker runs
-  outside sign-off's bench, which refuses a bind into the design.
+- Global route of the new RTL and grid does not converge (run 15): 489
+  overflow, mostly on M6, where the walk contexts meet the bank's
+  north-west rows, with 15% more wire than run 13. The cause is not traced.
+- Setup: run 12 missed by 35.6 ps at SS. The causes (port valids on wide
+  enables, the page compare's fan-out) are fixed in the RTL, and the tree
+  stage of run 15 reads -0.8 ps, but nothing is routed yet.
+- Clocks: run 12's skew was 105 to 112 ps against 80, port registers up to
+  77.8 ps from the mean against 55.6, clock-pin slew 100.0 ps at TT against
+  60. Run 15 measured the placement estimate against routing: each leaf comes
+  out 6 to 49 ps later routed, which adds about 40 ps of skew, so the tree
+  must balance within about 40 ps by estimate or be balanced again on
+  extracted arrivals. The hgc tag clock gate hangs on a register leaf and
+  its subtree arrives about 75 ps after the other leaves, which the balance
+  cannot pull in.
+- Signal slew: run 12 had 122 pins over 320 ps. Repair now keeps a 20% slew
+  margin and the flow SDC a fanout limit of 32; not yet routed.
+- Hold: repaired to 25 ps at global route to keep a margin through
+  extraction; not yet routed.
+- scan_en stays under case analysis in shift. Left free with the half-period
+  budget, its paths into the other domain's scan flops meet the crossing
+  bound of one core_clk period, and the locked limits allow no longer
+  set_max_delay; timing it against both clocks with the cross-domain
+  launches false leaves the crossings without a bound (run 15). Its
+  distribution is a planned tree of 481 buffers.
+- The ECO stage reroutes the whole block (about 2 hours; the router did not
+  keep the untouched nets' wires in run 11) and has not run since.
+- Residual weaknesses: a host invalidation does not clear the PWC; the R7
+  checker runs outside sign-off's bench, which refuses a bind into the
+  design; eight mutants survive (section 2 of run 15's record); the lowest
+  free walk's registers and the idle invalidation registers are clocked or
+  loaded in every cycle, whose power was not measured; the own fill compare
+  and walk_page have been timed only before routing.
 
 ## Tools
 
@@ -134,7 +175,7 @@ Icarus Verilog, KLayout, and rumur for `make model`.
 | `make timing` | placed timing at SS in each mode |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the project's floorplan and scan check |
-| `make ir-placed` | static IR drop of the placed grid from the bump array |
+| `make ir-placed` | static IR drop before routing on the tree database, scaled to sign-off's virus power |
 | `make model` | the Murphi models |
 | `make mutants` | sign-off's mutation check of the bench |
 | `make gds` | every stage through fill and the GDS, into `build/flow` |
