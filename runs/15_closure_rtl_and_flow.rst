@@ -75,7 +75,7 @@ endpoints of run 12 and of this global route had the same shape: ports into
 the load selects of about 3,600 walk flops (miss_req_valid, miss_req_data[4]),
 l2_rsp_valid into the 256-bit beat register, inv_valid into the invalidation
 registers, and inv_page into about 60 compare loads a bit from the north
-strip. Commit 5939adf takes the port valids off those enables and gives the
+strip. Commit 61999d8 takes the port valids off those enables and gives the
 walk table its own copy of the page (review R20 to R24).
 
 3.2 Signal slew
@@ -176,7 +176,7 @@ Its 7,047 hold buffers (against 1,267 in run 13) went to 4,265 shift paths
 5. The new RTL and grid
 =======================
 
-The first pass (RTL 5939adf, grid 302918b, 8 threads) placed at -69.7 ps and
+The first pass (RTL 61999d8, grid 302918b, 8 threads) placed at -69.7 ps and
 -6,083 ps TNS. Its tree stage ended at -93.3 ps setup and -70.1 ps hold: the
 hold repair stopped with RSZ-0064, on key_tag, behind the tag clock gate, 183
 ps later than its launch flop. The leaf balance had put two BUFx2 buffers on

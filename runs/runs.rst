@@ -171,7 +171,7 @@ hold are at SS unless the record says otherwise; "ideal" means ideal clocks.
      - --
      - --
    * - 15 new RTL and grid, second pass
-     - 5939adf, 302918b, 9a77296
+     - 61999d8, 302918b, 9a77296
      - global route, stopped before repair
      - -0.8 (tree stage, SS)
      - -1

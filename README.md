@@ -11,7 +11,7 @@ cache).
 
 ![Final block at WALKS = 10, run 12](runs/layout_routed.png)
 
-The block is **not signed off**. The RTL is frozen at commit 5939adf, and
+The block is **not signed off**. The RTL is frozen at commit 61999d8, and
 the outline at 258 x 161.25 um (41,602.5 um2), sized from the synthesized
 netlist at 52% utilization and 1.6:1. The last whole `signoff` run is run
 12's, on the RTL of 59fdc83 and the grid of run 08: SIGNOFF OPEN, 25 checks
@@ -32,8 +32,8 @@ are estimates. The bench rows were measured again on the present RTL.
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained rate, cycles per translation | 9.0 at most | 8.999 | sign-off bench, run 15 (RTL 5939adf) |
-| Host-group hit latency, cycles | 7 at most | 6 | sign-off bench, run 15 (RTL 5939adf) |
+| Sustained rate, cycles per translation | 9.0 at most | 8.999 | sign-off bench, run 15 (RTL 61999d8) |
+| Host-group hit latency, cycles | 7 at most | 6 | sign-off bench, run 15 (RTL 61999d8) |
 | Setup, every mode and corner | 0 or better | -35.6 ps at SS in func and mbist (u_inv.inv_page[31] to u_walks.rsp_hold, 66 endpoints, TNS -0.51 ns); TT +143.8, FF +216.3; shift +825.6 at SS | sign-off, run 12, 167a134 |
 | Hold, every mode and corner | 0 or better | +0.8 ps (FF, func and shift); SS +4.4, TT +7.0 | sign-off, run 12, 167a134 |
 | Port registers' clock arrival | 55.6 ps from the mean | 70.6 (SS), 74.0 (TT), 77.8 ps (FF) | sign-off clocks, run 12 |
@@ -51,16 +51,16 @@ are estimates. The bench rows were measured again on the present RTL.
 | Scan shift through every chain | pass | 17 of 17 chains on the final netlist | `make scan-shift`, run 12 |
 | Reset on the final netlist (four-state) | pass | pass | `make reset-x-netlist`, run 12 |
 | Memory BIST and bench on the final netlist | pass | gatesim 24 of 24 items on the final netlist | sign-off gatesim, run 12 |
-| Line and branch coverage over all bench runs | 90% | 99.77% lines, 99.75% branches | sign-off coverage, run 15 (RTL 5939adf) |
+| Line and branch coverage over all bench runs | 90% | 99.77% lines, 99.75% branches | sign-off coverage, run 15 (RTL 61999d8) |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | sign-off mutants, run 15 (ed93c1c) |
 
 ## RTL freeze
 
-The RTL was frozen at commit 59fdc83 and moved to 5939adf. Commit 50409a2
+The RTL was frozen at commit 59fdc83 and moved to 61999d8. Commit 50409a2
 fixes two faults that failing bench cases showed (review findings R18 and
 R19: a second core reset during the reload released the core with old
 values, and walks at one cache index could evict each other without bound).
-Commit 5939adf takes the port valids off wide enables and gives the walk
+Commit 61999d8 takes the port valids off wide enables and gives the walk
 table its own copy of the invalidation page, after run 12's routed timing and
 run 13's global route (R20 to R24). No cycle count changed. Later RTL changes
 need a reason from a report, a review finding or a failing test. The outline
@@ -70,7 +70,7 @@ current (run 14).
 
 ## Run 15
 
-The new RTL and grid, synthesized and placed at 5939adf and 302918b, with the
+The new RTL and grid, synthesized and placed at 61999d8 and 302918b, with the
 tree and global route stages of the flow at 9a77296. These are flow figures
 at SS (setup) and FF (hold), not sign-off's.
 
