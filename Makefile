@@ -194,14 +194,56 @@ gds: fill
 	  "$(BUILD)/6_final.odb flow/gds.py" \
 	  "klayout -zz -rd build=$(BUILD) -r flow/gds.py"
 
-# Abstract, netlist, parasitics and a timing model for each corner
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+VIEWS = $(BUILD)/views
+VIEW_FILES = kirkoswald_mmu.gds kirkoswald_mmu.lef kirkoswald_mmu.v kirkoswald_mmu.physical.v kirkoswald_mmu.spef \
+  $(foreach corner,SS TT FF,kirkoswald_mmu.$(corner).lib kirkoswald_mmu.$(corner).ports.txt) \
+  $(foreach mode,func mbist shift,kirkoswald_mmu.$(mode).sdc)
+
+# The slow corner's session extracts the SPEF, writes the abstract and the
+# netlists, and the typical and fast corners read its SPEF. Each model is
+# then held to the block's own port timing by views_table.py.
 .PHONY: views
-views: fill
-	@for corner in SS TT FF; do \
-	  $(STAGE) views_$$corner $(BUILD)/views/kirkoswald_mmu.$$corner.lib \
-	    "$(BUILD)/6_final.odb flow/settings.tcl flow/load.tcl flow/views.tcl flow/sdc/func.sdc" \
+views: gds
+	@$(STAGE) views_SS $(VIEWS)/kirkoswald_mmu.SS.lib \
+	  "$(BUILD)/6_final.odb flow/settings.tcl flow/load.tcl flow/views.tcl scripts/views_lef.tcl $(SDC_FUNC)" \
+	  "KMMU_CORNER=SS $(OPENROAD) flow/views.tcl"
+	@for corner in TT FF; do \
+	  $(STAGE) views_$$corner $(VIEWS)/kirkoswald_mmu.$$corner.lib \
+	    "$(BUILD)/6_final.odb $(VIEWS)/kirkoswald_mmu.spef flow/settings.tcl flow/load.tcl flow/views.tcl $(SDC_FUNC)" \
 	    "KMMU_CORNER=$$corner $(OPENROAD) flow/views.tcl" || exit 1; \
 	done
+	@for mode in func mbist shift; do \
+	  $(STAGE) views_sdc_$$mode $(VIEWS)/kirkoswald_mmu.$$mode.sdc \
+	    "$(BUILD)/6_final.odb $(VIEWS)/kirkoswald_mmu.spef flow/settings.tcl flow/load.tcl scripts/views_sdc.tcl $(SDC_ALL)" \
+	    "KMMU_MODE=$$mode $(OPENROAD) scripts/views_sdc.tcl" || exit 1; \
+	done
+	@cp $(BUILD)/6_final.gds $(VIEWS)/kirkoswald_mmu.gds
+	@for corner in SS TT FF; do \
+	  python3 scripts/views_table.py --lib $(VIEWS)/kirkoswald_mmu.$$corner.lib \
+	    --ports $(VIEWS)/kirkoswald_mmu.$$corner.ports.txt > $(VIEWS)/kirkoswald_mmu.$$corner.ports.rst || exit 1; \
+	done
+	@cat $(VIEWS)/kirkoswald_mmu.SS.ports.rst
+	@for file in $(VIEW_FILES); do \
+	  [ -s $(VIEWS)/$$file ] || { echo "views: $(VIEWS)/$$file was not written"; exit 1; }; \
+	done
+	@echo "views: $(words $(VIEW_FILES)) files in $(VIEWS)"
+
+# The abstract and the timing models are committed in views/, and sign-off
+# compares them with the rebuilt ones. Run after make views.
+VIEWS_COMMITTED = kirkoswald_mmu.lef kirkoswald_mmu.SS.lib kirkoswald_mmu.TT.lib kirkoswald_mmu.FF.lib
+
+.PHONY: views-commit
+views-commit:
+	@mkdir -p views
+	@for file in $(VIEWS_COMMITTED); do \
+	  [ -s $(VIEWS)/$$file ] || { echo "views-commit: $(VIEWS)/$$file is missing; run make views"; exit 1; }; \
+	  cp $(VIEWS)/$$file views/$$file || exit 1; \
+	done
+	@echo "views-commit: $(VIEWS_COMMITTED) copied from $(VIEWS) into views/"
 
 # ------------------------------------------------------------------------------
 # Project checks

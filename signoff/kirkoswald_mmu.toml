@@ -150,3 +150,25 @@ reason = "core_clk levels of the handshakes, the status bits and the BIST acknow
 scheme = "qualified"
 from   = ["u_cfg.config_data", "u_cfg.count_data", "u_mbist.fail", "u_mbist.fail_map"]
 reason = "held data of four-phase handshakes, captured only while the synchronized request or acknowledge is high"
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# The abstract and the timing models committed in views/ (make views-commit)
+# must equal those that make views writes from the final layout.
+[[rebuilt]]
+committed = "views/kirkoswald_mmu.lef"
+built     = "build/flow/views/kirkoswald_mmu.lef"
+
+[[rebuilt]]
+committed = "views/kirkoswald_mmu.SS.lib"
+built     = "build/flow/views/kirkoswald_mmu.SS.lib"
+
+[[rebuilt]]
+committed = "views/kirkoswald_mmu.TT.lib"
+built     = "build/flow/views/kirkoswald_mmu.TT.lib"
+
+[[rebuilt]]
+committed = "views/kirkoswald_mmu.FF.lib"
+built     = "build/flow/views/kirkoswald_mmu.FF.lib"
