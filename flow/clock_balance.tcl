@@ -122,6 +122,62 @@ proc delay_leaf {driver index} {
   $buffer setPlacementStatus PLACED
 }
 
+# A gated branch hung on a register leaf adds its own levels after that
+# leaf, and no size step above the gate can pull it in. Its gate is moved
+# one level up the tree instead, onto the net that feeds its present driver.
+proc gate_above {net_name} {
+  set net [[ord::get_db_block] findNet $net_name]
+  for {set level 0} {$level < 8} {incr level} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master_name [[$driver getMaster] getName]
+    if {[string match ICG* $master_name]} {
+      return $driver
+    }
+    if {![string match BUF* $master_name]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# A move takes out about one stage (the parent driver and its wire), so it
+# is made only where the branch is late by most of that stage. A smaller
+# move would turn it early by more than it was late.
+proc lift_branch {inst pin_name late} {
+  set clock_pin [$inst findITerm $pin_name]
+  set driver ""
+  foreach iterm [[$clock_pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    return 0
+  }
+  set parent [[$driver findITerm A] getNet]
+  if {[llength [$parent getBTerms]]} {
+    return 0
+  }
+  set stage [expr {[get_property [get_pins [$inst getName]/$pin_name] arrival_max_rise]
+                   - [get_property [get_pins [$driver getName]/A] arrival_max_rise]}]
+  if {$late < 0.75 * $stage} {
+    return 0
+  }
+  $clock_pin disconnect
+  $clock_pin connect $parent
+  puts "clock balance: [$inst getName] moved from [[[$driver findITerm Y] getNet] getName] to [$parent getName]"
+  return 1
+}
+
 # ------------------------------------------------------------------------------
 # Rounds
 # ------------------------------------------------------------------------------
@@ -132,6 +188,7 @@ set_placement_padding -global -left 1 -right 1
 detailed_placement
 set inserted 0
 set resized 0
+set moved 0
 for {set round 1} {$round <= $balance_rounds} {incr round} {
   estimate_parasitics -$balance_parasitics
 
@@ -151,6 +208,7 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
     $round [dict size $leaves] $target [lindex $weighted 0] [lindex $weighted end]]
 
   set changed 0
+  set lifted {}
   dict for {net mean} $means {
     set driver [leaf_driver [pin_net_name [lindex [dict get $leaves $net] 0]]]
     if {$driver eq ""} {
@@ -161,6 +219,19 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
       incr inserted
       incr changed
     } elseif {$mean > $target + $balance_tolerance} {
+      set late [expr {$mean - $target}]
+      set gate [gate_above [pin_net_name [lindex [dict get $leaves $net] 0]]]
+      if {$gate ne "" && $late > 2 * $balance_tolerance} {
+        if {[dict exists $lifted [$gate getName]]} {
+          continue
+        }
+        if {[lift_branch $gate CLK $late]} {
+          dict set lifted [$gate getName] $round
+          incr moved
+          incr changed
+          continue
+        }
+      }
       for {set level 0} {$level < 4 && $driver ne ""} {incr level} {
         set size [lsearch $balance_sizes [[$driver getMaster] getName]]
         if {$size >= 0 && $size < [llength $balance_sizes] - 1} {
@@ -183,4 +254,4 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
   # next one measures.
   detailed_placement
 }
-puts "clock balance: $inserted buffers inserted, $resized drivers sized up"
+puts "clock balance: $inserted buffers inserted, $resized drivers sized up, $moved gates moved up"

@@ -17,6 +17,6 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # from placement, and removing them inside each pass cost minutes.
 remove_buffers
 buffer_ports
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
 
 write_db $build/3_1_global_place.odb

@@ -31,6 +31,11 @@ proc route_setup {} {
   set_routing_layers -signal M2-$signal_layer_max -clock M5-$signal_layer_max
   set_global_routing_layer_adjustment M2-$signal_layer_max 0.25
   set_global_routing_layer_adjustment M2 0.5
+
+  # Over the macros M6 is the only horizontal layer, and it overflowed there
+  # at 0.25 (run 16). Neither M6 nor M7 carries cell pins, and their supply
+  # straps already stand as blockages, so less of them is held back.
+  set_global_routing_layer_adjustment M6-M7 0.10
 }
 
 # ------------------------------------------------------------------------------
