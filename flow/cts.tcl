@@ -82,7 +82,12 @@ if {[info exists ::env(KMMU_CTS_STEP)] && $::env(KMMU_CTS_STEP) eq "repair"} {
 
   # The hold margin covers the fast corner's 50 ps hold at every macro input
   # with room for the extraction that follows routing.
+  # repair_design skips nets under case analysis, and scan_mode's inverter
+  # drove 120 um of wire at 592 ps (run 16, global route). Shift mode drives
+  # those nets, so they are repaired with the case lifted.
+  unset_case_analysis [get_ports scan_mode]
   repair_design -slew_margin 20 -cap_margin 10
+  set_case_analysis 0 [get_ports scan_mode]
   repair_timing -setup -setup_margin 15 -repair_tns 100 -max_utilization 75
   repair_timing -hold -hold_margin 20 -setup_margin 0 -max_buffer_percent 30 -max_utilization 75
 

@@ -24,7 +24,12 @@ source flow/scan_enable_tree.tcl
 # route: extraction read up to 18% more slew than either estimate (378 ps on
 # a 92-load BUFx10 net), so slew is repaired with a 20% margin.
 estimate_parasitics -placement
+# repair_design skips nets under case analysis, and scan_mode's inverter
+# drove 120 um of wire at 592 ps (run 16, global route). Shift mode drives
+# those nets, so they are repaired with the case lifted.
+unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 [get_ports scan_mode]
 global_connect
 
 # ------------------------------------------------------------------------------

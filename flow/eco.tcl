@@ -113,7 +113,16 @@ proc count_slew_violations {} {
   close $channel
   return [regexp -all {VIOLATED} $text]
 }
-puts "eco: [count_slew_violations] slew violations before repair"
+set slew_before [count_slew_violations]
+puts "eco: $slew_before slew violations before repair"
+
+# A routed block that meets setup, hold and slew goes to fill as it is,
+# since any change here routes the whole block again (about 2 hours).
+if {$slew_before == 0 && [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
+  puts "eco: routed database meets setup, hold and slew; nothing repaired"
+  write_db $output_db
+  exit
+}
 
 set before [instance_state]
 global_route -start_incremental
@@ -124,7 +133,12 @@ est::set_parasitics_src placement
 # routed database this split 351 long wires and took setup from -45.9 to
 # -34.3 ps before timing repair, although the resizer warns (RSZ-0065)
 # that wires under 151 um get slower.
+# repair_design skips nets under case analysis, and scan_mode's inverter
+# drove 120 um of wire at 592 ps (run 16, global route). Shift mode drives
+# those nets, so they are repaired with the case lifted.
+unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 100 -max_utilization 80
+set_case_analysis 0 [get_ports scan_mode]
 puts "eco: [count_slew_violations] slew violations after repair_design"
 report_worst_slack -max
 

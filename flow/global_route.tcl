@@ -68,7 +68,12 @@ report_tns -min
 # repaired to 25 ps here to keep a margin through extraction.
 foreach round {1 2} {
   global_route -start_incremental
+  # repair_design skips nets under case analysis, and scan_mode's inverter
+  # drove 120 um of wire at 592 ps (run 16, global route). Shift mode drives
+  # those nets, so they are repaired with the case lifted.
+  unset_case_analysis [get_ports scan_mode]
   repair_design -slew_margin 20 -cap_margin 10
+  set_case_analysis 0 [get_ports scan_mode]
   repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 75
   repair_timing -hold -hold_margin 25 -setup_margin 0 -max_buffer_percent 30 -max_utilization 75
   detailed_placement

@@ -15,11 +15,11 @@ The block is **not signed off**. The RTL is frozen at commit 61999d8, and
 the outline at 258 x 161.25 um (41,602.5 um2), sized from the synthesized
 netlist at 52% utilization and 1.6:1. The last whole `signoff` run is run
 12's, on the RTL of 59fdc83 and the grid of run 08: SIGNOFF OPEN, 25 checks
-pass, and slack, clocks and electrical stay open. Run 15 traced those misses,
-changed the RTL (two functional fixes and the late-input paths), the power
-grid (run 14) and the flow, and took the new design to global route, which
-did not converge. Its figures are in section "Run 15", and its record is
-`runs/15_closure_rtl_and_flow.rst`.
+pass, and slack, clocks and electrical stay open. Run 15 traced those misses
+and changed the RTL, the power grid (run 14) and the flow. Run 16 made global
+route converge on the new design and took it through detailed routing. Its
+figures are in section "Run 16", and its record is
+`runs/16_global_route_converges.rst`.
 
 ## Targets against measured results
 
@@ -68,17 +68,19 @@ was fixed at the first freeze from the measured netlist (Kirkoswald-MMU
 specification, section 14.1). The grid is sized from the measured virus
 current (run 14).
 
-## Run 15
+## Run 16
 
-The new RTL and grid, synthesized and placed at 61999d8 and 302918b, with the
-tree and global route stages of the flow at 9a77296. These are flow figures
-at SS (setup) and FF (hold), not sign-off's.
+The present RTL and grid (61999d8, 302918b), placed, built and globally
+routed with the flow of 0495a4c. These are the flow's own figures at SS
+(setup) and FF (hold), not sign-off's; run 15's are beside them.
 
 | Stage | Setup WNS (ps) | Setup TNS (ps) | Hold (ps) | Remarks |
 |---|---|---|---|---|
-| detailed placement | -69.7 | -6,083 | -- | old RTL with the same flow: -72.7 / -46,830 |
-| tree stage, after repair | -0.8 | -0.8 | -21.2 | the hgc tag clock gate's subtree about 75 ps late |
-| global route | -- | -- | -- | stopped before repair: no convergence after 56 extra iterations; 489 overflow (433 on M6) in the walk contexts north-west of the bank, 915,279 um of wire against 798,291 in run 13 |
+| detailed placement | -60.0 | -3,686 | -- | run 15: -69.7 / -6,083 |
+| tree stage, after repair | -0.46 | -0.46 | -3.16 | run 15: -0.8 / -21.2; leaf means 493.7 to 562.6 ps by estimate, 16 clock gates moved up |
+| global route, before repair | -104.1 | -25,367 | -36.5 | 0 overflow, 855,438 um of wire; run 15: 489 overflow, not converged |
+| global route, after two repair rounds | -35.9 | -380 | -8.7 | each round's gain is partly lost when its nets are routed again; 5 pins over the slew limit, all on scan_mode's inverter net |
+| detailed routing | -- | -- | -- | RUN16_ROUTE |
 
 ## Closed
 
@@ -127,9 +129,11 @@ at SS (setup) and FF (hold), not sign-off's.
 Every open sign-off item stands in `signoff/pending` with its figure. None
 of the items below has been routed on the present RTL and grid.
 
-- Global route of the new RTL and grid does not converge (run 15): 489
-  overflow, mostly on M6, where the walk contexts meet the bank's
-  north-west rows, with 15% more wire than run 13. The cause is not traced.
+- Global route converges since run 16 (10% of M6 and M7 held back in
+  place of 25%; the own-fill result buses of finding R19 raised the
+  horizontal demand over the bank's north-west rows, where M6 is the only
+  horizontal layer). Each repair round there loses its gain when its nets
+  are routed again: -35.9 ps at SS after two rounds.
 - Setup: run 12 missed by 35.6 ps at SS. The causes (port valids on wide
   enables, the page compare's fan-out) are fixed in the RTL, and the tree
   stage of run 15 reads -0.8 ps, but nothing is routed yet.
@@ -138,9 +142,10 @@ of the items below has been routed on the present RTL and grid.
   60. Run 15 measured the placement estimate against routing: each leaf comes
   out 6 to 49 ps later routed, which adds about 40 ps of skew, so the tree
   must balance within about 40 ps by estimate or be balanced again on
-  extracted arrivals. The hgc tag clock gate hangs on a register leaf and
-  its subtree arrives about 75 ps after the other leaves, which the balance
-  cannot pull in.
+  extracted arrivals. Since run 16 the balance moves a late clock gate one level
+  up the tree (the hgc tag gate's subtree was 75 ps late). Its leaf means
+  span 493.7 to 562.6 ps by estimate; the late ones are under far-load
+  copies in the west band, whose input wire takes 110 ps.
 - Signal slew: run 12 had 122 pins over 320 ps. Repair now keeps a 20% slew
   margin and the flow SDC a fanout limit of 32; not yet routed.
 - Hold: repaired to 25 ps at global route to keep a margin through
@@ -151,8 +156,13 @@ of the items below has been routed on the present RTL and grid.
   set_max_delay; timing it against both clocks with the cross-domain
   launches false leaves the crossings without a bound (run 15). Its
   distribution is a planned tree of 481 buffers.
-- The ECO stage reroutes the whole block (about 2 hours; the router did not
-  keep the untouched nets' wires in run 11) and has not run since.
+- The ECO stage reroutes the whole block (about 2 hours) and has not run
+  since run 11. Two incremental variants (the touched nets alone, and with
+  every untouched net's guides cleared) reached about 909,000 router
+  violations at 30% of the first iteration on run 12's database (run 16).
+- Signal slew: scan_mode's inverter drives 120 um of wire at 592 ps at
+  global route (run 16). The flow SDC holds scan_mode at 0, so no repair
+  stage sees the net; shift mode drives it at sign-off.
 - Residual weaknesses: a host invalidation does not clear the PWC; the R7
   checker runs outside sign-off's bench, which refuses a bind into the
   design; eight mutants survive (section 2 of run 15's record); the lowest
