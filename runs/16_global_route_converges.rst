@@ -9,8 +9,10 @@ Run 15 took the present RTL (61999d8) and grid (302918b) to global route,
 which did not converge (489 overflow, 433 of it on M6), and its tree left
 the hgc tag clock gate's subtree about 75 ps late. This run traced the
 overflow, changed the global-route capacity and the leaf balance (commit
-0495a4c), and took the block through detailed routing. All stages ran on
-8 threads, detailed routing on 11.
+0495a4c), and routed the block in detail, which finished
+in 2 hours 13 minutes with no violation (section 6). All stages ran on 8
+threads, detailed routing on 11. Neither the ECO stage, fill nor sign-off
+was run.
 
 2. Cause of the overflow
 ========================
@@ -124,3 +126,27 @@ cleared as well. Both reached the detailed router's first iteration with
 The ECO stage now hands a routed database that already meets setup, hold
 and slew to fill unchanged, so the whole-block reroute is paid only for a
 residue. That branch has not run yet.
+
+6. Detailed routing
+===================
+
+The router cleared every violation in eight iterations (26,498, 5,166,
+4,060, 108, 3, 2, 2, 0), in 2 hours 13 minutes on 11 threads, with 743,500
+um of wire and 848,065 vias. The stage's own extraction and STA at SS read:
+
+.. code-block:: text
+
+   route slow: worst slack max -74.44
+   route slow: tns max -4222.61
+   route slow: worst slack min 4.99
+   route slow: tns min 0.00
+   route fast: worst slack min -20.38
+   route fast: tns min -259.97
+
+The worst setup path runs from u_lookup.res_walk[1] to
+u_walks.walks[8].gppn[33], launched at 570.4 ps and captured at 415.7 ps
+(clock network delay): 155 ps of skew between a free register leaf and a
+walk context's gated progress leaf, which the tree stage's estimate had put
+within 69 ps of each other. Hold at FF lost 12 ps from global route
+(-8.7 to -20.4 ps), so the repair margin of 25 ps did not survive. Sign-off
+was not run on this database.

@@ -179,6 +179,24 @@ hold are at SS unless the record says otherwise; "ideal" means ideal clocks.
      - 489 (not converged)
      - --
      - --
+   * - 16 global route converges
+     - 61999d8, 302918b, 0495a4c
+     - global route, two repair rounds
+     - -35.9
+     - -380
+     - -8.7 (FF)
+     - 0
+     - --
+     - 22,512 with the macros
+   * - 16 detailed routing
+     - 61999d8, 302918b, 0495a4c
+     - detailed routing (flow extraction)
+     - -74.4
+     - -4,223
+     - -20.4 (FF)
+     - --
+     - 0
+     - --
 
 The records are the files named after each run in this folder.
 layout_placed.png is the placed block at commit 61addc5

@@ -17,7 +17,8 @@ netlist at 52% utilization and 1.6:1. The last whole `signoff` run is run
 12's, on the RTL of 59fdc83 and the grid of run 08: SIGNOFF OPEN, 25 checks
 pass, and slack, clocks and electrical stay open. Run 15 traced those misses
 and changed the RTL, the power grid (run 14) and the flow. Run 16 made global
-route converge on the new design and took it through detailed routing. Its
+route converge on the new design and routed it with no router violation, at
+-74.4 ps of setup (flow extraction, SS). Its
 figures are in section "Run 16", and its record is
 `runs/16_global_route_converges.rst`.
 
@@ -70,8 +71,8 @@ current (run 14).
 
 ## Run 16
 
-The present RTL and grid (61999d8, 302918b), placed, built and globally
-routed with the flow of 0495a4c. These are the flow's own figures at SS
+The present RTL and grid (61999d8, 302918b), placed, built and routed with
+the flow of 0495a4c. The ECO stage, fill and sign-off were not run. These are the flow's own figures at SS
 (setup) and FF (hold), not sign-off's; run 15's are beside them.
 
 | Stage | Setup WNS (ps) | Setup TNS (ps) | Hold (ps) | Remarks |
@@ -80,7 +81,7 @@ routed with the flow of 0495a4c. These are the flow's own figures at SS
 | tree stage, after repair | -0.46 | -0.46 | -3.16 | run 15: -0.8 / -21.2; leaf means 493.7 to 562.6 ps by estimate, 16 clock gates moved up |
 | global route, before repair | -104.1 | -25,367 | -36.5 | 0 overflow, 855,438 um of wire; run 15: 489 overflow, not converged |
 | global route, after two repair rounds | -35.9 | -380 | -8.7 | each round's gain is partly lost when its nets are routed again; 5 pins over the slew limit, all on scan_mode's inverter net |
-| detailed routing | -- | -- | -- | RUN16_ROUTE |
+| detailed routing | -74.4 | -4,223 | -20.4 (FF), +5.0 (SS) | 0 router violations after 8 iterations (2 h 13 min, 11 threads); worst path res_walk[1] to walks[8].gppn[33] with 155 ps of skew between a free and a gated leaf |
 
 ## Closed
 
@@ -108,8 +109,18 @@ routed with the flow of 0495a4c. These are the flow's own figures at SS
   placement and ordered again by clock leaf after the tree, and a shift
   simulation through every chain (`scripts/scan_shift.sh`), which fails on
   five planted breaks (`tests/cases/scan_shift_bad.sh`).
-- Every flow stage from synthesis to GDS and the hand-off views, each saving
-  its database (`flow/`); `make signoff` runs them and the final checks.
+- Every flow stage from synthesis to GDS, each saving its database
+  (`flow/`); `make signoff` runs them and the final checks.
+- Hand-off views (`make views`): GDS, a LEF abstract with M1 to M7
+  obstructed, the keep-out's blockage and VDD and VSS on the M9 straps,
+  Liberty models at SS, TT and FF each written in a session of its own from
+  an SDC without a driving cell, both netlists, SPEF and each mode's SDC.
+  `scripts/views_table.py` holds every model's port arcs to the block's own
+  STA and fails on a missing or mismatched input. The LEF and models are
+  committed in `views/` and compared by sign-off's rebuilt check; the files
+  there now are placeholders from run 12's database (`views/README.rst`).
+  The integration notes (`doc/integration.rst`) are written as a datasheet;
+  their figures are run 12's and 14's until the release run.
 - Whole sign-off runs with `--record` (runs 11 and 12; `runs/signoff.csv`
   is run 12's), both workloads' IR maps, and the project's final checks on
   the final database: check-layout at three corners, scan shift, reset,
@@ -135,8 +146,10 @@ of the items below has been routed on the present RTL and grid.
   horizontal layer). Each repair round there loses its gain when its nets
   are routed again: -35.9 ps at SS after two rounds.
 - Setup: run 12 missed by 35.6 ps at SS. The causes (port valids on wide
-  enables, the page compare's fan-out) are fixed in the RTL, and the tree
-  stage of run 15 reads -0.8 ps, but nothing is routed yet.
+  enables, the page compare's fan-out) are fixed in the RTL. Routed in run
+  16, the flow's extraction reads -74.4 ps at SS (TNS -4.2 ns), and the
+  worst path carries 155 ps of skew between a free register leaf and a walk
+  context's gated leaf. The ECO stage and sign-off were not run on it.
 - Clocks: run 12's skew was 105 to 112 ps against 80, port registers up to
   77.8 ps from the mean against 55.6, clock-pin slew 100.0 ps at TT against
   60. Run 15 measured the placement estimate against routing: each leaf comes
@@ -148,8 +161,8 @@ of the items below has been routed on the present RTL and grid.
   copies in the west band, whose input wire takes 110 ps.
 - Signal slew: run 12 had 122 pins over 320 ps. Repair now keeps a 20% slew
   margin and the flow SDC a fanout limit of 32; not yet routed.
-- Hold: repaired to 25 ps at global route to keep a margin through
-  extraction; not yet routed.
+- Hold: repaired towards 25 ps at global route (-8.7 ps left), and -20.4 ps
+  at FF once routed (run 16, flow extraction).
 - scan_en stays under case analysis in shift. Left free with the half-period
   budget, its paths into the other domain's scan flops meet the crossing
   bound of one core_clk period, and the locked limits allow no longer
@@ -163,6 +176,14 @@ of the items below has been routed on the present RTL and grid.
 - Signal slew: scan_mode's inverter drives 120 um of wire at 592 ps at
   global route (run 16). The flow SDC holds scan_mode at 0, so no repair
   stage sees the net; shift mode drives it at sign-off.
+- Views: the committed abstract and models are placeholders from run 12's
+  database, so sign-off's rebuilt check fails on any newer database until
+  `make views-commit` runs on it.
+- Run time: a clean `make signoff` takes longer than the project's working
+  window. In run 16, global route took 100 minutes (two hold repair rounds of
+  about 50 and 20 minutes) and each early detailed-routing iteration about
+  half an hour on 11 threads; the ECO stage's whole-block reroute adds about
+  2 hours where a residue remains.
 - Residual weaknesses: a host invalidation does not clear the PWC; the R7
   checker runs outside sign-off's bench, which refuses a bind into the
   design; eight mutants survive (section 2 of run 15's record); the lowest
@@ -189,6 +210,8 @@ Icarus Verilog, KLayout, and rumur for `make model`.
 | `make model` | the Murphi models |
 | `make mutants` | sign-off's mutation check of the bench |
 | `make gds` | every stage through fill and the GDS, into `build/flow` |
+| `make views` | the hand-off views from the final database, into `build/flow/views` |
+| `make views-commit` | copies the LEF and the three Liberty models into `views/` |
 | `make gds ECO=0` | the same without the ECO stage: fill takes the routed database (run 12) |
 | `make signoff` | `make gds`, the whole sign-off run with `--record`, and the project's final checks |
 | `make check-layout` | the project's checks of the final layout at SS, TT and FF |
