@@ -147,6 +147,12 @@ The worst setup path runs from u_lookup.res_walk[1] to
 u_walks.walks[8].gppn[33], launched at 570.4 ps and captured at 415.7 ps
 (clock network delay): 155 ps of skew between a free register leaf and a
 walk context's gated progress leaf, which the tree stage's estimate had put
-within 69 ps of each other. Hold at FF lost 12 ps from global route
+within 69 ps of each other. On the routed database with the stage's SPEF
+the register leaves' mean arrivals span 443.1 to 579.7 ps at SS (136 ps).
+The late end is again the west band's far-load copies (clock_split_50 and
+51, whose input stage takes 124 to 132 ps routed), and the early end is
+free leaves under clkbuf_5_7_0_core_clk_regs (443 to 445 ps) and the
+progress leaves of walks 7 and 8 (447 to 449 ps), about 50 ps earlier than
+the estimate's earliest leaf. Hold at FF lost 12 ps from global route
 (-8.7 to -20.4 ps), so the repair margin of 25 ps did not survive. Sign-off
 was not run on this database.

@@ -148,8 +148,8 @@ of the items below has been routed on the present RTL and grid.
 - Setup: run 12 missed by 35.6 ps at SS. The causes (port valids on wide
   enables, the page compare's fan-out) are fixed in the RTL. Routed in run
   16, the flow's extraction reads -74.4 ps at SS (TNS -4.2 ns), and the
-  worst path carries 155 ps of skew between a free register leaf and a walk
-  context's gated leaf. The ECO stage and sign-off were not run on it.
+  worst path carries 155 ps of skew, and the routed leaf means span 443.1
+  to 579.7 ps (late under the west band's far-load copies). The ECO stage and sign-off were not run on it.
 - Clocks: run 12's skew was 105 to 112 ps against 80, port registers up to
   77.8 ps from the mean against 55.6, clock-pin slew 100.0 ps at TT against
   60. Run 15 measured the placement estimate against routing: each leaf comes
