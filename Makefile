@@ -9,7 +9,7 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 WALKS     ?= 10
 THREADS   := 8
 # Detailed routing, alone on the machine, takes most of the cores
-ROUTE_THREADS := 11
+ROUTE_THREADS := 14
 
 ORFS_WORK   = $(BUILD)/orfs
 ORFS_RESULT = $(ORFS_WORK)/results/asap7/kirkoswald_mmu/base

@@ -270,6 +270,15 @@ call either, and the ECO stage's whole-block reroute stays. On gcd,
 Liberty set (also outside the routing session), so the edits were made by
 hand.
 
+Correction (run 18, section 2): the net count above is void. The test
+compared each net's wire by the strings that the Tcl binding returns for
+``getBBox`` and ``getLength``, which name a new pointer object at every
+call, so every net counted as changed whatever the router did. Compared by
+each wire's entry count and length, the router in a new session kept the
+wires of 394 of gcd's 431 routed nets after five added buffers (run 18,
+section 2). The second call in the routing session itself was not run
+again, so whether it routes incrementally is not known.
+
 6. Tree stage, global route, and the clock layers
 ==================================================
 
