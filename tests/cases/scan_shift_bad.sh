@@ -61,12 +61,26 @@ for match in instance_pattern.finditer(text):
     elif re.match(r"(BUF|HB\d)", master):
         buffer_of.setdefault(pins["A"], []).append(pins["Y"])
 
+# A QN net can feed functional buffers as well as the chain's next SI (a hold
+# buffer on the path, run 17's netlist), so the buffers are searched breadth
+# first for the nearest SI.
+def next_flop(net):
+    frontier = [net]
+    seen = set()
+    while frontier:
+        net = frontier.pop(0)
+        if net in si_of:
+            return si_of[net][0]
+        if net in seen:
+            continue
+        seen.add(net)
+        frontier.extend(buffer_of.get(net, []))
+    raise KeyError("no scan flop after net %s" % net)
+
 def flop_at(chain, position):
     net = "scan_in[%d]" % chain
     for step in range(position):
-        while net not in si_of:
-            net = buffer_of[net][0]
-        flop = si_of[net][0]
+        flop = next_flop(net)
         net = qn_of[flop]
     return flop
 
