@@ -233,14 +233,24 @@ hold are at SS unless the record says otherwise; "ideal" means ideal clocks.
      - 0 before repair
      - --
      - --
+   * - 18 run 17 routed and signed off
+     - 61999d8, 302918b, 5867803; sign-off afe19bf
+     - sign-off (ECO stage not run): SIGNOFF FAIL, 26 pass, clocks pass
+       but for its spent pending row
+     - -58.2
+     - -1,097
+     - -14.8 (SS), -13.0 (FF)
+     - --
+     - 0 router violations; drc, lvs pass
+     - 9,476.7
 
 The records are the files named after each run in this folder.
 layout_placed.png is the placed block at commit 61addc5
-(``flow/placed_png.py``), and layout_routed.png the filled block of run 16,
+(``flow/placed_png.py``), and layout_routed.png the filled block of run 18,
 drawn by the same script from 6_final.def. ir_virus_VDD.png,
 ir_virus_VSS.png, ir_sustained_VDD.png and ir_sustained_VSS.png are the
-static IR maps of both workloads in run 16 (``scripts/ir_map.py`` on
+static IR maps of both workloads in run 18 (``scripts/ir_map.py`` on
 sign-off's ir/NET.voltage.csv; white no drop, red the worst 2 um bin, the
 keep-out and the host bank's rows in blue, the worst instance crossed in
-black). signoff.csv holds the figures of run 16's whole sign-off run
+black). signoff.csv holds the figures of run 18's whole sign-off run
 (``--record``).

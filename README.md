@@ -9,54 +9,56 @@ pipeline issuing one lookup per cycle, and 11 SRAM macros (an eight-way
 host-group cache of 256 groups, its tag macro, and a 256-entry page-walk
 cache).
 
-![Routed block at WALKS = 10, run 16](runs/layout_routed.png)
+![Routed block at WALKS = 10, run 18](runs/layout_routed.png)
 
 The block is **not signed off**. The RTL is frozen at commit 61999d8, and
 the outline at 258 x 161.25 um (41,602.5 um2), sized from the synthesized
 netlist at 52% utilization and 1.6:1. The last whole `signoff` run is run
-16's, on the routed database of the present RTL and grid (61999d8, 302918b;
-flow of 0495a4c, ECO stage left out), run from commit ec71fe3: SIGNOFF
-FAIL, 24 checks pass, slack, clocks and electrical are open, and the
-rebuilt check fails because no views were built from that database. Its
-figures are in the table below and in section 7 of
-`runs/16_global_route_converges.rst`. Run 17 traced the clock tree's
-spread against its estimates, changed the tree (a feed for the west band's
-copies, clocks on M4 to M7) and took it through global route at commit
-f904f14: -50.4 ps of setup at SS and +22.8 ps of hold by the flow's
-estimate, not yet routed in detail
-(`runs/17_clock_estimate_and_tree_trials.rst`).
+18's: run 17's global route (RTL 61999d8, grid 302918b, tree of e2c8349
+with clocks on M4 to M7 from f904f14) routed in detail at commit 5867803,
+filled with the ECO stage left out, and signed off from commit afe19bf:
+SIGNOFF FAIL, 26 checks pass, slack and electrical are open, and clocks
+fails only on its pending row, which had nothing left to excuse and is now
+removed. Every clock item passes: port registers within 46.4 ps of the
+mean (limit 55.6), clock-pin slew 58.9 ps at TT (limit 60), and core_clk
+skew 68.5, 55.4 and 52.0 ps at SS, TT and FF by the layout check (limit
+80). Setup misses by 58.2 ps at SS, hold by 14.8 ps on two endpoints, and
+14 pins are over the slew limit. Figures are in the table below and in
+`runs/18_run17_routed_and_eco_routing.rst`.
 
 ## Targets against measured results
 
 Each figure names the run that gave it and the commit it was made at.
-"Sign-off, run 16" figures come from `signoff run --record` on run 16's
-filled database (RTL 61999d8, grid 302918b, flow of 0495a4c with the ECO
-stage left out, fill and sign-off from commit ec71fe3). Figures that rest
-on the macros' typical-only timing views are estimates.
+"Sign-off, run 18" figures come from `signoff run --record` on run 18's
+filled database (run 17's placement, tree and global route on RTL 61999d8
+and grid 302918b, routed at 5867803 with the ECO stage left out; fill,
+views and sign-off from commit afe19bf). Figures that rest on the macros'
+typical-only timing views are estimates.
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained rate, cycles per translation | 9.0 at most | 8.999 | sign-off bench, run 16 (RTL 61999d8) |
-| Host-group hit latency, cycles | 7 at most | 6 | sign-off bench, run 16 (RTL 61999d8) |
-| Setup, every mode and corner | 0 or better | -74.4 ps at SS in func and mbist (u_lookup.res_walk[1] to u_walks.walks[8].slot3[32], 320 endpoints, TNS -4.22 ns); TT +158.8, FF +243.2; shift +849.2 at SS | sign-off, run 16, ec71fe3 |
-| Hold, every mode and corner | 0 or better | -20.4 ps at FF in every mode (31 endpoints, TNS -0.26 ns); SS +5.0, TT +2.7 | sign-off, run 16, ec71fe3 |
-| Port registers' clock arrival | 55.6 ps from the mean | 102.8 (SS), 96.4 (TT), 95.1 ps (FF); 136 of 2,524 over | sign-off clocks, run 16 |
-| Clock-pin slew at TT | 60 ps | 79.2 ps, 4 pins over | sign-off clocks, run 16 |
-| Signal slew | 320 ps | 7 pins over at SS, 5 at TT, all on scan_mode's inverter net (597 ps), repaired in every stage since 37f80e7 | sign-off electrical, run 16 |
-| Port budgets (miss 445, L2 555, inv 500 ps, reg 4.5 ns) | in the SDC | sdc 33 of 33 items pass | sign-off, run 16 |
-| SLVT share of cells | 25% at most | 1.1% (741 of 69,340) | `check_layout.tcl` on run 16's database |
-| core_clk skew over registers and macro clock pins | 80 ps at most, each corner | not measured by `check_layout.tcl` on run 16 (four unloaded tree nets without parasitics; fixed in the flow since); 138.4 ps at SS by the flow's extraction; run 12: 112.1 (SS), 105.0 (TT), 108.2 ps (FF) | run 16 (flow extraction); `make check-layout`, run 12 |
-| Power, virus workload | estimate | 87.92 mW at SS | sign-off power, run 16 |
-| Static IR drop, virus workload | 2.4% at most | VDD 1.07% (6.71 mV at clkbuf_0_core_clk, x 144.1, y 87.8 um), VSS 1.08% (6.80 mV at clkbuf_5_7_0_core_clk_regs, x 122.0, y 29.2 um) | sign-off ir, run 16 |
-| Static IR drop, sustained workload | 2.4% at most | VDD 1.05% (6.60 mV at clkbuf_0_core_clk), VSS 0.99% (6.22 mV at pwc_data, x 34.6, y 40.8 um); 84.29 mW | sign-off power and ir with the sustained workload, run 16 |
-| Utilization outside the keep-out | 52% at the floorplan | 52.7% at the floorplan, 59.4% final (fillers left out) | `make check-floorplan` 1934164; `check_layout.tcl` on run 16's database |
-| Cell count | about 50,000 (limit 100,000 x 1.5) | 51,403 synthesized, 46,296 without buffers and ties | sign-off size, run 16 |
-| Routing | no violation | 0 router violations; sign-off routing, drc and lvs pass (lvs traces metal and vias to the cells' pins; the kit has no device deck) | run 16 |
-| Scan shift through every chain | pass | 17 of 17 chains on the final netlist | `scripts/scan_shift.sh` on run 16's netlist |
-| Reset on the final netlist (four-state) | pass | pass (1,265 samples, none unknown) | `scripts/reset_x_check.sh --netlist` on run 16's netlist |
-| Memory BIST and bench on the final netlist | pass | gatesim 24 of 24 items on the final netlist | sign-off gatesim, run 16 |
+| Sustained rate, cycles per translation | 9.0 at most | 8.999 | sign-off bench, run 18 (RTL 61999d8) |
+| Host-group hit latency, cycles | 7 at most | 6 | sign-off bench, run 18 (RTL 61999d8) |
+| Setup, every mode and corner | 0 or better | -58.2 ps at SS in func and mbist (u_l2.r1_id[0] to u_walks.miss_rsp_data[57], 85 endpoints, TNS -1.10 ns); TT +137.0, FF +218.3; shift +834.5 at SS | sign-off, run 18, afe19bf |
+| Hold, every mode and corner | 0 or better | -14.8 ps at SS, -11.8 at TT, -13.0 at FF in every mode, on 2 endpoints (miss_req_data[23] to u_walks.walks[9].ctx[6] and walks[4].ctx[6]) | sign-off, run 18, afe19bf |
+| Port registers' clock arrival | 55.6 ps from the mean | 46.4 (SS), 39.9 (TT), 36.5 ps (FF); 0 of 2,524 over | sign-off clocks, run 18 |
+| Clock-pin slew at TT | 60 ps | 58.9 ps (u_lookup.res_entry[14]), 0 of 10,038 pins over | sign-off clocks, run 18 |
+| Signal slew | 320 ps | 14 pins over at SS, 4 at TT, 5 at FF, on three nets driven by placement's repair buffers; worst place16492/A 379.9 ps at SS | sign-off electrical, run 18 |
+| Port budgets (miss 445, L2 555, inv 500 ps, reg 4.5 ns) | in the SDC | sdc 33 of 33 items pass | sign-off, run 18 |
+| SLVT share of cells | 25% at most | 0.8% (546 of 66,997) | `check_layout.tcl` on run 18's database |
+| core_clk skew over registers and macro clock pins | 80 ps at most, each corner | 68.5 (SS), 55.4 (TT), 52.0 ps (FF) over 9,803 sinks with the 11 macros | `check_layout.tcl` on run 18's database |
+| Power, virus workload | estimate | 87.85 mW at SS | sign-off power, run 18 |
+| Static IR drop, virus workload | 2.4% at most | VDD 1.00% (6.31 mV at u_lookup.u_pwc.pwc_tag.u_macro, x 38.5, y 87.2 um), VSS 1.12% (7.03 mV at clkbuf_5_7_0_core_clk_regs, x 121.8, y 29.2 um) | sign-off ir, run 18 |
+| Static IR drop, sustained workload | 2.4% at most | VDD 0.99% (6.25 mV at u_lookup.u_pwc.pwc_tag.u_macro), VSS 0.99% (6.23 mV at clkbuf_5_7_0_core_clk_regs); 84.23 mW | sign-off power and ir with the sustained workload, run 18 |
+| Utilization outside the keep-out | 52% at the floorplan | 52.7% at the floorplan, 58.9% final (fillers left out) | `make check-floorplan` 1934164; `check_layout.tcl` on run 18's database |
+| Cell count | about 50,000 (limit 100,000 x 1.5) | 51,403 synthesized, 46,296 without buffers and ties | sign-off size, run 18 |
+| Routing | no violation | 0 router violations; sign-off routing, drc and lvs pass (lvs traces metal and vias to the cells' pins; the kit has no device deck) | run 18 |
+| Scan shift through every chain | pass | 17 of 17 chains, 10,034 of 10,034 scan flops, on the final netlist | `scripts/scan_shift.sh` on run 18's netlist |
+| Reset on the final netlist (four-state) | pass | pass (1,265 samples, none unknown) | `scripts/reset_x_check.sh --netlist` on run 18's netlist |
+| Memory BIST and bench on the final netlist | pass | gatesim 24 of 24 items on the final netlist | sign-off gatesim, run 18 |
 | Line and branch coverage over all bench runs | 90% | 99.77% lines, 99.75% branches | sign-off coverage, run 15 (RTL 61999d8) |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | sign-off mutants, run 15 (ed93c1c) |
+| Timing models against the block's own STA (`make views`) | setup and hold within 1 ps, clock to output within 2% | setup and hold within 0.01 ps on every input; clock to output up to 37.8 ps below STA on 13 reg_rdata outputs at SS and TT, 14 at FF, whose output buffers sit away from their pins: `make views` fails | `make views` on run 18's database, afe19bf |
 
 ## RTL freeze
 
@@ -72,14 +74,15 @@ was fixed at the first freeze from the measured netlist (Kirkoswald-MMU
 specification, section 14.1). The grid is sized from the measured virus
 current (run 14).
 
-## Runs 16 and 17
+## Runs 16 to 18
 
 Run 16: the present RTL and grid (61999d8, 302918b), placed, built and
 routed with the flow of 0495a4c, then filled and signed off from ec71fe3
 with the ECO stage left out. Run 17: the same placement with the tree
 rules of 7ec2ebd and e2c8349, through global route, and again with clocks
-on M4 to M7 (f904f14). These are the flow's
-own figures at SS (setup) and FF (hold), not sign-off's.
+on M4 to M7 (f904f14). Run 18: run 17's last global route routed in
+detail at 5867803 (14 threads). These are the flow's own figures at SS
+(setup) and FF (hold), not sign-off's.
 
 | Stage | Setup WNS (ps) | Setup TNS (ps) | Hold (ps) | Remarks |
 |---|---|---|---|---|
@@ -93,6 +96,7 @@ own figures at SS (setup) and FF (hold), not sign-off's.
 | 17 global route (clocks on M5 to M7), after repair round 1 | -62.77 | -2,837 | -8.78 | round 2's incremental route left overflow and the stage stopped; such a round is now routed again in full |
 | 17 global route (clocks on M4 to M7), before repair | -109.99 | -15,730 | -22.77 | 0 overflow, 854,652 um of wire |
 | 17 global route (clocks on M4 to M7), after two repair rounds | -50.41 | -318 | +22.77 | worst path a port path (miss_rsp_ready to u_walks.miss_rsp_data[44]); clock pins 492.7 to 569.1 ps by the global-route estimate; 1 pin over the slew limit at SS (343 ps) |
+| 18 detailed routing of run 17 | -58.21 | -1,097 | -12.95 (FF), -14.83 (SS) | 0 router violations (1 h 24 min, 14 threads); sign-off -58.2 / -14.8 ps; core_clk skew 68.5 ps at SS by the layout check |
 
 ## Closed
 
@@ -128,90 +132,77 @@ own figures at SS (setup) and FF (hold), not sign-off's.
   an SDC without a driving cell, both netlists, SPEF and each mode's SDC.
   `scripts/views_table.py` holds every model's port arcs to the block's own
   STA and fails on a missing or mismatched input. The LEF and models are
-  committed in `views/` and compared by sign-off's rebuilt check; the files
-  there now are placeholders from run 12's database (`views/README.rst`).
-  The integration notes (`doc/integration.rst`) are written as a datasheet;
-  their figures are run 12's and 14's until the release run.
-- Whole sign-off runs with `--record` (runs 11, 12 and 16;
-  `runs/signoff.csv` is run 16's), both workloads' IR maps, and the
-  project's final checks on the final database: check-layout at three
-  corners, scan shift, reset, views, each bad-input variant failing as it
-  must (run 12, `runs/12_rebuild_fixed_reorder.rst`); on run 16's database
-  scan shift, the netlist reset check and every layout item but skew and
-  clock slew (section 7 of run 16's record).
+  committed in `views/` and compared by sign-off's rebuilt check, which
+  passes on run 18's database, whose models they are (`views/README.rst`);
+  on that database `views_table.py` fails on the reg_rdata clock-to-output
+  arcs (Open). The integration notes (`doc/integration.rst`) are written as
+  a datasheet with run 18's figures where it measured them.
+- Whole sign-off runs with `--record` (runs 11, 12, 16 and 18;
+  `runs/signoff.csv` is run 18's), both workloads' IR maps (run 18), and
+  the project's final checks on run 18's database: check-layout at three
+  corners, its planted faults, scan shift and its planted breaks, the
+  netlist reset check and its planted bug (section 1 of run 18's record).
+- Clocks (closed in run 18, after runs 13, 15, 16 and 17): every sign-off
+  clock item passes and core_clk skew is 68.5, 55.4 and 52.0 ps at SS, TT
+  and FF. The tree rules behind it: a feed buffer on the level-1 net for
+  the west band's register-tree copies, removal of tree buffers that clock
+  no register, and clocks routed on M4 to M7 (7ec2ebd, e2c8349, f904f14).
 - The floorplan check (`scripts/check_floorplan.tcl`) and the final layout
   check (`scripts/check_layout.tcl`: SLVT share, skew and clock slew per
   corner, keep-out, pins, macros), each failing on its planted faults.
 - CI (`.ci/run`): validate, bench, mutants, coverage, r7-check,
   r7-check-bad, reset-x, reset-x-bad, place, early, check-floorplan,
   check-floorplan-bad, placed-scan-shift, placed-scan-shift-bad (14 of 14 on
-  a clean clone of commit e2c8349, with an empty HOME).
+  a clean clone of commit 71f3820, with an empty HOME).
 
 ## Open
 
 Every open sign-off item stands in `signoff/pending` with its figure.
 
-- Clocks, the cause of most of what follows. Routed, run 16's register and
-  macro clock pins span 442.8 to 581.2 ps at SS (flow extraction), against
-  69 ps of leaf spread by the tree stage's estimate; sign-off puts port
-  registers up to 102.8 ps from the mean (limit 55.6). Run 17 measured
-  the estimates against extraction: the placement estimate is off by -52.7
-  to +29.9 ps a leaf (sd 13.7 ps) and no single wire model fixes that; the
-  global-route estimate follows with an sd of 8.6 ps. The late end is the
-  west band, fed through the central channel's zig-zag of tree nodes and
-  one net that routed 230 um round the bank's congested north-west rows
-  (89.5 ps of wire against 37.5 ps estimated); the early end is the free
-  leaves under clkbuf_5_7_0. Moving or bypassing that net's driver, and
-  balancing again on global-route parasitics, each made it worse and were
-  dropped. Feeding the west band's copies from one buffer at their
-  centroid on the level-1 net took the tree's pins from 105.4 to 82.9 ps
-  of spread by the global-route estimate (run 17), and is the flow's rule
-  now. The latest leaves were then gated walk-context branches behind short
-  clock-gate feed nets that global route detoured (clknet_1_0_0_core_clk:
-  37.2 ps of wire against 8.2 ps estimated); with M4 open to clocks beside
-  M6, run 17's tree spreads its clock pins over 66.2 ps by that estimate
-  (96.7 ps on M5 to M7), which is the flow's setting now, and over 76.4 ps
-  after global route's two repair rounds. Not yet routed in detail, so
-  whether skew comes under 80 ps is not known. Attempts so far:
-  runs 13, 15, 16 and 17.
-- Setup: -74.4 ps at SS (sign-off, run 16), on paths from free register
-  leaves to gated walk-context leaves launched 155 ps after the capture.
-  At global route each repair round loses its gain when its nets are
-  routed again (-35.9 ps after two rounds in run 16). Replayed in run 17,
-  legalisation cost 5.2 ps and the new routes of the changed nets about
-  75 ps (+10.0 to -65.7 ps). Not yet tried: a lower cell density under the
-  congested rows, or routing capacity held back there for repair.
-- Hold: -20.4 ps at FF (sign-off, run 16); repaired towards 25 ps at global
-  route (-8.7 ps left there).
-- Signal slew: the 7 pins over at SS in run 16 are all on scan_mode's
-  inverter net, repaired in every stage since 37f80e7; not yet routed.
-- The layout check could not measure core_clk skew on run 16: the leaf
-  balance had left four delay buffers without loads when it moved their
-  clock gates up, and their nets got no wire. The balance removes such
-  buffers now (run 17's tree), not yet routed.
-- Global route: in run 17 the second repair round's incremental route left
-  overflow after 46 hold buffers and the stage stopped; such a round is now
-  routed again in full (f904f14).
+- Setup: -58.2 ps at SS in func and mbist (sign-off, run 18; 85
+  endpoints, TNS -1.10 ns), on u_l2.r1_id[0] to u_walks.miss_rsp_data[57],
+  a path of 24 cells, 12 of them buffers, launched 62 ps after its capture
+  by the flow's extraction. Global route had ended at -50.4 ps. At global
+  route each repair round loses most of its gain when its nets are routed
+  again: replayed in run 17, legalisation cost 5.2 ps and the new routes of
+  the changed nets about 75 ps. Not yet tried: a lower cell density under
+  the bank's congested north-west rows, or routing capacity held back there
+  for repair.
+- Hold: -14.8 ps at SS, -11.8 at TT and -13.0 at FF on two endpoints, from
+  the input miss_req_data[23] into u_walks.walks[9].ctx[6] and
+  walks[4].ctx[6] (sign-off, run 18); global route had left +22.8 ps at FF.
+- Signal slew: 14 pins over 320 ps at SS, 4 at TT and 5 at FF (sign-off,
+  run 18), on three nets driven by placement's repair buffers (place16493,
+  place16207, place14097); the worst pin, place16492/A at 379.9 ps, was at
+  343 ps already at global route. Why the later stages' repair left them is
+  not yet traced.
+- Timing models: `make views` fails its own check on run 18's database.
+  The reg_rdata outputs' buffers sit away from their pins (reg_rdata[22]:
+  24.8 fF of wire, 35.1 ps of wire delay to the pin), and OpenSTA's
+  `write_timing_model` leaves that wire out, so the models' clock to output
+  is up to 37.8 ps below STA on 13 of those pins at SS and TT and 14 at FF.
+  The committed models are still that database's.
 - scan_en stays under case analysis in shift. Left free with the half-period
   budget, its paths into the other domain's scan flops meet the crossing
   bound of one core_clk period, and the locked limits allow no longer
   set_max_delay; timing it against both clocks with the cross-domain
   launches false leaves the crossings without a bound (run 15). Its
   distribution is a planned tree of 481 buffers.
-- The ECO stage reroutes the whole block (about 2 hours) and has not run
-  since run 11. Two incremental variants in a session of their own (the
-  touched nets alone, and with every untouched net's guides cleared)
-  reached about 909,000 router violations at 30% of the first iteration on
-  run 12's database (run 16). A second `detailed_route` in the routing
-  session itself routes the whole design again too (run 17, section 5).
-- Views: the committed abstract and models are placeholders from run 12's
-  database, so sign-off's rebuilt check fails on any newer database until
-  `make views` and `make views-commit` run on it.
+- The ECO stage reroutes the whole block and has not run since run 11.
+  In a new session the router keeps the wires of nets that have them and
+  routes the rest (run 18, section 2, on the flow scripts' gcd example:
+  394 of 431 nets kept after five added buffers; run 17's contrary count
+  was void). On this block it does not yet: with the incremental global
+  route left to the 1,552 nets that the repair touched (`-allow_congestion`,
+  unchanged cells locked in legalisation), the first routing iteration
+  still reached 1.23 million violations at 30% on run 16's database, and a
+  call with no edit at all stopped on a pin without access point
+  (DRT-1231). The cause is not found.
 - Run time: a clean `make signoff` takes longer than the project's working
-  window. In run 16, global route took 100 minutes (two hold repair rounds of
-  about 50 and 20 minutes), detailed routing 2 hours 13 minutes on 11
-  threads, and sign-off 43 minutes on 7 cores; the ECO stage's whole-block
-  reroute adds about 2 hours where a residue remains.
+  window. Global route took 52 to 100 minutes (runs 16 and 17), detailed
+  routing 1 hour 24 minutes on 14 threads (run 18; 32.4 GB, so no second
+  router may run beside it), and sign-off 46 minutes on 8 threads; the ECO
+  stage's whole-block reroute would add about as much as detailed routing.
 - Residual weaknesses: a host invalidation does not clear the PWC; the R7
   checker runs outside sign-off's bench, which refuses a bind into the
   design; eight mutants survive (section 2 of run 15's record); the lowest
