@@ -14,10 +14,11 @@ specification.
 
 The block is not signed off (section 11). Every figure below names the run
 that made it, in the numbering of the run records. The figures of record are
-run 12's, on the RTL of 59fdc83 and the grid of run 08. The block is being
-built again on the RTL of 61999d8 and the grid of run 14, and the release
-run's ``make signoff`` and ``make views`` will replace every figure marked
-"run 12" from its own final database.
+run 18's, on the RTL of 61999d8 and the grid of run 14. Run 18 is run 17's
+clock tree and global route (clocks on M4 to M7), routed in detail at commit
+5867803 with no router violation, then filled and streamed with the ECO stage
+left out. Its timing models were written by ``make views`` and its whole
+sign-off run was made from commit afe19bf.
 
 2. Outline, keep-out and pins
 =============================
@@ -87,18 +88,20 @@ so the block takes the whole 2.4%, from the bump pads to the cells. Drop in
 the package and in the bumps themselves belongs to the chip. The measured
 drop is below.
 
-===================================  ======================  =====================  =======================
-Workload, grid                       VDD                     VSS                    Source
-===================================  ======================  =====================  =======================
-virus, 83.47 mW, grid of run 08      0.77% (4.82 mV)         0.89% (5.60 mV)        sign-off ir, run 12
-sustained, 80.99 mW, grid of run 08  0.76% (4.78 mV)         0.80% (5.03 mV)        ``make ir-sustained``,
-                                                                                    run 12
-virus, grid of run 14 (present)      1.66% (10.50 mV)        1.68% (10.60 mV)       flow estimate before
-                                                                                    routing, run 14
-===================================  ======================  =====================  =======================
+======================  ================  ================  =================================
+Workload, power at SS   VDD               VSS               Source
+======================  ================  ================  =================================
+virus, 87.85 mW         1.00% (6.31 mV)   1.12% (7.03 mV)   sign-off power and ir, run 18
+sustained, 84.23 mW     0.99% (6.25 mV)   0.99% (6.23 mV)   sign-off power and ir with the
+                                                            sustained workload
+                                                            (``make ir-sustained``), run 18
+======================  ================  ================  =================================
 
-The grid of run 14 was thinned to a target of 1.6%, and sign-off has not
-measured it. The release run will give both workloads' drop on it.
+In both workloads the worst VDD drop is at the pwc_tag macro
+(u_lookup.u_pwc.pwc_tag.u_macro, x 38.5, y 87.2 um) and the worst VSS drop
+at the clock buffer clkbuf_5_7_0_core_clk_regs (x 121.8, y 29.2 um). The
+grid is run 14's, thinned to a target of 1.6%. The macros' power is an
+estimate, so both power figures and both drops are estimates too.
 
 4. Clocks
 =========
@@ -115,23 +118,25 @@ cfg_clk   100 MHz, asynchronous to core_clk, also 100 MHz in     north
 ========  =====================================================  =====
 
 Setup uncertainty of 30 ps and hold uncertainty of 8 ps are assumed inside
-the block. The insertion delay from each clock pin to the registers is given
-below, as the timing models state it (earliest and latest clock tree path,
-rising edge, written by ``make views`` from run 12's final database). The
-mean arrival over the registers is sign-off's (run 12). It counts the
-BUFx2_ASAP7_75t_R that the block's SDC puts on every input, the clock pins
-included, which the models leave out.
+the block. The insertion delay from each clock pin to the registers on run
+18's final database is given below. The earliest and latest clock tree paths
+(rising edge) and their spread are the timing models', written by ``make
+views``. The clock pin range is that of ``make check-layout`` over every
+register and macro clock pin, and the mean arrival over the registers is
+sign-off's, from its own extraction. Both count the BUFx2_ASAP7_75t_R that
+the block's SDC puts on every input, the clock pins included, which the
+models leave out.
 
-==========  ======  ==============  ============  ===========  ==================
-Clock       Corner  Earliest (ps)   Latest (ps)   Spread (ps)  Mean arrival (ps)
-==========  ======  ==============  ============  ===========  ==================
-core_clk    SS      350.0           476.4         126.4        414.5
-core_clk    TT      269.6           384.9         115.3        315.6
-core_clk    FF      220.1           335.5         115.4        259.4
-cfg_clk     SS      97.5            121.3         23.8         159.4
-cfg_clk     TT      75.6            93.0          17.4         113.1
-cfg_clk     FF      62.8            76.6          13.7         87.7
-==========  ======  ==============  ============  ===========  ==================
+==========  ======  =============  ===========  ===========  ===============  =================
+Clock       Corner  Earliest (ps)  Latest (ps)  Spread (ps)  Clock pins (ps)  Mean arrival (ps)
+==========  ======  =============  ===========  ===========  ===============  =================
+core_clk    SS      324.5          405.4        80.9         413.8 to 482.3   428.3
+core_clk    TT      249.3          313.9        64.6         300.2 to 355.6   310.5
+core_clk    FF      203.0          260.7        57.7         234.1 to 286.0   245.7
+cfg_clk     SS      107.7          116.2        8.5          171.0 to 175.4   170.4
+cfg_clk     TT      84.7           91.7         7.1          119.6 to 123.8   119.9
+cfg_clk     FF      70.8           77.1         6.2          92.2 to 96.3     92.9
+==========  ======  =============  ===========  ===========  ===============  =================
 
 The port budgets of section 6 count from the mean clock arrival at the
 block's registers, not from the clock pin. An input's external delay is the
@@ -140,13 +145,20 @@ arrival at the pin, and an output's is the time from the pin to the capturing
 edge, taken at the same register's clock. The core's flops that talk to the
 block must therefore be clocked at the block's mean arrival, and the core's
 tree balanced to the insertion delay above. The timing models carry the
-block's own clock tree paths, so a tree built against them does that.
+block's own clock tree paths, so a tree built against them does that. The
+mean arrivals above include the SDC's BUFx2_ASAP7_75t_R at the clock pin,
+whose place the core's own clock driver takes.
 
 The specification holds the core_clk registers on port paths within 5% of
-the period (55.6 ps) of the mean, and core_clk skew within 80 ps. In run 12
-the port registers stood up to 70.6 ps (SS), 74.0 ps (TT) and 77.8 ps (FF)
-from the mean, and the skew was 112.1, 105.0 and 108.2 ps, both open
-(section 11).
+the period (55.6 ps) of the mean and core_clk skew within 80 ps, and
+sign-off holds the slew at every register clock pin within 60 ps at TT. In
+run 18 the port registers stood up to 46.4 ps (SS), 39.9 ps (TT) and 36.5
+ps (FF) from the mean, with none of the 2,524 over, and the worst clock pin
+slew at TT was 58.9 ps (sign-off clocks). The core_clk skew over every
+register and macro clock pin was 68.5, 55.4 and 52.0 ps (``make
+check-layout``). All three limits are met. Inside the tree the slew reaches
+168.5 ps at SS at the input of clkbuf_0_core_clk (``make check-layout``),
+where no limit applies.
 
 5. Resets
 =========
@@ -178,7 +190,8 @@ cfg_rst_n   4 cfg_clk cycles (40 ns)    Returns the registers to their reset val
 
 No reset, alone or with the other, starts a BIST run. The outcome of each
 reset in each phase of the crossings is given in the Kirkoswald-MMU
-specification, section 13.2.
+specification, section 13.2. The four-state reset check passes on run 18's
+final netlist, with none of 1,265 samples of the control outputs unknown.
 
 6. Port timing
 ==============
@@ -210,32 +223,48 @@ from the clock pin. The worst figures of each interface at SS are below,
 beside STA of the block itself under the same conditions, and the worst
 slack against the budgets in the functional mode. The table is the output of
 ``scripts/views_table.py`` on the SS model and the port report of
-``make views``, on run 12's final database. Times are in ps, and outputs are
+``make views``, on run 18's final database. Times are in ps, and outputs are
 at 10 fF.
 
 =========================  ============  ==========  ======================  ====================  ===========  ============
 Interface                  Setup, model  Setup, STA  Clock to output, model  Clock to output, STA  Input slack  Output slack
 =========================  ============  ==========  ======================  ====================  ===========  ============
-miss request and response  179.6         179.6       632.5                   632.2                 -22.0        394.8
-L2 request and return      53.3          53.3        645.0                   644.8                 -5.1         271.6
-invalidation bus           49.8          49.8        635.4                   635.4                 23.8         336.5
-register port              481.8         481.8       318.7                   318.6                 4825.2       5253.5
+miss request and response  218.7         218.7       666.7                   666.6                 -20.8        308.0
+L2 request and return      44.2          44.2        619.3                   618.8                 48.6         248.2
+invalidation bus           0.6           0.6         531.7                   531.7                 149.8        394.7
+register port              429.5         429.5       353.1                   353.0                 4876.4       5218.8
 =========================  ============  ==========  ======================  ====================  ===========  ============
 
 Setup and hold agree with STA within 0.01 ps on every input of the four
-interfaces at every corner, and clock to output within 6.3 ps (about 1%) on
-every output. ``make views`` fails where a setup or hold arc differs by more
-than 1 ps, or a clock to output by more than 2%. The models' clock to output
-falls from SS to FF (miss ports 632.5, 486.1 and 403.4 ps at SS, TT and FF).
-The miss and L2 inputs miss their budgets at SS by up to 22.0 ps on run 12's
-database. Sign-off's setup report of run 12 holds the same paths
-(miss_req_data[4], -22.0 ps) under its open setup item (section 11).
+interfaces at every corner (run 18). Clock to output agrees within 2% on
+every output except 13 reg_rdata outputs at SS and TT and 14 at FF. On those
+the models' figure is mostly below STA, by up to 37.8 ps at SS
+(reg_rdata[22]), 24.6 ps at TT and 17.1 ps at FF, so the models are
+optimistic there. The output buffer of each such port is placed far from its
+pin. For reg_rdata[22] the BUFx2 output618 drives 34.8 fF, 24.8 fF of it
+wire, with a slew of 231 ps, and the wire adds 35.1 ps to the port.
+OpenSTA's write_timing_model leaves the delay of that wire out of the model.
+``make views`` fails where a setup or hold arc differs by more than 1 ps, or
+a clock to output by more than 2%, so it fails on run 18's database. The
+register port keeps 5,218.8 ps of output slack at SS, but a timing run on
+the models must allow for the missing wire delay on reg_rdata.
 
-The models' hold constraints at the pins are large, up to 302 ps at SS and
-192 ps at FF (inv_data, run 12's database), because the clock reaches the
-block's registers 220 to 476 ps after the pin. A core tree balanced to the models' insertion delay takes most
-of this away. The macros have only a typical Liberty view, so every arc that
-passes through a macro is an estimate.
+The models' clock to output falls from SS to FF (miss ports 666.7, 496.0
+and 396.5 ps at SS, TT and FF, run 18). The miss inputs miss their budget
+at SS by up to 20.8 ps on run 18's database (miss_req_data[4]), and every
+other input and output meets its budget at every corner. Sign-off's STA of
+run 18 gives the same path (miss_req_data[4] to u_walks.walks[0].gppn[26],
+-20.8 ps) under its open setup item (section 11).
+
+The models' hold constraints at the pins are large, up to 335.8 ps at SS
+and 206.3 ps at FF (miss_req_data[23], run 18), because the clock reaches
+the block's registers 203 to 405 ps after the pin (the models' tree paths at
+FF and SS). A core tree balanced to the models' insertion delay takes most of
+this away. With the budgets' minimum external delay of 0 ps, sign-off's hold
+check of run 18 fails on two paths from miss_req_data[23], by 14.8 ps at SS,
+11.8 ps at TT and 13.0 ps at FF (section 11). The macros have only a
+typical Liberty view, so every arc that passes through a macro is an
+estimate.
 
 7. Configuration
 ================
@@ -291,21 +320,21 @@ held low in function and BIST. The 17 chains are listed below. They
 are built of SDFHx1 flops, which invert from cell to cell, so a chain with
 an odd number of inversions gives its data back inverted at scan_out. The
 chains are stitched after global placement and ordered again by clock leaf
-after the clock tree, so the lengths below are run 12's (``make
+after the clock tree, so the lengths below are run 18's (``make
 scan-shift`` on its final netlist) and come with each netlist.
 
 ========================  ========  =====  =========
 Chains                    Clock     Flops  scan_out
 ========================  ========  =====  =========
-0, 5, 10                  core_clk  607    inverted
-1 to 4, 6 to 9, 11 to 15  core_clk  608    true
-16                        cfg_clk   245    inverted
+0, 8                      core_clk  611    inverted
+1 to 7, 9 to 15           core_clk  612    true
+16                        cfg_clk   244    true
 ========================  ========  =====  =========
 
-That is 9,970 scan flops. The two reset synchronizers are on no chain, and the
-macros are covered by BIST instead. The shift simulation passes through all
-17 chains of run 12's final netlist. Test patterns are not part of the
-hand-off.
+That is 10,034 scan flops. The two reset synchronizers are on no chain, and
+the macros are covered by BIST instead. The shift simulation passes through
+all 17 chains of run 18's final netlist in 772 shift cycles. Test patterns
+are not part of the hand-off.
 
 9.2 Memory BIST
 ---------------
@@ -339,8 +368,8 @@ A run takes the following steps:
 Every cached entry is invalid after a run. A reset during a run abandons it.
 BIST never starts from a reset alone, so a run interrupted by a reset, or a
 start written while the core domain was in reset, is repeated by writing start
-clear and then start set. BIST passes in simulation on run 12's final netlist
-(sign-off gatesim, 24 of 24 items).
+clear and then start set. BIST passes in simulation on run 18's final netlist
+(sign-off gatesim, 24 of 24 items, the mbist test among them).
 
 10. Hand-off views
 ==================
@@ -370,27 +399,35 @@ kirkoswald_mmu.CORNER.ports.rst    the table of section 6 at each corner        
 
 The abstract and the three timing models are also committed in ``views/``
 (``make views-commit``), and sign-off compares them with each rebuild. The
-committed files are placeholders written from run 12's final database by the
-present scripts. Sign-off's rebuilt check will fail on them until they are
-replaced from the release run's final database.
+committed models were written from run 18's final database. The abstract was
+written from run 12's, and the one rebuilt from run 18's is the same.
+Sign-off's rebuilt check of run 18 passes on all four files. ``make views``
+itself fails on run 18's database, because the models' clock to output on
+some reg_rdata outputs is more than 2% away from STA (section 6). The models
+were committed with that error.
 
 11. Not signed off
 ==================
 
-The block is not signed off. Run 12's whole sign-off run ended SIGNOFF OPEN
-with the items below open. The present RTL and grid have not been routed
-(run 15 reached global route, which did not converge), so none of them has
-been measured again.
+The block is not signed off. Run 18's whole sign-off run, made from commit
+afe19bf on its filled database, ended SIGNOFF FAIL, with 26 checks passed,
+slack and electrical open and clocks failed. Every measured item of the clocks
+check passes (24 of 25 items); the check failed only on the project's
+open-item entry for clocks, which had nothing left to excuse and has since
+been removed. The items below are open.
 
-- Setup misses by 35.6 ps at SS in func and mbist (66 endpoints), the miss
-  and L2 inputs of section 6 among them.
-- core_clk skew is 105.0 to 112.1 ps against 80, port registers stand up to
-  77.8 ps from the mean against 55.6, and clock-pin slew reaches 100.0 ps at
-  TT against 60.
-- 122 signal pins are over the 320 ps slew limit at SS.
-- The ECO stage has not run since run 11.
-- The grid of run 14 has no sign-off IR figure (section 3).
+- Setup misses by 58.2 ps at SS in func and mbist (85 of 21,359 endpoints
+  in func, 1.10 ns in all), the miss inputs of section 6 among them. TT
+  (+137.0 ps), FF (+218.3 ps) and shift (+834.5 ps at SS) meet it.
+- Hold misses in every mode by 14.8 ps at SS, 11.8 ps at TT and 13.0 ps at
+  FF, on two paths from miss_req_data[23] (section 6).
+- Signal slew is over the 320 ps limit on 14 pins at SS (worst 379.9 ps at
+  place16492/A), 4 at TT and 5 at FF.
+- ``make views`` fails its model check on run 18's database. The models'
+  clock to output on the register port is optimistic by up to 37.8 ps on
+  the reg_rdata outputs of section 6.
+- Run 18 was filled with the ECO stage left out, which has not run since
+  run 11.
 - Every figure that passes through a macro is an estimate, since the macros
-  have only a typical Liberty view.
-- The committed views are run 12's placeholders, and sign-off's rebuilt check
-  fails on them until the release run (section 10).
+  have only a typical Liberty view, and so are the power and IR figures of
+  section 3.

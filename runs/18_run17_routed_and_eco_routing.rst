@@ -143,7 +143,12 @@ What stays open:
 - Signal slew, 14 pins at SS on three nets driven by placement's repair
   buffers: place16493 (BUFx3, 7 loads), place16207 (BUFx5, 13 loads) and
   place14097 (BUFx5, 25 loads). Global route already put place16492/A at
-  343 ps. Why the later stages' repair left these nets is not yet traced.
+  343 ps. Each net spans 58 to 77 um in x and 14 to 43 um in y over the
+  north strip and the bank's north-west rows, with 29 to 40 fF of wire of
+  about 43 fF in all (``report_net`` on the views' SPEF: net16493 from
+  (20.0, 90.5) to (94.3, 133.4) um). Why global route's and the tree stage's repair left
+  them is not yet traced; the ECO stage's 100 um wire split would reach
+  them, but did not run.
 - ``make views`` fails its own model check on this database: 13 clock-to-
   output arcs at SS and TT, 14 at FF, all on reg_rdata outputs, where the
   model is up to 37.8 ps below STA. The output buffer of each such port sits
