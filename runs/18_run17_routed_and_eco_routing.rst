@@ -146,9 +146,15 @@ What stays open:
   343 ps. Each net spans 58 to 77 um in x and 14 to 43 um in y over the
   north strip and the bank's north-west rows, with 29 to 40 fF of wire of
   about 43 fF in all (``report_net`` on the views' SPEF: net16493 from
-  (20.0, 90.5) to (94.3, 133.4) um). Why global route's and the tree stage's repair left
-  them is not yet traced; the ECO stage's 100 um wire split would reach
-  them, but did not run.
+  (20.0, 90.5) to (94.3, 133.4) um). On run 17's global-route database
+  at the placement estimate, net16493 has 20.8 fF of wire and place16492/A
+  163.5 ps of slew; the global route of the stage's last repair round
+  already put the pin at 343 ps, and the slew repair of each round runs
+  before that round's new routes. So the likely cause is routes that
+  detour round the congested rows after the last slew repair, which no
+  later stage repairs while the ECO stage stays out (its 100 um wire split
+  would reach these nets). Not yet tried: a slew repair after the last
+  round's route.
 - ``make views`` fails its own model check on this database: 13 clock-to-
   output arcs at SS and TT, 14 at FF, all on reg_rdata outputs, where the
   model is up to 37.8 ps below STA. The output buffer of each such port sits
