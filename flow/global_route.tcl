@@ -101,6 +101,27 @@ foreach round {1 2} {
   report_worst_slack -min
   report_tns -min
 }
+# The slew repair of each round runs before that round's new routes, and
+# routes that detour round congested rows after it left 14 pins over the
+# limit in run 18 (net16493: 20.8 fF of wire by the placement estimate,
+# about 40 fF routed). A last slew repair reads the final routes.
+global_route -start_incremental
+unset_case_analysis [get_ports scan_mode]
+repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 [get_ports scan_mode]
+detailed_placement
+check_placement -verbose
+global_connect
+if {[catch {global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_slew.rpt} message]} {
+  puts "global route: the slew repair's incremental route left congestion ($message); routing in full"
+  global_route -congestion_iterations 50 -verbose -congestion_report_file $build/reports/grt_congestion_slew_full.rpt
+}
+estimate_parasitics -global_routing
+puts "global route: after the last slew repair"
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
 report_design_area
 
 # ------------------------------------------------------------------------------

@@ -265,3 +265,36 @@ threads, about 30 GB) was killed by the kernel's out-of-memory handler 23
 minutes in, while the ECO test above ran beside it on the 47 GB machine;
 the routing was started again alone on 14 threads (section 1). The
 block's detailed router is not to share the machine with a second one.
+
+3. A last slew repair at global route
+=====================================
+
+Section 1 traced the 14 slew pins to routes that detour after the last
+repair round's slew repair. The global-route stage now ends with one more
+slew repair on the final routes (``repair_design`` with the same margins
+and scan_mode's case lifted, legalisation, an incremental route, and the
+full route as fallback on overflow), commit after 5350778. Run from run
+17's tree database in a scratch folder on 8 threads with the stage's
+script, it repeated run 17's two rounds exactly and then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route, flow's estimate at SS
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold (ps)
+     - Slew pins over at SS
+   * - after two repair rounds (run 17)
+     - -50.41
+     - -317.6
+     - +22.77
+     - 1 (place16492/A, 343 ps)
+   * - after the last slew repair
+     - -50.41
+     - -267.3
+     - +22.77
+     - 0 (3 nets, 5 buffers)
+
+The stage took 60 minutes. Whether the routed block then meets the slew
+limit is not known: it was not routed in detail.

@@ -174,8 +174,10 @@ Every open sign-off item stands in `signoff/pending` with its figure.
 - Signal slew: 14 pins over 320 ps at SS, 4 at TT and 5 at FF (sign-off,
   run 18), on three nets driven by placement's repair buffers (place16493,
   place16207, place14097); the worst pin, place16492/A at 379.9 ps, was at
-  343 ps already at global route. Why the later stages' repair left them is
-  not yet traced.
+  343 ps already at global route: routes that detour after the last
+  repair round's slew repair. The global-route stage now ends with one more
+  slew repair (run 18, section 3: 0 pins over at global route, TNS -317.6
+  to -267.3 ps, WNS and hold unchanged); not yet routed in detail.
 - Timing models: `make views` fails its own check on run 18's database.
   The reg_rdata outputs' buffers sit away from their pins (reg_rdata[22]:
   24.8 fF of wire, 35.1 ps of wire delay to the pin), and OpenSTA's
