@@ -296,5 +296,5 @@ script, it repeated run 17's two rounds exactly and then:
      - +22.77
      - 0 (3 nets, 5 buffers)
 
-The stage took 60 minutes. Whether the routed block then meets the slew
+The stage took 56 minutes. Whether the routed block then meets the slew
 limit is not known: it was not routed in detail.
