@@ -71,6 +71,10 @@ set block [ord::get_db_block]
 # The kit has one extraction rule set, so both corners read the same SPEF.
 extract_parasitics -ext_model_file $rc_rules
 write_spef $build/5_2_route.spef
+# The estimator serves single nets only once it has estimated the whole
+# block (a crash in computeAverageCutResistance otherwise), so it does that
+# first, and the routed parasitics then replace its figures.
+estimate_parasitics -placement
 foreach corner $corners {
   read_spef -corner $corner $build/5_2_route.spef
 }
@@ -127,6 +131,32 @@ if {$slew_before == 0 && [sta::worst_slack -max] >= 0 && [sta::worst_slack -min]
 set before [instance_state]
 global_route -start_incremental
 est::set_parasitics_src placement
+
+# Port buffers go beside their pins (flow/port_buffers.tcl). The nets of
+# every cell that this or its legalisation moved get placement estimates in
+# place of their extracted parasitics, which no longer fit them.
+source flow/port_buffers.tcl
+place_port_buffers
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+set moved_nets {}
+dict for {name state} [instance_state] {
+  if {[dict get $before $name] eq $state} {
+    continue
+  }
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set moved_nets [$net getName] 1
+    }
+  }
+}
+foreach name [dict keys $moved_nets] {
+  est::estimate_parasitic_net [sta::find_net $name]
+}
+puts "eco: [dict size $moved_nets] nets of moved cells estimated again"
+report_worst_slack -max
+report_worst_slack -min
 # A signal wire's own delay matches a buffer's (about 30 ps at SS) at about
 # 100 um (32 ohm and 0.17 fF a micron). One 26-load net reached a far load
 # 217 ps after its driver, the worst setup path of run 11. On run 11's
@@ -144,7 +174,9 @@ report_worst_slack -max
 
 # Removing one of the new wire buffers stops setup repair with GRT-0703 (no
 # route segment reaches the pin), so buffers stay.
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 80 \
+# The margin is for the reroute below, which replaces every estimate: run
+# 18's global route read -50.4 ps and its detailed routing -58.2.
+repair_timing -setup -setup_margin 20 -repair_tns 100 -max_utilization 80 \
   -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 5 -max_utilization 80
 set_placement_padding -global -left 0 -right 0
