@@ -10,6 +10,9 @@ WALKS     ?= 10
 THREADS   := 8
 # Detailed routing, alone on the machine, takes most of the cores
 ROUTE_THREADS := 14
+# Lanes of make signoff beside the sign-off run's 8 threads
+IR_THREADS    := 4
+CHECK_THREADS := 3
 
 ORFS_WORK   = $(BUILD)/orfs
 ORFS_RESULT = $(ORFS_WORK)/results/asap7/kirkoswald_mmu/base
@@ -275,7 +278,7 @@ check-floorplan-bad: place
 # Final layout checks
 # ------------------------------------------------------------------------------
 
-CHECK_LAYOUT = KMMU_BUILD=$(BUILD) openroad -exit -no_init -threads $(THREADS) scripts/check_layout.tcl
+CHECK_LAYOUT = KMMU_BUILD=$(BUILD) openroad -exit -no_init -threads $(CHECK_THREADS) scripts/check_layout.tcl
 LAYOUT_CORNERS = SS TT FF
 
 # The slow corner extracts the routed layout into $(BUILD)/check_layout.spef,
@@ -414,24 +417,35 @@ signoff-run: gds
 	$(SIGNOFF) --record
 
 ir-sustained: gds
-	$(SIGNOFF) --only power,ir -D workload=test=sustained --out $(BUILD)/signoff_ir_sustained
+	signoff run signoff/kirkoswald_mmu.toml -j $(IR_THREADS) --only power,ir -D workload=test=sustained --out $(BUILD)/signoff_ir_sustained
 
 # Every stage from the netlist to GDS, the sign-off command and the project's
-# own checks of the final layout. Each step runs, and the target fails if
+# own checks of the final layout. The steps run in three lanes side by side,
+# which share the 15 cores: the sign-off run on 8 threads; the sustained IR
+# map on 4, then the views; and the project's checks on 3. Each step's output
+# is in $(BUILD)/logs/step_NAME.log, each step runs, and the target fails if
 # any of them failed.
+SIGNOFF_LANES = "signoff-run" "ir-sustained views" \
+  "check-layout check-layout-bad scan-shift scan-shift-bad reset-x-netlist reset-x-netlist-bad"
 SIGNOFF_STEPS = signoff-run ir-sustained views check-layout check-layout-bad scan-shift scan-shift-bad reset-x-netlist reset-x-netlist-bad
 
 .PHONY: signoff
 signoff: gds
-	@failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    echo "SIGNOFF STEP PASS $$step"; \
-	  else \
-	    echo "SIGNOFF STEP FAIL $$step"; failed=1; \
-	  fi; \
+	@mkdir -p $(BUILD)/logs; rm -f $(BUILD)/logs/signoff_failed; \
+	for lane in $(SIGNOFF_LANES); do \
+	  ( for step in $$lane; do \
+	      start=$$(date +%s); \
+	      if $(MAKE) --no-print-directory $$step > $(BUILD)/logs/step_$$step.log 2>&1; then \
+	        echo "SIGNOFF STEP PASS $$step ($$(( $$(date +%s) - start )) s)"; \
+	      else \
+	        tail -n 20 $(BUILD)/logs/step_$$step.log; \
+	        echo "SIGNOFF STEP FAIL $$step ($$(( $$(date +%s) - start )) s, log in $(BUILD)/logs/step_$$step.log)"; \
+	        touch $(BUILD)/logs/signoff_failed; \
+	      fi; \
+	    done ) & \
 	done; \
-	exit $$failed
+	wait; \
+	if [ -f $(BUILD)/logs/signoff_failed ]; then exit 1; fi
 
 .PHONY: model
 model:
