@@ -17,6 +17,14 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 source flow/scan_enable_tree.tcl
 
 # ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+
+# Set beside their pins ahead of repair and legalisation (flow/port_buffers.tcl)
+source flow/port_buffers.tcl
+place_port_buffers
+
+# ------------------------------------------------------------------------------
 # Electrical repair
 # ------------------------------------------------------------------------------
 
