@@ -421,13 +421,14 @@ ir-sustained: gds
 
 # Every stage from the netlist to GDS, the sign-off command and the project's
 # own checks of the final layout. The steps run in three lanes side by side,
-# which share the 15 cores: the sign-off run on 8 threads; the sustained IR
-# map on 4, then the views; and the project's checks on 3. Each step's output
-# is in $(BUILD)/logs/step_NAME.log, each step runs, and the target fails if
-# any of them failed.
-SIGNOFF_LANES = "signoff-run" "ir-sustained views" \
+# which share the 15 cores: the views, then the sign-off run on 8 threads
+# (its rebuilt check compares the committed views with those just built);
+# the sustained IR map on 4; and the project's checks on 3. Each step's
+# output is in $(BUILD)/logs/step_NAME.log, each step runs, and the target
+# fails if any of them failed.
+SIGNOFF_LANES = "views signoff-run" "ir-sustained" \
   "check-layout check-layout-bad scan-shift scan-shift-bad reset-x-netlist reset-x-netlist-bad"
-SIGNOFF_STEPS = signoff-run ir-sustained views check-layout check-layout-bad scan-shift scan-shift-bad reset-x-netlist reset-x-netlist-bad
+SIGNOFF_STEPS = views signoff-run ir-sustained check-layout check-layout-bad scan-shift scan-shift-bad reset-x-netlist reset-x-netlist-bad
 
 .PHONY: signoff
 signoff: gds
