@@ -243,14 +243,25 @@ hold are at SS unless the record says otherwise; "ideal" means ideal clocks.
      - --
      - 0 router violations; drc, lvs pass
      - 9,476.7
+   * - 19 the last slew repair routed; ECO stage
+     - 61999d8, 302918b, de413f3; ECO da31a64; sign-off e6da571
+     - ECO stage (rerouted whole block, not used: setup -264.2, hold
+       -150.5 at FF); sign-off of the routed database (ECO=0): SIGNOFF
+       OPEN, 27 pass
+     - -65.7
+     - -1,148
+     - -11.7 (SS), -10.4 (FF)
+     - --
+     - 0 router violations; drc, lvs pass
+     - 9,477.9
 
 The records are the files named after each run in this folder.
 layout_placed.png is the placed block at commit 61addc5
-(``flow/placed_png.py``), and layout_routed.png the filled block of run 18,
-drawn by the same script from 6_final.def. ir_virus_VDD.png,
-ir_virus_VSS.png, ir_sustained_VDD.png and ir_sustained_VSS.png are the
-static IR maps of both workloads in run 18 (``scripts/ir_map.py`` on
-sign-off's ir/NET.voltage.csv; white no drop, red the worst 2 um bin, the
-keep-out and the host bank's rows in blue, the worst instance crossed in
-black). signoff.csv holds the figures of run 18's whole sign-off run
-(``--record``).
+(``flow/placed_png.py``), and layout_routed.png the filled block of run 19
+(ECO stage left out), drawn by the same script from 6_final.def.
+ir_virus_VDD.png, ir_virus_VSS.png, ir_sustained_VDD.png and
+ir_sustained_VSS.png are the static IR maps of both workloads in run 19
+(``scripts/ir_map.py`` on sign-off's ir/NET.voltage.csv; white no drop, red
+the worst 2 um bin, the keep-out and the host bank's rows in blue, the worst
+instance crossed in black). signoff.csv holds the figures of run 19's whole
+sign-off run (``--record``).
