@@ -23,7 +23,8 @@ de413f3.
 The global-route stage of de413f3 on run 17's tree database is run 18's
 section 3 trial (8 threads, 56 minutes), copied into the build as the
 stage's result, since its inputs are the same files. Detailed routing
-(``make route``, 14 threads, alone on the machine): 1 hour 15 minutes,
+(``make route``, 14 threads, with a CI run beside it at low priority
+for its first half hour): 1 hour 15 minutes,
 32.7 GB at its peak, 0 violations, 740,519 um of wire and 829,422 vias.
 
 The flow's own extraction of each stage (``make route``'s and ``make
@@ -91,7 +92,7 @@ reroute. From the stage's log:
    eco: 4321 nets on changed instances
    eco: wires of 64463 nets removed
 
-The repair's own estimate ended at +20.1 ps of setup (with the margin)
+The repair's own estimate read +20.1 ps of setup in its last row
 and +10.9 ps of hold. Legalisation moved cells up to 36.7 um. The stage
 then routed the whole block again from its guides (14 threads, 1 hour 22
 minutes, 35.3 GB at its peak, 0 violations). The result is far worse than
@@ -116,8 +117,9 @@ databases kept in the build's cache):
   paths into that branch's registers.
 - Signal wires detour. The 100 um wire split put wire30235 (BUFx16f) at
   (63.8, 94.8) um to drive three loads up to (124.1, 126.6) um: about 92
-  um of half-perimeter, routed with 52.5 fF and 11.5 kohm, so that the
-  next stage's input arrives 339.9 ps later; the worst setup path
+  um of half-perimeter, routed with 52.5 fF and 11.5 kohm (summed over
+  its resistors), and the path's row of place15642, one of those loads,
+  takes 339.9 ps; the worst setup path
   (-264.2 ps) runs through it. On the routed input the whole five-load net
   it split had 48.6 fF.
 
