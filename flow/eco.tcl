@@ -93,13 +93,37 @@ report_tns -min
 # Repair
 # ------------------------------------------------------------------------------
 
-# Every instance's master and place, to find the nets that the repair touched
+# Every instance's master, place, orientation, to find the nets that the repair touched
+# and connections (a pin swap changes the last)
 proc instance_state {} {
   set state {}
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        lappend pins [[$iterm getMTerm] getName] [$net getName]
+      }
+    }
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
   }
   return $state
+}
+
+# Cells that drive a clock net: the tree's buffers and inverters
+proc clock_cells {} {
+  set cells {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend cells [$iterm getInst]
+      }
+    }
+  }
+  return [lsort -unique $cells]
 }
 
 # Resizer moves that build a buffer tree from the global routes stop on
@@ -120,8 +144,7 @@ proc count_slew_violations {} {
 set slew_before [count_slew_violations]
 puts "eco: $slew_before slew violations before repair"
 
-# A routed block that meets setup, hold and slew goes to fill as it is,
-# since any change here routes the whole block again (about 2 hours).
+# A routed block that meets setup, hold and slew goes to fill as it is.
 if {$slew_before == 0 && [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
   puts "eco: routed database meets setup, hold and slew; nothing repaired"
   write_db $output_db
@@ -129,6 +152,16 @@ if {$slew_before == 0 && [sta::worst_slack -max] >= 0 && [sta::worst_slack -min]
 }
 
 set before [instance_state]
+# Legalisation moves the new and resized cells and their neighbours; the
+# clock tree's cells stay where the tree put them, so that its routes stand.
+set clock_locked {}
+foreach inst [clock_cells] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend clock_locked $inst
+  }
+}
+puts "eco: [llength $clock_locked] clock tree cells locked for legalisation"
 global_route -start_incremental
 est::set_parasitics_src placement
 
@@ -174,18 +207,22 @@ report_worst_slack -max
 
 # Removing one of the new wire buffers stops setup repair with GRT-0703 (no
 # route segment reaches the pin), so buffers stay.
-# The margin is for the reroute below, which replaces every estimate: run
-# 18's global route read -50.4 ps and its detailed routing -58.2.
+# The margin is for the routing of the changed nets below, whose estimates
+# the routes replace: run 18's global route read -50.4 ps and its detailed
+# routing -58.2.
 repair_timing -setup -setup_margin 20 -repair_tns 100 -max_utilization 80 \
   -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 5 -max_utilization 80
 set_placement_padding -global -left 0 -right 0
 detailed_placement
+foreach inst $clock_locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 global_connect
 set after [instance_state]
 
-# Nets on a new, resized or moved instance, counted for the record
+# Nets on a new, resized, moved or reconnected instance
 set touched {}
 dict for {name state} $after {
   if {[dict exists $before $name] && [dict get $before $name] eq $state} {
@@ -198,24 +235,72 @@ dict for {name state} $after {
     }
   }
 }
+# A removed instance's nets are on its former neighbours' pins
+dict for {name state} $before {
+  if {![dict exists $after $name]} {
+    foreach {mterm net_name} [lindex $state 3] {
+      set net [$block findNet $net_name]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched $net_name $net
+      }
+    }
+  }
+}
 puts "eco: [dict size $touched] nets on changed instances"
 
 global_route -end_incremental
 
-# With only the touched nets' wires removed, the detailed router took every
-# net from its guides again while the old wires stayed (track assignment
-# over all nets, 1,109,298 violations at 30% of the first iteration, run
-# 11). So every signal net's wires are removed and the whole block is
-# routed afresh from the guides, as in the routing stage.
-set removed 0
+# Only the touched nets lose their wires; every other net, the clock nets
+# among them, keeps its routed wires, and the detailed router connects the
+# touched nets among them. A whole-block reroute here (run 19) made a clock
+# branch 200 ps late and detoured signal wires. The router can stop early
+# with DRT-1231 (a pin without an access point) on a net that nothing
+# touched (run 18); that net's wires are then removed as well and the
+# routing starts again, up to three times.
+proc destroy_wires {nets} {
+  set removed 0
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr removed
+    }
+  }
+  return $removed
+}
+puts "eco: wires of [destroy_wires [dict values $touched]] touched nets removed"
+set unwired 0
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr removed
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unwired
   }
 }
-puts "eco: wires of $removed nets removed"
-detailed_route -output_drc $build/reports/eco_drc.rpt -save_guide_updates -verbose 1
+puts "eco: $unwired nets without wires before detailed routing"
+
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $build/reports/eco_drc.rpt -save_guide_updates -verbose 1} message]} {
+    break
+  }
+  puts "eco: detailed routing attempt $attempt stopped: $message"
+  set pins [regexp -all -inline {No access point for (\S+)} $message]
+  if {$attempt >= 3 || ![llength $pins]} {
+    error "eco: detailed routing failed: $message"
+  }
+  set nets {}
+  foreach {match pin} $pins {
+    set pin [string trimright $pin .]
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map [list "\[" "\\\[" "\]" "\\\]"] $pin]]
+    }
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  if {![llength $nets]} {
+    error "eco: detailed routing failed, and no net was found for $pins"
+  }
+  puts "eco: wires of [destroy_wires $nets] more nets removed"
+}
 
 check_supplies
 write_db $output_db

@@ -254,7 +254,7 @@ for repair there.
 Run 16's incremental variants read a routed database into a new session.
 Flows that repair after detailed routing call the router a second time in
 the session that routed, so that was tried too. On run 16's own
-global-route database it could not finish within this session's time on
+global-route database it could not finish in the time available on
 the cores left (the first detailed routing alone was still in its second
 iteration after 1 hour 40 minutes on 7 threads), so the mechanism was
 tried on the small gcd example that comes with the flow scripts for the

@@ -5,7 +5,7 @@ Run 18: run 17's global route routed in detail, and ECO routing
 Run 17 built the tree and global route on the present RTL and grid (61999d8,
 302918b) with the west band's feed and clocks on M4 to M7, and was not
 routed in detail. This run routes that database in detail with the flow of
-commit 05274ac, fills it and streams it, and runs sign-off and the
+commit 5867803 (05274ac's scripts on 14 threads), fills it and streams it, and runs sign-off and the
 project's checks on it (section 1). Section 2 tests, in scratch folders,
 whether the detailed router can route an ECO's changed nets alone.
 
