@@ -176,7 +176,7 @@ route: global-route
 .PHONY: eco
 eco: route
 	@$(STAGE) eco $(BUILD)/5_3_eco.odb \
-	  "$(BUILD)/5_2_route.odb flow/settings.tcl flow/load.tcl flow/eco.tcl flow/port_buffers.tcl $(SDC_FLOW)" \
+	  "$(BUILD)/5_2_route.odb flow/settings.tcl flow/load.tcl flow/eco.tcl $(SDC_FLOW)" \
 	  "KMMU_ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco.tcl"
 	$(call corner_reports,eco,$(BUILD)/5_3_eco.odb,eco.tcl)
 

@@ -93,8 +93,10 @@ report_tns -min
 # Repair
 # ------------------------------------------------------------------------------
 
-# Every instance's master, place, orientation, to find the nets that the repair touched
-# and connections (a pin swap changes the last)
+# Every instance's footprint, place, orientation and connections, to find
+# the nets that the repair touched. A threshold voltage swap keeps the
+# footprint, whose pins and obstructions are the same in the L, R and SL
+# libraries, so its nets keep their wires.
 proc instance_state {} {
   set state {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -105,7 +107,8 @@ proc instance_state {} {
         lappend pins [[$iterm getMTerm] getName] [$net getName]
       }
     }
-    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
+    regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} footprint
+    dict set state [$inst getName] [list $footprint [$inst getLocation] [$inst getOrient] $pins]
   }
   return $state
 }
@@ -165,42 +168,15 @@ puts "eco: [llength $clock_locked] clock tree cells locked for legalisation"
 global_route -start_incremental
 est::set_parasitics_src placement
 
-# Port buffers go beside their pins (flow/port_buffers.tcl). The nets of
-# every cell that this or its legalisation moved get placement estimates in
-# place of their extracted parasitics, which no longer fit them.
-source flow/port_buffers.tcl
-place_port_buffers
-set_placement_padding -global -left 0 -right 0
-detailed_placement
-set moved_nets {}
-dict for {name state} [instance_state] {
-  if {[dict get $before $name] eq $state} {
-    continue
-  }
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set moved_nets [$net getName] 1
-    }
-  }
-}
-foreach name [dict keys $moved_nets] {
-  est::estimate_parasitic_net [sta::find_net $name]
-}
-puts "eco: [dict size $moved_nets] nets of moved cells estimated again"
-report_worst_slack -max
-report_worst_slack -min
-# A signal wire's own delay matches a buffer's (about 30 ps at SS) at about
-# 100 um (32 ohm and 0.17 fF a micron). One 26-load net reached a far load
-# 217 ps after its driver, the worst setup path of run 11. On run 11's
-# routed database this split 351 long wires and took setup from -45.9 to
-# -34.3 ps before timing repair, although the resizer warns (RSZ-0065)
-# that wires under 151 um get slower.
+# Long wires are not split here (run 11 split 351 with -max_wire_length
+# 100): each split reroutes its nets, and 393 splits with the cells they
+# moved took 7,085 nets from their wires on run 20, where the router's first
+# iteration reached 998,947 violations at 30%.
 # repair_design skips nets under case analysis, and scan_mode's inverter
 # drove 120 um of wire at 592 ps (run 16, global route). Shift mode drives
 # those nets, so they are repaired with the case lifted.
 unset_case_analysis [get_ports scan_mode]
-repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 100 -max_utilization 80
+repair_design -slew_margin 10 -cap_margin 10 -max_utilization 80
 set_case_analysis 0 [get_ports scan_mode]
 puts "eco: [count_slew_violations] slew violations after repair_design"
 report_worst_slack -max
