@@ -71,10 +71,6 @@ set block [ord::get_db_block]
 # The kit has one extraction rule set, so both corners read the same SPEF.
 extract_parasitics -ext_model_file $rc_rules
 write_spef $build/5_2_route.spef
-# The estimator serves single nets only once it has estimated the whole
-# block (a crash in computeAverageCutResistance otherwise), so it does that
-# first, and the routed parasitics then replace its figures.
-estimate_parasitics -placement
 foreach corner $corners {
   read_spef -corner $corner $build/5_2_route.spef
 }
@@ -90,13 +86,16 @@ report_worst_slack -min
 report_tns -min
 
 # ------------------------------------------------------------------------------
-# Repair
+# Repair by threshold voltage swaps
 # ------------------------------------------------------------------------------
 
-# Every instance's footprint, place, orientation and connections, to find
-# the nets that the repair touched. A threshold voltage swap keeps the
-# footprint, whose pins and obstructions are the same in the L, R and SL
-# libraries, so its nets keep their wires.
+# The stage changes no footprint, place or connection, so every routed wire
+# and the extracted parasitics stay valid. A cell's L, R and SL versions
+# have the same pins and obstructions (only the implant layer differs).
+# Rerouting the changed nets among the kept wires failed on this block:
+# with 746 nets unwired after a repair, the detailed router's first
+# iteration reached 1,230,530 violations at 30% (run 20), and routing the
+# whole block again made a clock branch 200 ps late (run 19).
 proc instance_state {} {
   set state {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -113,170 +112,86 @@ proc instance_state {} {
   return $state
 }
 
-# Cells that drive a clock net: the tree's buffers and inverters
-proc clock_cells {} {
-  set cells {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend cells [$iterm getInst]
-      }
-    }
-  }
-  return [lsort -unique $cells]
-}
-
-# Resizer moves that build a buffer tree from the global routes stop on
-# this routed database with RSZ-0074 (clone27709's output net: the router's
-# route reaches 1 of its 11 loads, run 10, also after a fresh global route).
-# repair_timing forces the routed-design parasitics source, which builds
-# such trees, so its setup repair runs without rebuffering or cloning.
-# Slew repair runs first with the placement source, whose trees are Steiner
-# trees; nets that the repairs leave alone keep their extracted parasitics.
-proc count_slew_violations {} {
+proc slew_violators {} {
   set file $::build/reports/eco_slew.txt
   report_check_types -max_slew -violators > $file
   set channel [open $file]
-  set text [read $channel]
+  set pins {}
+  foreach line [split [read $channel] "\n"] {
+    if {[string match "*VIOLATED*" $line]} {
+      lappend pins [lindex $line 0]
+    }
+  }
   close $channel
-  return [regexp -all {VIOLATED} $text]
+  return [lsort -unique $pins]
 }
-set slew_before [count_slew_violations]
-puts "eco: $slew_before slew violations before repair"
 
-# A routed block that meets setup, hold and slew goes to fill as it is.
-if {$slew_before == 0 && [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
+set slew_pins [slew_violators]
+puts "eco: [llength $slew_pins] slew violations before repair"
+if {![llength $slew_pins] && [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
   puts "eco: routed database meets setup, hold and slew; nothing repaired"
   write_db $output_db
   exit
 }
-
 set before [instance_state]
-# Legalisation moves the new and resized cells and their neighbours; the
-# clock tree's cells stay where the tree put them, so that its routes stand.
-set clock_locked {}
-foreach inst [clock_cells] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend clock_locked $inst
+
+# Slew misses: the driver of each violating pin goes to SLVT
+set swapped 0
+foreach name $slew_pins {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
   }
-}
-puts "eco: [llength $clock_locked] clock tree cells locked for legalisation"
-global_route -start_incremental
-est::set_parasitics_src placement
-
-# Long wires are not split here (run 11 split 351 with -max_wire_length
-# 100): each split reroutes its nets, and 393 splits with the cells they
-# moved took 7,085 nets from their wires on run 20, where the router's first
-# iteration reached 998,947 violations at 30%.
-# repair_design skips nets under case analysis, and scan_mode's inverter
-# drove 120 um of wire at 592 ps (run 16, global route). Shift mode drives
-# those nets, so they are repaired with the case lifted.
-unset_case_analysis [get_ports scan_mode]
-repair_design -slew_margin 10 -cap_margin 10 -max_utilization 80
-set_case_analysis 0 [get_ports scan_mode]
-puts "eco: [count_slew_violations] slew violations after repair_design"
-report_worst_slack -max
-
-# Removing one of the new wire buffers stops setup repair with GRT-0703 (no
-# route segment reaches the pin), so buffers stay.
-# The margin is for the routing of the changed nets below, whose estimates
-# the routes replace: run 18's global route read -50.4 ps and its detailed
-# routing -58.2.
-repair_timing -setup -setup_margin 20 -repair_tns 100 -max_utilization 80 \
-  -skip_buffering -skip_gate_cloning -skip_buffer_removal
-repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 5 -max_utilization 80
-set_placement_padding -global -left 0 -right 0
-detailed_placement
-foreach inst $clock_locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
-set after [instance_state]
-
-# Nets on a new, resized, moved or reconnected instance
-set touched {}
-dict for {name state} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $state} {
-    continue
+  if {$pin eq ""} {
+    error "eco: slew report names $name, which is neither a pin nor a port"
   }
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set master [[ord::get_db] findMaster [regsub {_(L|R)$} [[$inst getMaster] getName] _SL]]
+    if {$master ne "NULL" && $master ne [$inst getMaster]} {
+      $inst swapMaster $master
+      incr swapped
     }
   }
 }
-# A removed instance's nets are on its former neighbours' pins
-dict for {name state} $before {
-  if {![dict exists $after $name]} {
-    foreach {mterm net_name} [lindex $state 3] {
-      set net [$block findNet $net_name]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched $net_name $net
-      }
-    }
-  }
-}
-puts "eco: [dict size $touched] nets on changed instances"
+puts "eco: $swapped slew drivers swapped to SLVT, [llength [slew_violators]] slew violations left"
 
-global_route -end_incremental
+# Setup by threshold voltage swaps alone, in two rounds. The resizer
+# estimates the nets of the cells that it swaps, so each round ends with a
+# new extraction of the unchanged wires. The margin covers the difference
+# between this session's extraction and sign-off's.
+foreach round {1 2} {
+  repair_timing -setup -sequence vt_swap -setup_margin 10 -repair_tns 100 -skip_pin_swap \
+    -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down
+  extract_parasitics -ext_model_file $rc_rules
+  write_spef $build/5_3_eco.spef
+  foreach corner $corners {
+    read_spef -corner $corner $build/5_3_eco.spef
+  }
+  puts "eco: round $round"
+  report_worst_slack -max
+  report_tns -max
+  report_worst_slack -min
+  report_tns -min
+}
 
-# Only the touched nets lose their wires; every other net, the clock nets
-# among them, keeps its routed wires, and the detailed router connects the
-# touched nets among them. A whole-block reroute here (run 19) made a clock
-# branch 200 ps late and detoured signal wires. The router can stop early
-# with DRT-1231 (a pin without an access point) on a net that nothing
-# touched (run 18); that net's wires are then removed as well and the
-# routing starts again, up to three times.
-proc destroy_wires {nets} {
-  set removed 0
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr removed
-    }
-  }
-  return $removed
-}
-puts "eco: wires of [destroy_wires [dict values $touched]] touched nets removed"
-set unwired 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr unwired
+set changed 0
+dict for {name state} [instance_state] {
+  if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+    puts "eco: $name changed beyond its threshold voltage"
+    incr changed
   }
 }
-puts "eco: $unwired nets without wires before detailed routing"
-
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $build/reports/eco_drc.rpt -save_guide_updates -verbose 1} message]} {
-    break
-  }
-  puts "eco: detailed routing attempt $attempt stopped: $message"
-  set pins [regexp -all -inline {No access point for (\S+)} $message]
-  if {$attempt >= 3 || ![llength $pins]} {
-    error "eco: detailed routing failed: $message"
-  }
-  set nets {}
-  foreach {match pin} $pins {
-    set pin [string trimright $pin .]
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL"} {
-      set iterm [$block findITerm [string map [list "\[" "\\\[" "\]" "\\\]"] $pin]]
-    }
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      lappend nets [$iterm getNet]
-    }
-  }
-  if {![llength $nets]} {
-    error "eco: detailed routing failed, and no net was found for $pins"
-  }
-  puts "eco: wires of [destroy_wires $nets] more nets removed"
+if {$changed || [dict size $before] != [llength [$block getInsts]]} {
+  error "eco: $changed instances changed footprint, place or connections; their routes would not fit"
 }
+set slvt 0
+foreach inst [$block getInsts] {
+  if {[string match *_SL [[$inst getMaster] getName]]} {
+    incr slvt
+  }
+}
+puts "eco: [llength [slew_violators]] slew violations after repair, $slvt SLVT cells"
 
 check_supplies
 write_db $output_db
