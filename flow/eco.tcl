@@ -134,6 +134,10 @@ if {![llength $slew_pins] && [sta::worst_slack -max] >= 0 && [sta::worst_slack -
   exit
 }
 set before [instance_state]
+# A master swap marks its nets for the global router, which must be started
+# for that (a crash in addDirtyNet otherwise). It is never ended, so that no
+# net loses its wires.
+global_route -start_incremental
 
 # Slew misses: the driver of each violating pin goes to SLVT
 set swapped 0
@@ -184,6 +188,15 @@ dict for {name state} [instance_state] {
 }
 if {$changed || [dict size $before] != [llength [$block getInsts]]} {
   error "eco: $changed instances changed footprint, place or connections; their routes would not fit"
+}
+set unwired 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unwired
+  }
+}
+if {$unwired} {
+  error "eco: $unwired nets lost their wires"
 }
 set slvt 0
 foreach inst [$block getInsts] {
