@@ -135,9 +135,21 @@ if {![llength $slew_pins] && [sta::worst_slack -max] >= 0 && [sta::worst_slack -
 }
 set before [instance_state]
 # A master swap marks its nets for the global router, which must be started
-# for that (a crash in addDirtyNet otherwise). It is never ended, so that no
-# net loses its wires.
+# for that (a crash in addDirtyNet otherwise). It is never ended, and the
+# resizer estimates the nets that it changes from placement, since with the
+# global-route source it routes them again and their wires are lost (405
+# nets in run 20).
 global_route -start_incremental
+est::set_parasitics_src placement
+proc unwired_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr count
+    }
+  }
+  return $count
+}
 
 # Slew misses: the driver of each violating pin goes to SLVT
 set swapped 0
@@ -158,7 +170,7 @@ foreach name $slew_pins {
     }
   }
 }
-puts "eco: $swapped slew drivers swapped to SLVT, [llength [slew_violators]] slew violations left"
+puts "eco: $swapped slew drivers swapped to SLVT, [llength [slew_violators]] slew violations left, [unwired_nets] nets without wires"
 
 # Setup by threshold voltage swaps alone, in two rounds. The resizer
 # estimates the nets of the cells that it swaps, so each round ends with a
@@ -172,7 +184,7 @@ foreach round {1 2} {
   foreach corner $corners {
     read_spef -corner $corner $build/5_3_eco.spef
   }
-  puts "eco: round $round"
+  puts "eco: round $round, [unwired_nets] nets without wires"
   report_worst_slack -max
   report_tns -max
   report_worst_slack -min
@@ -189,12 +201,7 @@ dict for {name state} [instance_state] {
 if {$changed || [dict size $before] != [llength [$block getInsts]]} {
   error "eco: $changed instances changed footprint, place or connections; their routes would not fit"
 }
-set unwired 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr unwired
-  }
-}
+set unwired [unwired_nets]
 if {$unwired} {
   error "eco: $unwired nets lost their wires"
 }
