@@ -135,12 +135,9 @@ if {![llength $slew_pins] && [sta::worst_slack -max] >= 0 && [sta::worst_slack -
 }
 set before [instance_state]
 # A master swap marks its nets for the global router, which must be started
-# for that (a crash in addDirtyNet otherwise). It is never ended, and the
-# resizer estimates the nets that it changes from placement, since with the
-# global-route source it routes them again and their wires are lost (405
-# nets in run 20).
+# for that (a crash in addDirtyNet otherwise). It is never ended, so that no
+# net is routed again.
 global_route -start_incremental
-est::set_parasitics_src placement
 proc unwired_nets {} {
   set count 0
   foreach net [[ord::get_db_block] getNets] {
@@ -172,23 +169,44 @@ foreach name $slew_pins {
 }
 puts "eco: $swapped slew drivers swapped to SLVT, [llength [slew_violators]] slew violations left, [unwired_nets] nets without wires"
 
-# Setup by threshold voltage swaps alone, in two rounds. The resizer
-# estimates the nets of the cells that it swaps, so each round ends with a
-# new extraction of the unchanged wires. The margin covers the difference
-# between this session's extraction and sign-off's.
-foreach round {1 2} {
-  repair_timing -setup -sequence vt_swap -setup_margin 10 -repair_tns 100 -skip_pin_swap \
-    -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down
+# Setup: every L or R cell on a path with less than 10 ps of slack goes to
+# SLVT, and the wires, which stay, are extracted again after each round. The
+# resizer's own threshold voltage moves are not used, since they take the
+# changed cells' nets from their wires (405 nets in run 20).
+set margin 10
+for {set round 1} {$round <= 4} {incr round} {
+  set cells {}
+  foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 10000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[catch {get_cells -quiet -of_objects $pin} cell] || $cell eq ""} {
+        continue
+      }
+      dict set cells [get_full_name $cell] $cell
+    }
+  }
+  set swapped 0
+  foreach cell [dict values $cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    set master [[ord::get_db] findMaster [regsub {_(L|R)$} [[$inst getMaster] getName] _SL]]
+    if {$master ne "NULL" && $master ne [$inst getMaster]} {
+      $inst swapMaster $master
+      incr swapped
+    }
+  }
   extract_parasitics -ext_model_file $rc_rules
   write_spef $build/5_3_eco.spef
   foreach corner $corners {
     read_spef -corner $corner $build/5_3_eco.spef
   }
-  puts "eco: round $round, [unwired_nets] nets without wires"
+  puts "eco: round $round, $swapped of [dict size $cells] cells on paths under $margin ps swapped to SLVT, [unwired_nets] nets without wires"
   report_worst_slack -max
   report_tns -max
   report_worst_slack -min
   report_tns -min
+  if {!$swapped} {
+    break
+  }
 }
 
 set changed 0
