@@ -176,8 +176,8 @@ route: global-route
 .PHONY: eco
 eco: route
 	@$(STAGE) eco $(BUILD)/5_3_eco.odb \
-	  "$(BUILD)/5_2_route.odb flow/settings.tcl flow/load.tcl flow/eco.tcl $(SDC_FLOW)" \
-	  "KMMU_ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco.tcl"
+	  "$(BUILD)/5_2_route.odb flow/settings.tcl flow/load.tcl flow/eco.tcl flow/eco_apply.tcl $(SDC_FLOW)" \
+	  "$(OPENROAD) flow/eco.tcl && $(OPENROAD) flow/eco_apply.tcl"
 	$(call corner_reports,eco,$(BUILD)/5_3_eco.odb,eco.tcl)
 
 # ECO=0 fills the routed database as it stands, without the ECO stage

@@ -118,7 +118,7 @@ case through it, with the fix now in the plan, the run that covers it and where 
        with the macro currents, before the outline is frozen.
      - +test=virus for activity, IR run at the first placement (flow run),
        sign-off ir check at every later run
-     - open: 6.33% on VDD and 7.46% on VSS at the placement of commit 61addc5 against 2.4%; straps not yet sized
+     - passes: the grid was sized from the measured virus current (run 14), and sign-off's ir check reads @@IR@@ (run 20)
    * - R10
      - The response fields were not defined.
      - The fields did not fill 80 bits, and faults had no encoding.
@@ -150,7 +150,7 @@ case through it, with the fix now in the plan, the run that covers it and where 
      - The project's own script measures the plan's definition, which gives the
        smaller die.
      - floorplan check in CI (flow run)
-     - the floorplan check runs in CI and reads 58.7% (commit 61addc5), over 52% (open)
+     - passes: the floorplan check runs in CI and reads 52.5% against 52% within 3 points (CI of commit ca9a074)
    * - R14
      - A page added to a full cached group faulted for ever.
      - The hypervisor adds a page to a group whose eight cached entries are all

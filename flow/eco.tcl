@@ -22,10 +22,6 @@ proc read_liberty {file} {
 
 source flow/load.tcl
 
-# Routing runs on more threads than the other stages
-if {[info exists ::env(KMMU_ROUTE_THREADS)]} {
-  set_thread_count $::env(KMMU_ROUTE_THREADS)
-}
 
 set constraints {flow/sdc/flow.sdc flow/sdc/common.sdc flow/sdc/ports_functional.sdc}
 set rc_rules $platform_dir/rcx_patterns.rules
@@ -89,13 +85,13 @@ report_tns -min
 # Repair by threshold voltage swaps
 # ------------------------------------------------------------------------------
 
-# The stage changes no footprint, place or connection, so every routed wire
+# These swaps change no footprint, place or connection, so every routed wire
 # and the extracted parasitics stay valid. A cell's L, R and SL versions
 # have the same pins and obstructions (only the implant layer differs).
-# Rerouting the changed nets among the kept wires failed on this block:
-# with 746 nets unwired after a repair, the detailed router's first
-# iteration reached 1,230,530 violations at 30% (run 20), and routing the
-# whole block again made a clock branch 200 ps late (run 19).
+# A general repair rerouted among the kept wires failed on this block: with
+# 746 nets unwired, the detailed router's first iteration reached 1,230,530
+# violations at 30% (run 20), and routing the whole block again made a
+# clock branch 200 ps late (run 19).
 proc instance_state {} {
   set state {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -130,10 +126,14 @@ set slew_pins [slew_violators]
 puts "eco: [llength $slew_pins] slew violations before repair"
 if {![llength $slew_pins] && [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
   puts "eco: routed database meets setup, hold and slew; nothing repaired"
-  write_db $output_db
+  close [open $build/5_3_eco_swaps.txt w]
   exit
 }
 set before [instance_state]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 # A master swap marks its nets for the global router, which must be started
 # for that (a crash in addDirtyNet otherwise). It is never ended, so that no
 # net is routed again.
@@ -223,6 +223,7 @@ set unwired [unwired_nets]
 if {$unwired} {
   error "eco: $unwired nets lost their wires"
 }
+
 set slvt 0
 foreach inst [$block getInsts] {
   if {[string match *_SL [[$inst getMaster] getName]]} {
@@ -231,5 +232,15 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength [slew_violators]] slew violations after repair, $slvt SLVT cells"
 
-check_supplies
-write_db $output_db
+# extract_parasitics drops the detailed router's patches, and a database
+# written here broke the deck's end-cap and corner spacing rules and lost 4
+# M2 wires from the GDS (run 20). So this session writes only the list of
+# swaps, and flow/eco_apply.tcl makes them on the routed database.
+set swaps [open $build/5_3_eco_swaps.txt w]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ne [dict get $masters [$inst getName]]} {
+    puts $swaps [list [$inst getName] $master]
+  }
+}
+close $swaps
