@@ -254,14 +254,25 @@ hold are at SS unless the record says otherwise; "ideal" means ideal clocks.
      - --
      - 0 router violations; drc, lvs pass
      - 9,477.9
+   * - 20 every stage rebuilt; threshold-voltage ECO
+     - 61999d8, 302918b; stages ca9a074; ECO, views and sign-off ce50802
+     - sign-off: SIGNOFF FAIL, 25 pass; slack fails only on its spent
+       pending row, clocks on TT clock-pin slew (78.1 ps), electrical open
+       (2 slew pins)
+     - +13.3
+     - 0
+     - +9.95 (SS), +12.1 (FF)
+     - 0
+     - 0 router violations; drc, lvs pass
+     - 9,484.0
 
 The records are the files named after each run in this folder.
 layout_placed.png is the placed block at commit 61addc5
-(``flow/placed_png.py``), and layout_routed.png the filled block of run 19
-(ECO stage left out), drawn by the same script from 6_final.def.
+(``flow/placed_png.py``), and layout_routed.png the filled block of run 20,
+drawn by the same script from 6_final.def.
 ir_virus_VDD.png, ir_virus_VSS.png, ir_sustained_VDD.png and
-ir_sustained_VSS.png are the static IR maps of both workloads in run 19
+ir_sustained_VSS.png are the static IR maps of both workloads in run 20
 (``scripts/ir_map.py`` on sign-off's ir/NET.voltage.csv; white no drop, red
 the worst 2 um bin, the keep-out and the host bank's rows in blue, the worst
-instance crossed in black). signoff.csv holds the figures of run 19's whole
+instance crossed in black). signoff.csv holds the figures of run 20's whole
 sign-off run (``--record``).
