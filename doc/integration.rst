@@ -14,11 +14,16 @@ specification.
 
 The block is not signed off (section 11). Every figure below names the run
 that made it, in the numbering of the run records. The figures of record are
-run 18's, on the RTL of 61999d8 and the grid of run 14. Run 18 is run 17's
-clock tree and global route (clocks on M4 to M7), routed in detail at commit
-5867803 with no router violation, then filled and streamed with the ECO stage
-left out. Its timing models were written by ``make views`` and its whole
-sign-off run was made from commit afe19bf.
+run 20's, on the RTL of 61999d8 and the grid of run 14 (302918b). Run 20
+rebuilt every stage from an empty build folder. Every stage through
+detailed routing ran in one ``make route`` at commit ca9a074, which ended
+with no router violation. The ECO stage, fill, the views and the sign-off run were then
+made from commit ce50802. The ECO stage swaps L and R cells on paths with
+less than 10 ps of slack to their SLVT versions, which have the same
+footprint, so no net is routed again. It runs in two sessions. The first
+extracts the routed block and chooses the swaps, and the second makes them
+on the routed database without extracting it. Run 20's timing models were
+written by ``make views`` from its final database.
 
 2. Outline, keep-out and pins
 =============================
@@ -91,16 +96,24 @@ drop is below.
 ======================  ================  ================  =================================
 Workload, power at SS   VDD               VSS               Source
 ======================  ================  ================  =================================
-virus, 87.85 mW         1.00% (6.31 mV)   1.12% (7.03 mV)   sign-off power and ir, run 18
-sustained, 84.23 mW     0.99% (6.25 mV)   0.99% (6.23 mV)   sign-off power and ir with the
+virus, 88.22 mW         1.01% (6.37 mV)   1.11% (6.96 mV)   sign-off power and ir, run 20
+sustained, 84.43 mW     0.99% (6.26 mV)   0.99% (6.22 mV)   sign-off power and ir with the
                                                             sustained workload
-                                                            (``make ir-sustained``), run 18
+                                                            (``make ir-sustained``), run 20
 ======================  ================  ================  =================================
 
-In both workloads the worst VDD drop is at the pwc_tag macro
-(u_lookup.u_pwc.pwc_tag.u_macro, x 38.5, y 87.2 um) and the worst VSS drop
-at the clock buffer clkbuf_5_7_0_core_clk_regs (x 121.8, y 29.2 um). The
-grid is run 14's, thinned to a target of 1.6%. The macros' power is an
+The worst drop of each supply is at the instances below (run 20).
+
+==========  ======  ==================================  ==============
+Workload    Supply  Worst instance                      Place (um)
+==========  ======  ==================================  ==============
+virus       VDD     u_lookup.u_pwc.pwc_tag.u_macro      (38.5, 87.2)
+virus       VSS     clkbuf_5_7_0_core_clk_regs          (122.0, 29.2)
+sustained   VDD     u_lookup.u_pwc.pwc_tag.u_macro      (38.5, 87.2)
+sustained   VSS     u_lookup.u_pwc.pwc_data.u_macro     (34.6, 40.8)
+==========  ======  ==================================  ==============
+
+The grid is run 14's, thinned to a target of 1.6%. The macros' power is an
 estimate, so both power figures and both drops are estimates too.
 
 4. Clocks
@@ -119,7 +132,7 @@ cfg_clk   100 MHz, asynchronous to core_clk, also 100 MHz in     north
 
 Setup uncertainty of 30 ps and hold uncertainty of 8 ps are assumed inside
 the block. The insertion delay from each clock pin to the registers on run
-18's final database is given below. The earliest and latest clock tree paths
+20's final database is given below. The earliest and latest clock tree paths
 (rising edge) and their spread are the timing models', written by ``make
 views``. The clock pin range is that of ``make check-layout`` over every
 register and macro clock pin, and the mean arrival over the registers is
@@ -130,12 +143,12 @@ models leave out.
 ==========  ======  =============  ===========  ===========  ===============  =================
 Clock       Corner  Earliest (ps)  Latest (ps)  Spread (ps)  Clock pins (ps)  Mean arrival (ps)
 ==========  ======  =============  ===========  ===========  ===============  =================
-core_clk    SS      324.5          405.4        80.9         413.8 to 482.3   428.3
-core_clk    TT      249.3          313.9        64.6         300.2 to 355.6   310.5
-core_clk    FF      203.0          260.7        57.7         234.1 to 286.0   245.7
-cfg_clk     SS      107.7          116.2        8.5          171.0 to 175.4   170.4
-cfg_clk     TT      84.7           91.7         7.1          119.6 to 123.8   119.9
-cfg_clk     FF      70.8           77.1         6.2          92.2 to 96.3     92.9
+core_clk    SS      324.1          410.2        86.1         416.1 to 489.4   436.9
+core_clk    TT      248.8          318.8        70.0         301.0 to 362.1   316.8
+core_clk    FF      204.4          265.4        60.9         237.6 to 291.6   250.6
+cfg_clk     SS      106.8          115.6        8.7          165.1 to 169.7   164.9
+cfg_clk     TT      83.9           91.2         7.3          116.0 to 120.4   116.5
+cfg_clk     FF      70.2           76.6         6.5          89.6 to 93.9     90.5
 ==========  ======  =============  ===========  ===========  ===============  =================
 
 The port budgets of section 6 count from the mean clock arrival at the
@@ -152,13 +165,15 @@ whose place the core's own clock driver takes.
 The specification holds the core_clk registers on port paths within 5% of
 the period (55.6 ps) of the mean and core_clk skew within 80 ps, and
 sign-off holds the slew at every register clock pin within 60 ps at TT. In
-run 18 the port registers stood up to 46.4 ps (SS), 39.9 ps (TT) and 36.5
-ps (FF) from the mean, with none of the 2,524 over, and the worst clock pin
-slew at TT was 58.9 ps (sign-off clocks). The core_clk skew over every
-register and macro clock pin was 68.5, 55.4 and 52.0 ps (``make
-check-layout``). All three limits are met. Inside the tree the slew reaches
-168.5 ps at SS at the input of clkbuf_0_core_clk (``make check-layout``),
-where no limit applies.
+run 20 the port registers stood up to 44.7 ps (SS), 39.8 ps (TT) and 36.9
+ps (FF) from the mean, with none of the 2,524 over (sign-off clocks). The
+core_clk skew over every register and macro clock pin was 73.2, 61.0 and
+54.0 ps at SS, TT and FF (``make check-layout``). These two limits are
+met, but the clock pin slew limit is not. At TT the slew reaches 78.1 ps at
+u_lookup.res_entry[14]$_DFF_P_/CLK, and 7 of the 10,038 register clock pins
+are over 60 ps (sign-off clocks, run 20, section 11). Inside the tree the
+slew reaches 168.2 ps at SS at the input of clkbuf_0_core_clk (``make
+check-layout``, run 20), where no limit applies.
 
 5. Resets
 =========
@@ -190,7 +205,7 @@ cfg_rst_n   4 cfg_clk cycles (40 ns)    Returns the registers to their reset val
 
 No reset, alone or with the other, starts a BIST run. The outcome of each
 reset in each phase of the crossings is given in the Kirkoswald-MMU
-specification, section 13.2. The four-state reset check passes on run 18's
+specification, section 13.2. The four-state reset check passes on run 20's
 final netlist, with none of 1,265 samples of the control outputs unknown.
 
 6. Port timing
@@ -223,47 +238,44 @@ from the clock pin. The worst figures of each interface at SS are below,
 beside STA of the block itself under the same conditions, and the worst
 slack against the budgets in the functional mode. The table is the output of
 ``scripts/views_table.py`` on the SS model and the port report of
-``make views``, on run 18's final database. Times are in ps, and outputs are
+``make views``, on run 20's final database. Times are in ps, and outputs are
 at 10 fF.
 
 =========================  ============  ==========  ======================  ====================  ===========  ============
 Interface                  Setup, model  Setup, STA  Clock to output, model  Clock to output, STA  Input slack  Output slack
 =========================  ============  ==========  ======================  ====================  ===========  ============
-miss request and response  218.7         218.7       666.7                   666.6                 -20.8        308.0
-L2 request and return      44.2          44.2        619.3                   618.8                 48.6         248.2
-invalidation bus           0.6           0.6         531.7                   531.7                 149.8        394.7
-register port              429.5         429.5       353.1                   353.0                 4876.4       5218.8
+miss request and response  179.1         179.1       667.2                   667.2                 13.3         314.0
+L2 request and return      36.7          36.7        611.0                   610.6                 47.8         263.5
+invalidation bus           -4.9          -4.9        550.2                   550.1                 157.2        381.9
+register port              429.7         429.7       421.3                   421.3                 4877.3       5146.5
 =========================  ============  ==========  ======================  ====================  ===========  ============
 
-Setup and hold agree with STA within 0.01 ps on every input of the four
-interfaces at every corner (run 18). Clock to output agrees within 2% on
-every output except 13 reg_rdata outputs at SS and TT and 14 at FF. On those
-the models' figure is mostly below STA, by up to 37.8 ps at SS
-(reg_rdata[22]), 24.6 ps at TT and 17.1 ps at FF, so the models are
-optimistic there. The output buffer of each such port is placed far from its
-pin. For reg_rdata[22] the BUFx2 output618 drives 34.8 fF, 24.8 fF of it
-wire, with a slew of 231 ps, and the wire adds 35.1 ps to the port.
-OpenSTA's write_timing_model leaves the delay of that wire out of the model.
-``make views`` fails where a setup or hold arc differs by more than 1 ps, or
-a clock to output by more than 2%, so it fails on run 18's database. The
-register port keeps 5,218.8 ps of output slack at SS, but a timing run on
-the models must allow for the missing wire delay on reg_rdata.
+In run 20 setup and hold agree with STA within 0.01 ps on all 924 arcs
+compared at each corner. Clock to output agrees within 0.0 to +0.6 ps on all
+170 outputs at every corner, with the models never below STA. ``make
+views`` fails where a setup or hold arc differs by more than 1 ps, or a
+clock to output by more than 2%, and it passes on run 20's database. Note
+that OpenSTA's write_timing_model leaves out the delay of the wire from an
+output's last cell to its pin. That wire made run 18's models optimistic
+by up to 37.8 ps on reg_rdata. Run 20's detailed placement sets the port
+buffers beside their pins, and no output differs by more than 0.6 ps.
 
-The models' clock to output falls from SS to FF (miss ports 666.7, 496.0
-and 396.5 ps at SS, TT and FF, run 18). The miss inputs miss their budget
-at SS by up to 20.8 ps on run 18's database (miss_req_data[4]), and every
-other input and output meets its budget at every corner. Sign-off's STA of
-run 18 gives the same path (miss_req_data[4] to u_walks.walks[0].gppn[26],
--20.8 ps) under its open setup item (section 11).
+The models' clock to output falls from SS to FF (miss ports 667.2, 490.3
+and 391.9 ps at SS, TT and FF, run 20). Every input and output meets its
+budget at every corner on run 20's database, for setup and for hold. The
+smallest setup margin is on the miss inputs at SS, 13.3 ps at
+miss_req_data[36].
+Sign-off's STA of run 20 gives the same path as the block's worst setup
+path (miss_req_data[36] to u_walks.walks[6].gppn[12], +13.3 ps).
 
-The models' hold constraints at the pins are large, up to 335.8 ps at SS
-and 206.3 ps at FF (miss_req_data[23], run 18), because the clock reaches
-the block's registers 203 to 405 ps after the pin (the models' tree paths at
-FF and SS). A core tree balanced to the models' insertion delay takes most of
-this away. With the budgets' minimum external delay of 0 ps, sign-off's hold
-check of run 18 fails on two paths from miss_req_data[23], by 14.8 ps at SS,
-11.8 ps at TT and 13.0 ps at FF (section 11). The macros have only a
-typical Liberty view, so every arc that passes through a macro is an
+The models' hold constraints at the pins are large, up to 264.9 ps at SS
+(miss_req_data[20]) and 174.6 ps at FF (inv_data[49], run 20), because the
+clock reaches the block's registers 204 to 410 ps after the pin (the models'
+tree paths at FF and SS). A core tree balanced to the models' insertion
+delay takes most of this away. With the budgets' minimum external delay of
+0 ps, sign-off's hold check of run 20 passes in every mode, with a worst
+slack of 9.95 ps at SS, 13.5 ps at TT and 12.1 ps at FF. The macros have
+only a typical Liberty view, so every arc that passes through a macro is an
 estimate.
 
 7. Configuration
@@ -320,7 +332,7 @@ held low in function and BIST. The 17 chains are listed below. They
 are built of SDFHx1 flops, which invert from cell to cell, so a chain with
 an odd number of inversions gives its data back inverted at scan_out. The
 chains are stitched after global placement and ordered again by clock leaf
-after the clock tree, so the lengths below are run 18's (``make
+after the clock tree, so the lengths below are run 20's (``make
 scan-shift`` on its final netlist) and come with each netlist.
 
 ========================  ========  =====  =========
@@ -333,7 +345,7 @@ Chains                    Clock     Flops  scan_out
 
 That is 10,034 scan flops. The two reset synchronizers are on no chain, and
 the macros are covered by BIST instead. The shift simulation passes through
-all 17 chains of run 18's final netlist in 772 shift cycles. Test patterns
+all 17 chains of run 20's final netlist in 772 shift cycles. Test patterns
 are not part of the hand-off.
 
 9.2 Memory BIST
@@ -368,7 +380,7 @@ A run takes the following steps:
 Every cached entry is invalid after a run. A reset during a run abandons it.
 BIST never starts from a reset alone, so a run interrupted by a reset, or a
 start written while the core domain was in reset, is repeated by writing start
-clear and then start set. BIST passes in simulation on run 18's final netlist
+clear and then start set. BIST passes in simulation on run 20's final netlist
 (sign-off gatesim, 24 of 24 items, the mbist test among them).
 
 10. Hand-off views
@@ -399,35 +411,47 @@ kirkoswald_mmu.CORNER.ports.rst    the table of section 6 at each corner        
 
 The abstract and the three timing models are also committed in ``views/``
 (``make views-commit``), and sign-off compares them with each rebuild. The
-committed models were written from run 18's final database. The abstract was
-written from run 12's, and the one rebuilt from run 18's is the same.
-Sign-off's rebuilt check of run 18 passes on all four files. ``make views``
-itself fails on run 18's database, because the models' clock to output on
-some reg_rdata outputs is more than 2% away from STA (section 6). The models
-were committed with that error.
+committed models were written by ``make views`` from run 20's final
+database, and ``make views`` passes its own model check there (section 6).
+The abstract was written from run 12's, and the one rebuilt from run 20's
+is the same. Sign-off's rebuilt check of run 20 passes on all four files.
 
 11. Not signed off
 ==================
 
-The block is not signed off. Run 18's whole sign-off run, made from commit
-afe19bf on its filled database, ended SIGNOFF FAIL, with 26 checks passed,
-slack and electrical open and clocks failed. Every measured item of the clocks
-check passes (24 of 25 items); the check failed only on the project's
-open-item entry for clocks, which had nothing left to excuse and has since
-been removed. The items below are open.
+The block is not signed off. Run 20's whole sign-off run, made from commit
+ce50802 on its filled database, ended SIGNOFF FAIL, with 25 checks passed,
+slack and clocks failed and electrical open. Routing, DRC and LVS pass.
+Setup and hold pass in every mode and corner, with the worst slack below
+(sign-off slack, run 20).
 
-- Setup misses by 58.2 ps at SS in func and mbist (85 of 21,359 endpoints
-  in func, 1.10 ns in all), the miss inputs of section 6 among them. TT
-  (+137.0 ps), FF (+218.3 ps) and shift (+834.5 ps at SS) meet it.
-- Hold misses in every mode by 14.8 ps at SS, 11.8 ps at TT and 13.0 ps at
-  FF, on two paths from miss_req_data[23] (section 6).
-- Signal slew is over the 320 ps limit on 14 pins at SS (worst 379.9 ps at
-  place16492/A), 4 at TT and 5 at FF.
-- ``make views`` fails its model check on run 18's database. The models'
-  clock to output on the register port is optimistic by up to 37.8 ps on
-  the reg_rdata outputs of section 6.
-- Run 18 was filled with the ECO stage left out, which has not run since
-  run 11.
+============  ======  ==========  =========
+Mode          Corner  Setup (ps)  Hold (ps)
+============  ======  ==========  =========
+func, mbist   SS      +13.3       +9.95
+func, mbist   TT      +183.6      +13.5
+func, mbist   FF      +247.7      +12.1
+shift         SS      +832.3      +9.95
+shift         TT      +918.8      +13.5
+shift         FF      +962.1      +12.1
+============  ======  ==========  =========
+
+The slack check failed only on the project's open-item entry for slack,
+which had nothing left to excuse and has since been removed. The items
+below are open.
+
+- The clock pin slew at TT is over the 60 ps limit on 7 of the 10,038
+  register clock pins in every mode, with the worst 78.1 ps at
+  u_lookup.res_entry[14]$_DFF_P_/CLK (section 4). Its leaf buffer's own
+  output slew is 29.6 ps, and the 24.1 ps wire from it to that register
+  takes the slew to 78.1 ps, so the leaf must be split at the tree stage.
+- Signal slew is over the 320 ps limit on 2 pins of one net in every mode,
+  place16108/A and _81420_/B1 on the net of place16109. The worst is 352.9
+  ps at SS (place16108/A), 338.0 ps at TT and 331.1 ps at FF. place16109
+  (BUFx5) drives 43.9 fF of wire to five loads, and an SLVT driver does not
+  clear it. A BUFx10 driver still read 328.9 ps by the estimate of a trial
+  ECO stage, so the net needs a buffer near its far loads, which takes a
+  route that the ECO stage does not make.
 - Every figure that passes through a macro is an estimate, since the macros
   have only a typical Liberty view, and so are the power and IR figures of
   section 3.

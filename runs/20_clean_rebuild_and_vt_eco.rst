@@ -283,12 +283,22 @@ removed. Routing, drc and lvs pass, as do rebuilt (against the models
 copied in ahead of the run), gatesim (24 of 24), coverage, mutants, bench,
 ir, power and the other checks. The clock-pin slew at TT fails on a pin
 that was marginal in run 19. The ECO stage does not touch the clock tree,
-so the rise comes from this rebuild's tree and routing, and its cause was
-not traced. A session of the project's own STA with the TT views read
-23.8 ps of slew and a clock arrival of 170.6 ps at that pin, against
-sign-off's 78.1 ps and 329.4 ps. That session's setup is not the same as
-sign-off's, and the difference was not traced, so only sign-off's figure
-stands.
+so the rise comes from this rebuild's tree and routing. The project's own
+STA at TT on the final database, with its extracted parasitics, gives the
+same 78.1 ps and shows where it arises:
+
+.. code-block:: text
+
+   Fanout    Cap   Slew  Delay   Time   Description
+       17   47.0   29.6   31.8  326.2 ^ clkbuf_leaf_41_core_clk_regs/Y (BUFx16f_ASAP7_75t_L)
+                   78.1   24.1  350.3 ^ u_lookup.res_entry[14]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+   Net clknet_leaf_41_core_clk_regs: pin capacitance 31.1 to 32.9 fF, wire 14.1 fF
+
+The leaf buffer's own output slew is 29.6 ps. The wire from it to
+res_entry[14], 24.1 ps of delay, takes the slew to 78.1 ps, so the cause
+is that branch's resistance and not the driver. The leaf's 17 registers
+spread over 28 x 53 um. A stronger leaf buffer would not clear it; a leaf
+split or a tree buffer beside the far registers would, at the tree stage.
 
 The two slew pins are one net: place16109 (BUFx5, SLVT after the ECO
 stage) drives 43.9 fF of wire to five loads from (23, 93) to (108, 137) um.

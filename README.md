@@ -145,7 +145,9 @@ Every open sign-off item stands in `signoff/pending` with its figure.
 - Clock-pin slew at TT (run 20). Seven clock pins read over 60 ps, worst
   78.1 ps at u_lookup.res_entry[14]/CLK, which read 59.2 ps in run 19. Its
   leaf (clkbuf_leaf_41_core_clk_regs, BUFx16f) drives 17 registers spread
-  over 28 x 53 um. The cause of the rise against run 19 is not traced.
+  over 28 x 53 um, and the wire from it to res_entry[14] (24.1 ps of
+  delay) takes the slew from 29.6 to 78.1 ps. A leaf split at the tree
+  stage is the fix.
 - An ECO that routes again. Rerouting only the changed nets among the
   wires that stay gave 1.2 million router violations in the first
   iteration (run 20, section 2), and a whole-block reroute made a clock
