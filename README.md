@@ -25,14 +25,15 @@ the 320 ps slew limit (352.9 ps at SS), and seven clock pins are over the
 Routing, DRC, LVS, IR drop for both workloads, skew, the timing models
 and every project check pass. The figures below come from commit ce50802
 (ECO stage, fill, views and sign-off) on stages built at ca9a074, whose
-inputs are the same.
+inputs are the same. No release has been made, since release 1.0 waits for
+SIGNOFF PASS.
 
 ## Targets against measured results
 
 Each figure below names the run and the commit that gave it. "Sign-off, run
 20" is `signoff run --record` in `make signoff` on run 20's filled database
 (RTL 61999d8, grid 302918b, every stage rebuilt from an empty build folder,
-ECO stage and sign-off from commit 172836a). Figures that rest on the
+ECO stage, fill, views and sign-off from commit ce50802). Figures that rest on the
 macros' typical-only timing views are estimates.
 
 | Target (the specification's) | Limit | Measured | Run, commit |
