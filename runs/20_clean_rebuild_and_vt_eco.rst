@@ -122,6 +122,17 @@ follow the count of unwired nets, and its cause was not found. Together
 with runs 18 and 19 this makes three attempts at an ECO that routes again
 on this block.
 
+A smaller change behaves differently. On the ECO stage's result of
+ce50802, in a scratch session that extracted nothing, place16109 was sized
+from BUFx5 to BUFx10 (no neighbour moved), the wires of its 2 nets were
+removed, global route was only started, and the detailed router ran on 6
+threads at low priority beside a CI run. Its first iteration ended with
+299 violations after 23 minutes (77 at 30%), against 1,230,530 at 30% for
+746 unwired nets. The second iteration had not ended 12 minutes later,
+when the session had to stop, so whether it converges is not known. The
+same change read 328.9 ps at the far pin by the ECO stage's estimate,
+still over the slew limit (section 5).
+
 3. A threshold-voltage ECO
 ==========================
 
@@ -325,9 +336,10 @@ the final netlist and failed on its planted bug.
 
 - Signal slew on place16109's net: 2 pins, 352.9 ps at SS.
 - Clock-pin slew at TT: 7 pins, worst 78.1 ps.
-- An ECO that routes again: the detailed router could not connect
+- An ECO that routes again: the detailed router could not connect 746
   changed nets among the wires that stay (section 2), so the ECO stage
-  changes threshold voltages only.
+  changes threshold voltages only. A 2-net change reached 299 violations
+  after the first iteration, and was not run to its end.
 - Run time: the stages from synthesis to detailed routing took 1 hour 55
   minutes on this machine, the ECO stage 10 minutes, the views 10 and the
   sign-off lanes 28.

@@ -153,7 +153,9 @@ Every open sign-off item stands in `signoff/pending` with its figure.
   wires that stay gave 1.2 million router violations in the first
   iteration (run 20, section 2), and a whole-block reroute made a clock
   branch 200 ps late (run 19). The ECO stage therefore changes threshold
-  voltages only.
+  voltages only. A 2-net change routed among the kept wires ended its
+  first iteration with 299 violations, and was not run to its end (run 20,
+  section 2).
 - scan_en stays under case analysis in shift. Left free with the
   half-period budget, its paths into the other domain's scan flops meet
   the crossing bound of one core_clk period, and the locked limits allow
