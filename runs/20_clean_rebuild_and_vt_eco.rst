@@ -129,7 +129,7 @@ removed, global route was only started, and the detailed router ran on 6
 threads at low priority beside a CI run. Its first iteration ended with
 299 violations after 23 minutes (77 at 30%), against 1,230,530 at 30% for
 746 unwired nets. The second iteration had not ended 12 minutes later,
-when the session had to stop, so whether it converges is not known. The
+when the run was stopped, so whether it converges is not known. The
 same change read 328.9 ps at the far pin by the ECO stage's estimate,
 still over the slew limit (section 5).
 
