@@ -131,7 +131,7 @@ set_wire_rc -clock -layer M5
 
 # The tree builder would give the 11 macros a tree of their own, clocked well
 # ahead of their capture flops, so their pins leave the net until the
-# register tree is built and are then hung on its nearest leaf.
+# register tree is built, and each then gets a buffer of its own (below).
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -478,7 +478,17 @@ if {![llength $leaves]} {
   error "cts: no register leaf found on the core_clk tree"
 }
 
-# Each macro joins the leaf whose driver stands nearest its clock pin.
+# Each macro gets a clock buffer of its own beside its clock pin, fed from
+# the net above the register leaf whose driver stands nearest that pin, so
+# that the macro has as many stages as that leaf's registers. A macro's
+# clock pin is 25 fF, as much as about forty register clock pins: hung on a
+# register leaf, as up to run 20, it and the wire out to the macro's edge
+# took the routed clock-pin slew of that leaf's far registers to 78.1 ps at
+# TT (clknet_leaf_41, with pwc_tag) and 62.6 ps (clknet_leaf_64, with
+# hgc_entry_2), against 60. The leaf balance below then sets the macro's
+# own leaf to the median arrival, as it does every register leaf.
+set macro_clock_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set macro_buffers 0
 foreach pair $macro_clocks {
   lassign $pair iterm original
   lassign [$iterm getAvgXY] found pin_x pin_y
@@ -496,10 +506,40 @@ foreach pair $macro_clocks {
       }
     }
   }
-  $iterm connect $best
-  puts [format "cts: %s clock on %s, driver %.1f um away" \
-    [[$iterm getInst] getName] [$best getName] [microns $best_distance]]
+  set leaf_driver [tree_driver $best]
+  set source [[$leaf_driver findITerm A] getNet]
+  set name [[$iterm getInst] getName]
+  while {[$block findInst "clock_macro_$macro_buffers"] ne "NULL" || [$block findNet "clock_macro_net_$macro_buffers"] ne "NULL"} {
+    incr macro_buffers
+  }
+  set buffer [odb::dbInst_create $block $macro_clock_master "clock_macro_$macro_buffers"]
+  set buffer_net [odb::dbNet_create $block "clock_macro_net_$macro_buffers"]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $buffer_net
+  $iterm connect $buffer_net
+
+  # The buffer stands just outside the macro's halo, level with the pin on
+  # the edge that the pin lies on; legalisation then takes it to a row.
+  set box [[$iterm getInst] getBBox]
+  set clearance [dbu [expr {$macro_halo + 1.0}]]
+  set x $pin_x
+  set y $pin_y
+  set edges [list [expr {abs($pin_x - [$box xMin])}] [expr {abs($pin_x - [$box xMax])}] \
+                  [expr {abs($pin_y - [$box yMin])}] [expr {abs($pin_y - [$box yMax])}]]
+  switch [lsearch $edges [tcl::mathfunc::min {*}$edges]] {
+    0 { set x [expr {[$box xMin] - $clearance - [$macro_clock_master getWidth]}] }
+    1 { set x [expr {[$box xMax] + $clearance}] }
+    2 { set y [expr {[$box yMin] - $clearance - [$macro_clock_master getHeight]}] }
+    3 { set y [expr {[$box yMax] + $clearance}] }
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s clock on clock_macro_%d at (%.1f, %.1f), fed from %s above %s (driver %.1f um from the pin)" \
+    $name $macro_buffers [microns $x] [microns $y] [$source getName] [$best getName] [microns $best_distance]]
+  incr macro_buffers
 }
+puts "cts: $macro_buffers macro clock buffers"
 
 # ------------------------------------------------------------------------------
 # Scan chains by clock leaf

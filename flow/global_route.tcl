@@ -122,6 +122,47 @@ report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 report_tns -min
+
+# The last slew repair's own new routes can still detour: in run 20 they
+# took place16109's net to 320.07 ps here (352.9 ps at sign-off), after the
+# repair had left it under its margin. So the final routes are read again,
+# and while any pin is over the repair's target (the Liberty's 320 ps less
+# the 20% margin) the slew repair runs on them, at most three times. The
+# count uses a design-wide max_transition at the target, set back to the
+# Liberty's 320 ps before each repair.
+set slew_limit 320.0
+proc slew_pins_over {fraction} {
+  set_max_transition [expr {$fraction * $::slew_limit}] [current_design]
+  set count [sta::max_slew_violation_count]
+  set_max_transition $::slew_limit [current_design]
+  return $count
+}
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set over [slew_pins_over 0.8]
+  puts "global route: $over pins over 80% of the slew limit on the final routes"
+  if {!$over} {
+    break
+  }
+  report_check_types -max_slew -violators
+  global_route -start_incremental
+  unset_case_analysis [get_ports scan_mode]
+  repair_design -slew_margin 20 -cap_margin 10
+  set_case_analysis 0 [get_ports scan_mode]
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  if {[catch {global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_slew_$pass.rpt} message]} {
+    puts "global route: slew pass $pass's incremental route left congestion ($message); routing in full"
+    global_route -congestion_iterations 50 -verbose -congestion_report_file $build/reports/grt_congestion_slew_${pass}_full.rpt
+  }
+  estimate_parasitics -global_routing
+  puts "global route: after slew pass $pass"
+  report_worst_slack -max
+  report_tns -max
+  report_worst_slack -min
+  report_tns -min
+}
+puts "global route: [slew_pins_over 0.8] pins over 80% and [slew_pins_over 1.0] over 100% of the slew limit"
 report_design_area
 
 # ------------------------------------------------------------------------------
