@@ -209,6 +209,64 @@ for {set round 1} {$round <= 4} {incr round} {
   }
 }
 
+# Hold: the global-route stage's hold repair stops where a buffer would
+# cost setup (RSZ-0064), and in run 21 it left 3.1 ps at FF on
+# u_walks.rsp_root[24], launched from a walk's gated branch 72 ps ahead of
+# its capture. So each data cell on a path with less than hold_margin of
+# hold slack at either corner goes one step slower (SL to L, L to R) while
+# the setup slack through it, read again after every swap, stays at
+# setup_room or more. Registers and clock cells are left as they are.
+set hold_margin 12.0
+set setup_room 30.0
+set slower {SL L L R}
+for {set round 1} {$round <= 4} {incr round} {
+  set cells {}
+  foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 10000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[catch {get_cells -quiet -of_objects $pin} cell] || $cell eq ""} {
+        continue
+      }
+      set master [get_property $cell ref_name]
+      if {[regexp {^(S?DF|ICG|DHL|DLL)} $master]} {
+        continue
+      }
+      dict set cells [get_full_name $cell] $cell
+    }
+  }
+  set swapped 0
+  foreach cell [dict values $cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {![regexp {^(.*)_(L|R|SL)$} [[$inst getMaster] getName] -> base flavour]
+        || ![dict exists $slower $flavour]} {
+      continue
+    }
+    set setup ""
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && ($setup eq "" || $slack < $setup)} {
+        set setup $slack
+      }
+    }
+    if {$setup eq "" || $setup < $setup_room} {
+      continue
+    }
+    set master [[ord::get_db] findMaster "${base}_[dict get $slower $flavour]"]
+    if {$master ne "NULL"} {
+      $inst swapMaster $master
+      incr swapped
+    }
+  }
+  puts "eco: hold round $round, $swapped of [dict size $cells] cells on paths under $hold_margin ps of hold slack made one step slower"
+  report_worst_slack -max
+  report_tns -max
+  report_worst_slack -min
+  report_tns -min
+  if {!$swapped} {
+    break
+  }
+}
+
 set changed 0
 dict for {name state} [instance_state] {
   if {![dict exists $before $name] || [dict get $before $name] ne $state} {

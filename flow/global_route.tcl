@@ -126,15 +126,25 @@ report_tns -min
 # The last slew repair's own new routes can still detour: in run 20 they
 # took place16109's net to 320.07 ps here (352.9 ps at sign-off), after the
 # repair had left it under its margin. So the final routes are read again,
-# and while any pin is over the repair's target (the Liberty's 320 ps less
-# the 20% margin) the slew repair runs on them, at most three times. The
-# count uses a design-wide max_transition at the target, set back to the
-# Liberty's 320 ps before each repair.
+# and while any cell pin is over the repair's target (the Liberty's 320 ps
+# less the 20% margin) the slew repair runs on them, at most three times.
+# Ports are left out, as the Liberty limit is a cell pin's: a design-wide
+# max_transition, tried first, also counted scan_out[5], which its driver
+# reaches over 185 um of wire round the host bank (361 ps), and the repair
+# left it as it was.
 set slew_limit 320.0
 proc slew_pins_over {fraction} {
-  set_max_transition [expr {$fraction * $::slew_limit}] [current_design]
-  set count [sta::max_slew_violation_count]
-  set_max_transition $::slew_limit [current_design]
+  set limit [expr {$fraction * $::slew_limit}]
+  set count 0
+  foreach pin [get_pins -hierarchical *] {
+    foreach property {slew_max_rise slew_max_fall} {
+      set slew [get_property $pin $property]
+      if {$slew ne "" && $slew > $limit} {
+        incr count
+        break
+      }
+    }
+  }
   return $count
 }
 for {set pass 1} {$pass <= 3} {incr pass} {
