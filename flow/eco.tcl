@@ -124,11 +124,6 @@ proc slew_violators {} {
 
 set slew_pins [slew_violators]
 puts "eco: [llength $slew_pins] slew violations before repair"
-if {![llength $slew_pins] && [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
-  puts "eco: routed database meets setup, hold and slew; nothing repaired"
-  close [open $build/5_3_eco_swaps.txt w]
-  exit
-}
 set before [instance_state]
 set masters {}
 foreach inst [$block getInsts] {
@@ -146,6 +141,124 @@ proc unwired_nets {} {
     }
   }
   return $count
+}
+
+# core_clk skew. The routed tree spread its registers over 89.8 ps at SS in
+# run 21 (make check-layout, without derates), against the specification's
+# 80 ps, from a walk's gated leaf (394.5 ps) to u_walks.rsp_slots[37]
+# (484.3 ps). Clock buffers whose sinks all lie late or all early get one
+# threshold voltage step faster or slower, the topmost such buffer of each
+# branch, until the spread at the slow corner is within 70 ps with the
+# SDC's 5% late derate (about 67 ps without it).
+
+# The core_clk tree from its port: each buffer's parent buffer, and the
+# sink pins that each net clocks
+proc core_clk_tree {} {
+  set block [ord::get_db_block]
+  set pending [list [list [[$block findBTerm core_clk] getNet] ""]]
+  set parents {}
+  set sinks {}
+  while {[llength $pending]} {
+    lassign [lindex $pending 0] net above
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set name [$master getName]
+      if {[$master isBlock] || [string match *DF* $name]} {
+        lappend sinks [list "[$inst getName]/[[$iterm getMTerm] getName]" $above]
+      } elseif {[string match BUF* $name] || ([string match ICG* $name] && [[$iterm getMTerm] getName] eq "CLK")} {
+        set output [expr {[string match BUF* $name] ? [$inst findITerm Y] : [$inst findITerm GCLK]}]
+        if {[$output getNet] ne "NULL"} {
+          dict set parents [$inst getName] $above
+          lappend pending [list [$output getNet] [$inst getName]]
+        }
+      }
+    }
+  }
+  return [list $parents $sinks]
+}
+
+proc pin_arrival {pin} {
+  set time [get_property [get_pins $pin] arrival_max_rise]
+  if {$time eq "" || abs($time) > 1.0e6} {
+    error "eco: no clock arrival at $pin"
+  }
+  return $time
+}
+
+lassign [core_clk_tree] tree_parents tree_sinks
+set skew_target 70.0
+set faster {R L L SL}
+set slower {SL L L R}
+for {set round 1} {$round <= 6} {incr round} {
+  # Earliest and latest sink below each buffer
+  set times {}
+  set below {}
+  foreach sink $tree_sinks {
+    lassign $sink pin buffer
+    set time [pin_arrival $pin]
+    lappend times $time
+    while {$buffer ne ""} {
+      if {[dict exists $below $buffer]} {
+        lassign [dict get $below $buffer] low high
+        dict set below $buffer [list [expr {min($low, $time)}] [expr {max($high, $time)}]]
+      } else {
+        dict set below $buffer [list $time $time]
+      }
+      set buffer [dict get $tree_parents $buffer]
+    }
+  }
+  set times [lsort -real $times]
+  set earliest [lindex $times 0]
+  set latest [lindex $times end]
+  set median [lindex $times [expr {[llength $times] / 2}]]
+  puts [format "eco: skew round %d, core_clk %.1f to %.1f ps (%.1f ps) over %d sinks, median %.1f" \
+    $round $earliest $latest [expr {$latest - $earliest}] [llength $times] $median]
+  if {$latest - $earliest <= $skew_target} {
+    break
+  }
+
+  # The topmost buffers whose sinks all lie on one side of the median, with
+  # one of them beyond half the target: late ones one step faster, early
+  # ones one step slower
+  set swapped 0
+  dict for {buffer range} $below {
+    lassign $range low high
+    if {$low > $median && $high > $median + $skew_target / 2} {
+      set steps $faster
+      set side late
+    } elseif {$high < $median && $low < $median - $skew_target / 2} {
+      set steps $slower
+      set side early
+    } else {
+      continue
+    }
+    set parent [dict get $tree_parents $buffer]
+    if {$parent ne ""} {
+      lassign [dict get $below $parent] parent_low parent_high
+      if {($side eq "late" && $parent_low > $median) || ($side eq "early" && $parent_high < $median)} {
+        continue
+      }
+    }
+    set inst [[ord::get_db_block] findInst $buffer]
+    if {![regexp {^(.*)_(L|R|SL)$} [[$inst getMaster] getName] -> base flavour]
+        || ![dict exists $steps $flavour]} {
+      continue
+    }
+    set master [[ord::get_db] findMaster "${base}_[dict get $steps $flavour]"]
+    if {$master ne "NULL"} {
+      $inst swapMaster $master
+      incr swapped
+    }
+  }
+  puts "eco: skew round $round, $swapped clock buffers swapped"
+  if {!$swapped} {
+    break
+  }
 }
 
 # Slew misses: the driver of each violating pin goes to SLVT
@@ -215,7 +328,10 @@ for {set round 1} {$round <= 4} {incr round} {
 # its capture. So each data cell on a path with less than hold_margin of
 # hold slack at either corner goes one step slower (SL to L, L to R) while
 # the setup slack through it, read again after every swap, stays at
-# setup_room or more. Registers and clock cells are left as they are.
+# setup_room or more. Registers and clock cells are left as they are. The
+# wires are extracted again after each round, as in the setup rounds: without
+# that, the session read setup at -1,429 ps where the saved result's own
+# extraction reads +12.35 ps (run 21).
 set hold_margin 12.0
 set setup_room 30.0
 set slower {SL L L R}
@@ -256,6 +372,11 @@ for {set round 1} {$round <= 4} {incr round} {
       $inst swapMaster $master
       incr swapped
     }
+  }
+  extract_parasitics -ext_model_file $rc_rules
+  write_spef $build/5_3_eco.spef
+  foreach corner $corners {
+    read_spef -corner $corner $build/5_3_eco.spef
   }
   puts "eco: hold round $round, $swapped of [dict size $cells] cells on paths under $hold_margin ps of hold slack made one step slower"
   report_worst_slack -max
