@@ -261,6 +261,21 @@ for {set round 1} {$round <= 6} {incr round} {
   }
 }
 
+# The setup and hold rounds below leave the clock tree as the skew round
+# set it. Swapped on the launch side of critical paths, its buffers had
+# put a walk's gated leaf 14 ps early (run 21).
+proc clock_cell {inst} {
+  if {[dict exists $::tree_parents [$inst getName]]} {
+    return 1
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Slew misses: the driver of each violating pin goes to SLVT
 set swapped 0
 foreach name $slew_pins {
@@ -301,6 +316,9 @@ for {set round 1} {$round <= 4} {incr round} {
   set swapped 0
   foreach cell [dict values $cells] {
     set inst [sta::sta_to_db_inst $cell]
+    if {[clock_cell $inst]} {
+      continue
+    }
     set master [[ord::get_db] findMaster [regsub {_(L|R)$} [[$inst getMaster] getName] _SL]]
     if {$master ne "NULL" && $master ne [$inst getMaster]} {
       $inst swapMaster $master
@@ -353,7 +371,8 @@ for {set round 1} {$round <= 4} {incr round} {
   set swapped 0
   foreach cell [dict values $cells] {
     set inst [sta::sta_to_db_inst $cell]
-    if {![regexp {^(.*)_(L|R|SL)$} [[$inst getMaster] getName] -> base flavour]
+    if {[clock_cell $inst]
+        || ![regexp {^(.*)_(L|R|SL)$} [[$inst getMaster] getName] -> base flavour]
         || ![dict exists $slower $flavour]} {
       continue
     }
