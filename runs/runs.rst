@@ -266,13 +266,34 @@ hold are at SS unless the record says otherwise; "ideal" means ideal clocks.
      - 0 router violations; drc, lvs pass
      - 9,484.0
 
+   * - 21 macro clock buffers, final-route slew passes, hold round;
+       every stage from an empty build folder
+     - c124d7c; clone at 2a0aa1d for sign-off
+     - sign-off: SIGNOFF PASS, 28 pass; ``make check-layout`` fails on
+       core_clk skew at SS (89.8 ps)
+     - +12.4
+     - 0
+     - +28.36 (SS), +4.39 (FF)
+     - 0
+     - 0 router violations; drc, lvs pass
+     - 9,552.8
+   * - 22 skew round in the ECO stage, on run 21's routed database
+     - c4617f0 (ECO stage), 39c25ab (sign-off)
+     - sign-off: SIGNOFF PASS, 28 pass; every project step passes
+     - +12.4
+     - 0
+     - +29.32 (SS), +7.58 (FF)
+     - 0
+     - 0 router violations; drc, lvs pass
+     - 9,552.8
+
 The records are the files named after each run in this folder.
 layout_placed.png is the placed block at commit 61addc5
-(``flow/placed_png.py``), and layout_routed.png the filled block of run 20,
+(``flow/placed_png.py``), and layout_routed.png the filled block of run 22,
 drawn by the same script from 6_final.def.
 ir_virus_VDD.png, ir_virus_VSS.png, ir_sustained_VDD.png and
-ir_sustained_VSS.png are the static IR maps of both workloads in run 20
+ir_sustained_VSS.png are the static IR maps of both workloads in run 22
 (``scripts/ir_map.py`` on sign-off's ir/NET.voltage.csv; white no drop, red
 the worst 2 um bin, the keep-out and the host bank's rows in blue, the worst
-instance crossed in black). signoff.csv holds the figures of run 20's whole
+instance crossed in black). signoff.csv holds the figures of run 22's whole
 sign-off run (``--record``).
