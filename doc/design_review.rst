@@ -118,7 +118,7 @@ case through it, with the fix now in the plan, the run that covers it and where 
        with the macro currents, before the outline is frozen.
      - +test=virus for activity, IR run at the first placement (flow run),
        sign-off ir check at every later run
-     - passes: the grid was sized from the measured virus current (run 14), and sign-off's ir check reads 1.01% on VDD and 1.11% on VSS for the virus workload against 2.4% (run 20)
+     - passes: the grid was sized from the measured virus current (run 14), and sign-off's ir check reads 1.01% on VDD and 1.11% on VSS for the virus workload against 2.4% (run 22)
    * - R10
      - The response fields were not defined.
      - The fields did not fill 80 bits, and faults had no encoding.

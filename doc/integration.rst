@@ -12,18 +12,29 @@ a register port on cfg_clk at 100 MHz. Its ports and registers are given in the
 Kirkoswald-MMU interface specification, and its design in the Kirkoswald-MMU
 specification.
 
-The block is not signed off (section 11). Every figure below names the run
-that made it, in the numbering of the run records. The figures of record are
-run 20's, on the RTL of 61999d8 and the grid of run 14 (302918b). Run 20
-rebuilt every stage from an empty build folder. Every stage through
-detailed routing ran in one ``make route`` at commit ca9a074, which ended
-with no router violation. The ECO stage, fill, the views and the sign-off run were then
-made from commit ce50802. The ECO stage swaps L and R cells on paths with
-less than 10 ps of slack to their SLVT versions, which have the same
-footprint, so no net is routed again. It runs in two sessions. The first
-extracts the routed block and chooses the swaps, and the second makes them
-on the routed database without extracting it. Run 20's timing models were
-written by ``make views`` from its final database.
+The block is signed off on run 22's database (section 11). Every figure
+below names the run that made it, in the numbering of the run records. The
+figures of record are run 22's, on the RTL of 61999d8 and the grid of run 14
+(302918b). Every stage through detailed routing comes from run 21, in which
+one ``make signoff`` rebuilt the block from an empty build folder at commit
+c124d7c. Its clone was moved to 2a0aa1d during detailed routing, a commit
+that changes only the committed views and the pending list, which no stage
+reads. Run 22 copied that build folder and ran the ECO stage of commit
+c4617f0 again on run 21's routed database, followed by fill and ``make
+views``. Its timing models are committed at 39c25ab, and ``make signoff`` at
+39c25ab ran every sign-off lane on the result.
+
+The ECO stage changes threshold voltages only. A cell's L, R and SL versions
+have the same footprint, so no net is routed again. A skew round first makes
+a core_clk buffer one step faster or slower where all its sinks arrive after
+the median, or all before it. Setup rounds then swap the L and R cells on
+paths with less than 10 ps of slack to SLVT, and hold rounds make data cells
+on paths with less than 12 ps of hold slack one step slower where 30 ps of
+setup slack remains. Clock cells are left alone by the setup and hold
+rounds. The stage runs in two sessions. The first extracts the routed block
+and chooses the swaps, and the second makes them on the routed database
+without extracting it. In run 22 it left 3,356 SLVT cells, 5.0% of 67,730
+(``make check-layout``).
 
 2. Outline, keep-out and pins
 =============================
@@ -96,13 +107,13 @@ drop is below.
 ======================  ================  ================  =================================
 Workload, power at SS   VDD               VSS               Source
 ======================  ================  ================  =================================
-virus, 88.22 mW         1.01% (6.37 mV)   1.11% (6.96 mV)   sign-off power and ir, run 20
-sustained, 84.43 mW     0.99% (6.26 mV)   0.99% (6.22 mV)   sign-off power and ir with the
+virus, 88.68 mW         1.01% (6.39 mV)   1.11% (7.00 mV)   sign-off power and ir, run 22
+sustained, 84.81 mW     1.00% (6.28 mV)   1.05% (6.62 mV)   sign-off power and ir with the
                                                             sustained workload
-                                                            (``make ir-sustained``), run 20
+                                                            (``make ir-sustained``), run 22
 ======================  ================  ================  =================================
 
-The worst drop of each supply is at the instances below (run 20).
+The worst drop of each supply is at the instances below (run 22).
 
 ==========  ======  ==================================  ==============
 Workload    Supply  Worst instance                      Place (um)
@@ -110,7 +121,7 @@ Workload    Supply  Worst instance                      Place (um)
 virus       VDD     u_lookup.u_pwc.pwc_tag.u_macro      (38.5, 87.2)
 virus       VSS     clkbuf_5_7_0_core_clk_regs          (122.0, 29.2)
 sustained   VDD     u_lookup.u_pwc.pwc_tag.u_macro      (38.5, 87.2)
-sustained   VSS     u_lookup.u_pwc.pwc_data.u_macro     (34.6, 40.8)
+sustained   VSS     place15752                          (31.4, 88.0)
 ==========  ======  ==================================  ==============
 
 The grid is run 14's, thinned to a target of 1.6%. The macros' power is an
@@ -132,7 +143,7 @@ cfg_clk   100 MHz, asynchronous to core_clk, also 100 MHz in     north
 
 Setup uncertainty of 30 ps and hold uncertainty of 8 ps are assumed inside
 the block. The insertion delay from each clock pin to the registers on run
-20's final database is given below. The earliest and latest clock tree paths
+22's final database is given below. The earliest and latest clock tree paths
 (rising edge) and their spread are the timing models', written by ``make
 views``. The clock pin range is that of ``make check-layout`` over every
 register and macro clock pin, and the mean arrival over the registers is
@@ -143,12 +154,12 @@ models leave out.
 ==========  ======  =============  ===========  ===========  ===============  =================
 Clock       Corner  Earliest (ps)  Latest (ps)  Spread (ps)  Clock pins (ps)  Mean arrival (ps)
 ==========  ======  =============  ===========  ===========  ===============  =================
-core_clk    SS      324.1          410.2        86.1         416.1 to 489.4   436.9
-core_clk    TT      248.8          318.8        70.0         301.0 to 362.1   316.8
-core_clk    FF      204.4          265.4        60.9         237.6 to 291.6   250.6
-cfg_clk     SS      106.8          115.6        8.7          165.1 to 169.7   164.9
-cfg_clk     TT      83.9           91.2         7.3          116.0 to 120.4   116.5
-cfg_clk     FF      70.2           76.6         6.5          89.6 to 93.9     90.5
+core_clk    SS      315.0          392.9        77.9         407.8 to 475.4   434.2
+core_clk    TT      241.8          309.5        67.7         294.4 to 355.0   314.7
+core_clk    FF      197.9          262.3        64.5         231.0 to 289.4   248.7
+cfg_clk     SS      109.7          118.1        8.4          173.7 to 178.0   173.2
+cfg_clk     TT      86.4           93.5         7.1          121.5 to 125.6   121.7
+cfg_clk     FF      72.4           78.6         6.2          93.8 to 97.9     94.5
 ==========  ======  =============  ===========  ===========  ===============  =================
 
 The port budgets of section 6 count from the mean clock arrival at the
@@ -162,18 +173,30 @@ block's own clock tree paths, so a tree built against them does that. The
 mean arrivals above include the SDC's BUFx2_ASAP7_75t_R at the clock pin,
 whose place the core's own clock driver takes.
 
+Each macro's clock pin is 25 fF in its Liberty view, as much as about
+forty register clock pins, and is driven by a BUFx8 of its own. The buffer
+is placed just outside the macro's halo, level with the clock pin, and is
+fed from the net above the register leaf nearest the macro, so the macro
+has as many tree stages as that leaf. The leaf balance then sets the
+macro's buffer to the median arrival, as it does every register leaf.
+Through run 20 each macro hung on its nearest register leaf, and the
+registers at the far end of two such leaves read up to 78.1 ps of clock pin
+slew at TT.
+
 The specification holds the core_clk registers on port paths within 5% of
 the period (55.6 ps) of the mean and core_clk skew within 80 ps, and
-sign-off holds the slew at every register clock pin within 60 ps at TT. In
-run 20 the port registers stood up to 44.7 ps (SS), 39.8 ps (TT) and 36.9
-ps (FF) from the mean, with none of the 2,524 over (sign-off clocks). The
-core_clk skew over every register and macro clock pin was 73.2, 61.0 and
-54.0 ps at SS, TT and FF (``make check-layout``). These two limits are
-met, but the clock pin slew limit is not. At TT the slew reaches 78.1 ps at
-u_lookup.res_entry[14]$_DFF_P_/CLK, and 7 of the 10,038 register clock pins
-are over 60 ps (sign-off clocks, run 20, section 11). Inside the tree the
-slew reaches 168.2 ps at SS at the input of clkbuf_0_core_clk (``make
-check-layout``, run 20), where no limit applies.
+sign-off holds the slew at every register clock pin within 60 ps at TT. All
+three limits are met in run 22. The port registers stood up to 34.3 ps (SS),
+35.3 ps (TT) and 36.6 ps (FF) from the mean, with none of the 2,524 over
+(sign-off clocks). The core_clk skew over every register and macro clock pin
+was 67.6, 60.6 and 58.4 ps at SS, TT and FF (``make check-layout``). Run
+21's final database had read 89.8 ps at SS. In run 22 the ECO stage's skew
+round made three clock buffers one threshold voltage step faster or slower,
+and its setup and hold rounds left the tree alone. At TT the clock pin slew
+reaches 55.2 ps at u_walks.walks[3].vpn[12]$_DFF_P_/CLK, and none of the
+10,038 register clock pins is over 60 ps (sign-off clocks). Inside the tree
+the slew reaches 168.1 ps at SS at the input of clkbuf_0_core_clk (``make
+check-layout``, run 22), where no limit applies.
 
 5. Resets
 =========
@@ -205,7 +228,7 @@ cfg_rst_n   4 cfg_clk cycles (40 ns)    Returns the registers to their reset val
 
 No reset, alone or with the other, starts a BIST run. The outcome of each
 reset in each phase of the crossings is given in the Kirkoswald-MMU
-specification, section 13.2. The four-state reset check passes on run 20's
+specification, section 13.2. The four-state reset check passes on run 22's
 final netlist, with none of 1,265 samples of the control outputs unknown.
 
 6. Port timing
@@ -238,43 +261,43 @@ from the clock pin. The worst figures of each interface at SS are below,
 beside STA of the block itself under the same conditions, and the worst
 slack against the budgets in the functional mode. The table is the output of
 ``scripts/views_table.py`` on the SS model and the port report of
-``make views``, on run 20's final database. Times are in ps, and outputs are
+``make views``, on run 22's final database. Times are in ps, and outputs are
 at 10 fF.
 
 =========================  ============  ==========  ======================  ====================  ===========  ============
 Interface                  Setup, model  Setup, STA  Clock to output, model  Clock to output, STA  Input slack  Output slack
 =========================  ============  ==========  ======================  ====================  ===========  ============
-miss request and response  179.1         179.1       667.2                   667.2                 13.3         314.0
-L2 request and return      36.7          36.7        611.0                   610.6                 47.8         263.5
-invalidation bus           -4.9          -4.9        550.2                   550.1                 157.2        381.9
-register port              429.7         429.7       421.3                   421.3                 4877.3       5146.5
+miss request and response  164.9         164.9       661.3                   661.2                 29.7         319.4
+L2 request and return      59.4          59.3        593.2                   592.7                 30.6         281.4
+invalidation bus           54.3          54.3        552.3                   552.2                 91.8         378.8
+register port              425.4         425.4       409.9                   409.9                 4877.8       5161.1
 =========================  ============  ==========  ======================  ====================  ===========  ============
 
-In run 20 setup and hold agree with STA within 0.01 ps on all 924 arcs
+In run 22 setup and hold agree with STA within 0.01 ps on all 924 arcs
 compared at each corner. Clock to output agrees within 0.0 to +0.6 ps on all
 170 outputs at every corner, with the models never below STA. ``make
 views`` fails where a setup or hold arc differs by more than 1 ps, or a
-clock to output by more than 2%, and it passes on run 20's database. Note
+clock to output by more than 2%, and it passes on run 22's database. Note
 that OpenSTA's write_timing_model leaves out the delay of the wire from an
 output's last cell to its pin. That wire made run 18's models optimistic
-by up to 37.8 ps on reg_rdata. Run 20's detailed placement sets the port
-buffers beside their pins, and no output differs by more than 0.6 ps.
+by up to 37.8 ps on reg_rdata. Since run 20 the detailed placement sets the
+port buffers beside their pins, and in run 22 no output differs by more than
+0.6 ps.
 
-The models' clock to output falls from SS to FF (miss ports 667.2, 490.3
-and 391.9 ps at SS, TT and FF, run 20). Every input and output meets its
-budget at every corner on run 20's database, for setup and for hold. The
-smallest setup margin is on the miss inputs at SS, 13.3 ps at
-miss_req_data[36].
-Sign-off's STA of run 20 gives the same path as the block's worst setup
-path (miss_req_data[36] to u_walks.walks[6].gppn[12], +13.3 ps).
+The models' clock to output falls from SS to FF (miss ports 661.3, 484.9
+and 383.4 ps at SS, TT and FF, run 22). Every input and output meets its
+budget at every corner on run 22's database, for setup and for hold. The
+smallest setup margin is on the miss inputs at SS, 29.7 ps at
+miss_req_data[37]. Sign-off's worst setup path of run 22 runs from register
+to register (section 11).
 
-The models' hold constraints at the pins are large, up to 264.9 ps at SS
-(miss_req_data[20]) and 174.6 ps at FF (inv_data[49], run 20), because the
-clock reaches the block's registers 204 to 410 ps after the pin (the models'
+The models' hold constraints at the pins are large, up to 247.8 ps at SS
+(miss_req_data[30]) and 158.8 ps at FF (inv_data[19], run 22), because the
+clock reaches the block's registers 198 to 393 ps after the pin (the models'
 tree paths at FF and SS). A core tree balanced to the models' insertion
 delay takes most of this away. With the budgets' minimum external delay of
-0 ps, sign-off's hold check of run 20 passes in every mode, with a worst
-slack of 9.95 ps at SS, 13.5 ps at TT and 12.1 ps at FF. The macros have
+0 ps, sign-off's hold check of run 22 passes in every mode, with a worst
+slack of 29.32 ps at SS, 18.04 ps at TT and 7.58 ps at FF. The macros have
 only a typical Liberty view, so every arc that passes through a macro is an
 estimate.
 
@@ -332,7 +355,7 @@ held low in function and BIST. The 17 chains are listed below. They
 are built of SDFHx1 flops, which invert from cell to cell, so a chain with
 an odd number of inversions gives its data back inverted at scan_out. The
 chains are stitched after global placement and ordered again by clock leaf
-after the clock tree, so the lengths below are run 20's (``make
+after the clock tree, so the lengths below are run 22's (``make
 scan-shift`` on its final netlist) and come with each netlist.
 
 ========================  ========  =====  =========
@@ -345,7 +368,7 @@ Chains                    Clock     Flops  scan_out
 
 That is 10,034 scan flops. The two reset synchronizers are on no chain, and
 the macros are covered by BIST instead. The shift simulation passes through
-all 17 chains of run 20's final netlist in 772 shift cycles. Test patterns
+all 17 chains of run 22's final netlist in 772 shift cycles. Test patterns
 are not part of the hand-off.
 
 9.2 Memory BIST
@@ -380,7 +403,7 @@ A run takes the following steps:
 Every cached entry is invalid after a run. A reset during a run abandons it.
 BIST never starts from a reset alone, so a run interrupted by a reset, or a
 start written while the core domain was in reset, is repeated by writing start
-clear and then start set. BIST passes in simulation on run 20's final netlist
+clear and then start set. BIST passes in simulation on run 22's final netlist
 (sign-off gatesim, 24 of 24 items, the mbist test among them).
 
 10. Hand-off views
@@ -411,47 +434,61 @@ kirkoswald_mmu.CORNER.ports.rst    the table of section 6 at each corner        
 
 The abstract and the three timing models are also committed in ``views/``
 (``make views-commit``), and sign-off compares them with each rebuild. The
-committed models were written by ``make views`` from run 20's final
-database, and ``make views`` passes its own model check there (section 6).
-The abstract was written from run 12's, and the one rebuilt from run 20's
-is the same. Sign-off's rebuilt check of run 20 passes on all four files.
+committed models were written by ``make views`` from run 22's final
+database and committed at 39c25ab, and ``make views`` passes its own model
+check there (section 6). The abstract was written from run 12's, and the one
+rebuilt from run 22's is the same. Sign-off's rebuilt check of run 22 passes
+on all four files. Because the models were committed from the build that
+sign-off judged, that check shows only that they were committed unchanged.
 
-11. Not signed off
-==================
+11. Sign-off
+============
 
-The block is not signed off. Run 20's whole sign-off run, made from commit
-ce50802 on its filled database, ended SIGNOFF FAIL, with 25 checks passed,
-slack and clocks failed and electrical open. Routing, DRC and LVS pass.
-Setup and hold pass in every mode and corner, with the worst slack below
-(sign-off slack, run 20).
+The block is signed off on run 22's database. ``make signoff`` at commit
+39c25ab ended as below, and every project step passed: the views, the
+layout check, scan shift through all 17 chains, the four-state reset check
+on the final netlist, the sustained IR map and each planted-fault check.
+
+.. code-block:: text
+
+   SIGNOFF PASS kirkoswald_mmu: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+Routing, DRC and LVS pass. The DRC deck ran on 89 of the die's 442 windows.
+The kit has no LVS deck, so LVS traced the GDS's metal and vias to the
+cells' pins and extracted no device. The lock check did not apply, because
+the run was made in a clone outside the project's folder. Setup and hold
+pass in every mode and corner, with the worst slack below (sign-off slack,
+run 22).
 
 ============  ======  ==========  =========
 Mode          Corner  Setup (ps)  Hold (ps)
 ============  ======  ==========  =========
-func, mbist   SS      +13.3       +9.95
-func, mbist   TT      +183.6      +13.5
-func, mbist   FF      +247.7      +12.1
-shift         SS      +832.3      +9.95
-shift         TT      +918.8      +13.5
-shift         FF      +962.1      +12.1
+func, mbist   SS      +12.4       +29.32
+func, mbist   TT      +179.0      +18.04
+func, mbist   FF      +239.0      +7.58
+shift         SS      +846.7      +29.32
+shift         TT      +929.1      +18.04
+shift         FF      +970.5      +7.58
 ============  ======  ==========  =========
 
-The slack check failed only on the project's open-item entry for slack,
-which had nothing left to excuse and has since been removed. The items
-below are open.
+The worst setup path at SS runs from u_walks.walks[9].step[1] to
+u_l2.queue_addr[3][6], and the worst hold path at FF from
+u_walks.walks[4].root[24] to u_walks.rsp_root[24]. The clock pin slew and
+the signal slew, which were over their limits in run 20, now pass. The
+clock pin slew at TT is 55.2 ps against 60 (section 4). The signal slew
+reaches 301.6 ps at SS (place17879/A), 301.8 ps at TT and 310.4 ps at FF
+(_88295_/A) against 320 ps, with no pin over in any mode.
 
-- The clock pin slew at TT is over the 60 ps limit on 7 of the 10,038
-  register clock pins in every mode, with the worst 78.1 ps at
-  u_lookup.res_entry[14]$_DFF_P_/CLK (section 4). Its leaf buffer's own
-  output slew is 29.6 ps, and the 24.1 ps wire from it to that register
-  takes the slew to 78.1 ps, so the leaf must be split at the tree stage.
-- Signal slew is over the 320 ps limit on 2 pins of one net in every mode,
-  place16108/A and _81420_/B1 on the net of place16109. The worst is 352.9
-  ps at SS (place16108/A), 338.0 ps at TT and 331.1 ps at FF. place16109
-  (BUFx5) drives 43.9 fF of wire to five loads, and an SLVT driver does not
-  clear it. A BUFx10 driver still read 328.9 ps by the estimate of a trial
-  ECO stage, so the net needs a buffer near its far loads, which takes a
-  route that the ECO stage does not make.
+The following weaknesses remain.
+
+- The final database was not rebuilt by one ``make signoff`` at one commit
+  from an empty build folder. Run 21 built every stage through detailed
+  routing that way at c124d7c, and run 22 ran the ECO stage of c4617f0 and
+  the sign-off lanes again on run 21's routed database.
+- The ECO stage's skew, setup and hold rounds change threshold voltages
+  only. No cell is moved, resized or added after detailed routing, and the
+  margins they reached are those of the table above and a core_clk skew of
+  67.6 ps at SS against 80 ps (section 4).
 - Every figure that passes through a macro is an estimate, since the macros
   have only a typical Liberty view, and so are the power and IR figures of
   section 3.

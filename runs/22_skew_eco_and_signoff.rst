@@ -140,4 +140,18 @@ it passes in the project's own checkout (the release run, section 3).
 3. Release run
 ==============
 
-TBD
+``signoff run signoff/kirkoswald_mmu.toml --release`` ran in the project's
+own checkout at c85a62f (which adds this run's runs/signoff.csv to
+39c25ab), on run 22's build folder, from 18:00 to 18:26 on 8 threads:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  rebuilt      4 of 4 items passed
+   PASS  goals        4 of 4 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS kirkoswald_mmu: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The configuration lists no [[fault]], freezes nothing and has no hardened
+macro, and the kit has no antenna rules, so those four checks had nothing
+to judge.

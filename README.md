@@ -9,59 +9,61 @@ pipeline issuing one lookup per cycle, and 11 SRAM macros (an eight-way
 host-group cache of 256 groups, its tag macro, and a 256-entry page-walk
 cache).
 
-![Routed block at WALKS = 10, run 20](runs/layout_routed.png)
+![Routed block at WALKS = 10, run 22](runs/layout_routed.png)
 
 ## Status
 
-The block is **not signed off**. Run 20 rebuilt every stage from an empty
-build folder on the frozen RTL (61999d8) and grid (302918b), and its `make
-signoff` ended SIGNOFF FAIL with 25 checks passed. Setup and hold now pass
-in every mode and corner, after an ECO stage that swaps cells on the
-critical paths to SLVT without touching a wire. The slack check failed
-only because its pending row had nothing left to excuse, and that row is
-now removed. Two items stay open. Two signal pins on one long net are over
-the 320 ps slew limit (352.9 ps at SS), and seven clock pins are over the
-60 ps clock-pin slew limit at TT (78.1 ps at u_lookup.res_entry[14]).
-Routing, DRC, LVS, IR drop for both workloads, skew, the timing models
-and every project check pass. The figures below come from commit ce50802
-(ECO stage, fill, views and sign-off) on stages built at ca9a074, whose
-inputs are the same. No release has been made, since release 1.0 waits for
-SIGNOFF PASS.
+The block is **signed off**, and this is **release 1.0**. Run 22's `make
+signoff` (at 39c25ab) ended SIGNOFF PASS with 28 checks passed, and every
+project step passed with it: the layout check at SS, TT and FF, scan shift
+through all 17 chains, the four-state reset check on the final netlist
+and the sustained IR map. `signoff run --release` on the same database, in
+the project's checkout at c85a62f, ended SIGNOFF PASS with 30 checks
+passed, lock and record among them. Release 1.0 is the commit that adds
+this paragraph. Its design, flow scripts and views are those of 39c25ab,
+and the later commits add only records and documents.
+
+Run 22 reran the ECO stage and sign-off on run 21's routed database. Run
+21 had built every stage from an empty build folder in one `make signoff`
+(stages at c124d7c) and passed sign-off as well, but its core_clk skew at
+SS was 89.8 ps against 80. So the released database was not made by one
+`make signoff` at one commit from an empty build folder (see Open).
 
 ## Targets against measured results
 
-Each figure below names the run and the commit that gave it. "Sign-off, run
-20" is `signoff run --record` in `make signoff` on run 20's filled database
-(RTL 61999d8, grid 302918b, every stage rebuilt from an empty build folder,
-ECO stage, fill, views and sign-off from commit ce50802). Figures that rest on the
-macros' typical-only timing views are estimates.
+Each figure below names the run that gave it. "Sign-off, run 22" is
+`signoff run --record` in `make signoff` at 39c25ab on run 22's filled
+database (RTL 61999d8, grid 302918b, stages through detailed routing from
+run 21 at c124d7c, ECO stage, fill, views and sign-off from c4617f0 and
+39c25ab). Figures that rest on the macros' typical-only timing views are
+estimates.
 
-| Target (the specification's) | Limit | Measured | Run, commit |
+| Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained rate, cycles per translation | 9.0 at most | 8.999 | sign-off bench, run 20 |
-| Host-group hit latency, cycles | 7 at most | 6 | sign-off bench, run 20 |
-| Setup, func and mbist | 0 or better | +13.3 ps at SS, +183.6 at TT, +247.7 at FF | sign-off, run 20, ce50802 |
-| Setup, shift | 0 or better | +832.3 ps at SS | sign-off, run 20, ce50802 |
-| Hold, every mode | 0 or better | +9.95 ps at SS, +13.5 at TT, +12.1 at FF | sign-off, run 20, ce50802 |
-| core_clk skew over registers and macro clock pins | 80 ps at most, each corner | 73.2 (SS), 61.0 (TT), 54.0 ps (FF) over 9,803 sinks | `check_layout.tcl`, run 20 |
-| Clock-pin slew at TT | 60 ps | 78.1 ps at u_lookup.res_entry[14]/CLK, 7 of 10,038 pins over (run 19: 59.2 ps) | sign-off clocks, run 20 |
-| Other clock items (port registers from the mean, widths, periods) | as in the SDC | 21 of 24 clock items pass, the three failures being the clock-pin slew above in each mode | sign-off clocks, run 20 |
-| Signal slew | 320 ps | 2 pins over (place16108/A 352.9 ps at SS, 338.0 at TT, 331.1 at FF) | sign-off electrical, run 20 |
-| Port budgets (miss 445, L2 555, inv 500 ps, reg 4.5 ns) | in the SDC | sdc 33 of 33 items pass | sign-off, run 20 |
-| SLVT share of cells | 25% at most | 2.6% (1,722 of 66,872) | `check_layout.tcl`, run 20 |
-| Power, virus workload | estimate | 88.22 mW at SS | sign-off power, run 20 |
-| Static IR drop, virus workload | 2.4% at most | VDD 1.01% (6.37 mV at u_lookup.u_pwc.pwc_tag.u_macro, x 38.5, y 87.2 um), VSS 1.11% (6.96 mV at clkbuf_5_7_0_core_clk_regs, x 122.0, y 29.2 um) | sign-off ir, run 20 |
-| Static IR drop, sustained workload | 2.4% at most | VDD 0.99% (6.26 mV at u_lookup.u_pwc.pwc_tag.u_macro), VSS 0.99% (6.22 mV at u_lookup.u_pwc.pwc_data.u_macro); 84.43 mW | `make ir-sustained`, run 20 |
-| Utilization outside the keep-out | 52% at the floorplan | 52.5% at the floorplan, 58.9% final (fillers left out) | `make check-floorplan` in CI of ca9a074; `check_layout.tcl`, run 20 |
-| Die area | 41,602.5 um2 (258 x 161.25 um) | 41,602.5 um2 | sign-off goals, run 20 |
-| Cell count | about 50,000 (limit 100,000 x 1.5) | 51,403 synthesized | sign-off size, run 20 |
-| Routing | no violation | 0 router violations; sign-off routing, drc and lvs pass (lvs traces metal and vias to the cells' pins, since the kit has no device deck) | run 20 |
-| Scan shift through every chain | pass | 17 of 17 chains, every scan flop on a chain, on the final netlist | `scripts/scan_shift.sh`, run 20 |
-| Reset on the final netlist (four-state) | pass | pass | `scripts/reset_x_check.sh --netlist`, run 20 |
-| Memory BIST and bench on the final netlist | pass | gatesim 24 of 24 items | sign-off gatesim, run 20 |
-| Line and branch coverage over all bench runs | 90% | pass (coverage 3 of 3 items; 99.77% lines and 99.75% branches in run 15) | sign-off coverage, run 20 |
-| Mutants caught | 26 of 30, 14 of 20 in control | pass (mutants 2 of 2 items; 26 of 30 and 16 of 20 in run 15) | sign-off mutants, run 20 |
-| Timing models against the block's own STA (`make views`) | setup and hold within 1 ps, clock to output within 2% | setup and hold within 0.01 ps over 924 arcs, clock to output within 0.0 to +0.6 ps over 170 outputs at SS; the committed models pass sign-off's rebuilt check | `make views`, run 20, ce50802 |
+| Sustained rate, cycles per translation | 9.0 at most | 8.999 | sign-off bench, run 22 |
+| Host-group hit latency, cycles | 7 at most | 6 | sign-off bench, run 22 |
+| Setup, func and mbist | 0 or better | +12.4 ps at SS, +179.0 at TT, +239.0 at FF | sign-off, run 22 |
+| Setup, shift | 0 or better | +846.7 ps at SS | sign-off, run 22 |
+| Hold, every mode | 0 or better | +29.32 ps at SS, +18.04 at TT, +7.58 at FF | sign-off, run 22 |
+| core_clk skew over registers and macro clock pins | 80 ps at most, each corner | 67.6 (SS), 60.6 (TT), 58.4 ps (FF) over 9,803 sinks | `check_layout.tcl`, run 22 |
+| Port registers from the mean arrival | 55.6 ps (5% of the period) | 34.3 (SS), 35.3 (TT), 36.6 ps (FF), none of 2,524 over | sign-off clocks, run 22 |
+| Clock-pin slew at TT | 60 ps | 55.2 ps at u_walks.walks[3].vpn[12]/CLK, none of 10,038 over | sign-off clocks, run 22 |
+| Signal slew | 320 ps | 301.6 ps at SS (place17879/A), 301.8 at TT, 310.4 at FF | sign-off electrical, run 22 |
+| Port budgets (miss 445, L2 555, inv 500 ps, reg 4.5 ns) | in the SDC | sdc 33 of 33 items pass | sign-off, run 22 |
+| SLVT share of cells | 25% at most | 5.0% (3,356 of 67,730) | `check_layout.tcl`, run 22 |
+| Power, virus workload | estimate | 88.68 mW at SS | sign-off power, run 22 |
+| Static IR drop, virus workload | 2.4% at most | VDD 1.01% (6.39 mV at u_lookup.u_pwc.pwc_tag.u_macro, x 38.5, y 87.2 um), VSS 1.11% (7.00 mV at clkbuf_5_7_0_core_clk_regs, x 122.0, y 29.2 um) | sign-off ir, run 22 |
+| Static IR drop, sustained workload | 2.4% at most | VDD 1.00% (6.28 mV at u_lookup.u_pwc.pwc_tag.u_macro), VSS 1.05% (6.62 mV at place15752, x 31.4, y 88.0 um); 84.81 mW | `make ir-sustained`, run 22 |
+| Utilization outside the keep-out | 52% at the floorplan | 52.5% at the floorplan, 59.1% final (fillers left out) | `make check-floorplan` in CI of 86316a4; `check_layout.tcl`, run 22 |
+| Die area | 41,602.5 um2 (258 x 161.25 um) | 41,602.5 um2 | sign-off goals, run 22 |
+| Cell count | about 50,000 (limit 100,000 x 1.5) | 51,403 synthesized, 67,730 placed | sign-off size, run 22 |
+| Routing | no violation | 0 router violations; sign-off routing, drc and lvs pass (lvs traces metal and vias to the cells' pins, since the kit has no device deck) | run 22 |
+| Scan shift through every chain | pass | 17 of 17 chains, every scan flop on a chain, on the final netlist | `scripts/scan_shift.sh`, run 22 |
+| Reset on the final netlist (four-state) | pass | pass | `scripts/reset_x_check.sh --netlist`, run 22 |
+| Memory BIST and bench on the final netlist | pass | gatesim 24 of 24 items | sign-off gatesim, run 22 |
+| Line and branch coverage over all bench runs | 90% | pass (coverage 3 of 3 items; 99.77% lines and 99.75% branches) | sign-off coverage, run 22 |
+| Mutants caught | 26 of 30, 14 of 20 in control | pass (mutants 2 of 2 items; 86.7% and 80.0%) | sign-off mutants, run 22 |
+| Timing models against the block's own STA (`make views`) | setup and hold within 1 ps, clock to output within 2% | setup and hold within 0.01 ps over 924 arcs, clock to output within 0.0 to +0.6 ps over 170 outputs at SS | `make views`, run 22 |
 
 ## RTL freeze
 
@@ -77,21 +79,23 @@ The outline was fixed at the first freeze from the measured netlist
 (Kirkoswald-MMU specification, section 14.1). The grid is sized from the
 measured virus current (run 14).
 
-## Run 20
+## Runs 21 and 22
 
-Run 20 rebuilt every stage from an empty build folder. The flow's own
-figures at SS (setup) and FF (hold) are below, from its stage reports.
-Earlier runs are listed in the run records' index.
+Run 21 rebuilt every stage from an empty build folder in one `make
+signoff`, and run 22 reran the ECO stage, fill, views and sign-off on its
+routed database. The flow's own figures at SS (setup) and FF (hold) are
+below, from the stages' reports. Earlier runs are listed in the run
+records' index.
 
 | Stage | Time | Setup WNS at SS (ps) | Setup TNS (ps) | Hold (ps) | Remarks |
 |---|---|---|---|---|---|
 | synthesis to scan insertion | 4 min | -- | -- | -- | 51,414 cells by the flow's count |
-| placement and scan chains | 3 min | -60.02 | -3,701 | -- | 257 port buffers set beside their pins |
-| tree and its repair | 7 min | +7.05 | 0 | +15.67 (FF) | |
-| global route with repair | 41 min | -27.80 | -108 | +16.80 | 0 overflow |
-| detailed routing | 50 min | -53.65 | -1,229 | +6.64 (SS), +12.60 (FF) | 0 violations, 14 threads, about 28 GB |
-| ECO stage | 10 min | +13.33 | 0 | +9.95 (SS), +12.09 (FF) | 1,074 cells to SLVT, no wire changed |
-| `make signoff` lanes | 26 min | +13.3 | 0 | +9.95 | sign-off run's own time, on 8 threads |
+| placement and scan chains | 5 min | -- | -- | -- | |
+| tree and its repair | 14 min | +7.59 | 0 | +17.55 (FF) | 11 macro clock buffers |
+| global route with repair | 51 min | -28.36 | -34 | +3.14 | 0 overflow |
+| detailed routing | 50 min | -47.85 | -4,055 | +33.70 (SS), -0.54 (FF) | 0 violations, 14 threads, 33.0 GB peak |
+| ECO stage, run 22 | 9 min | +12.35 | 0 | +29.32 (SS), +7.58 (FF) | 3 clock buffers for skew, 2,707 cells to SLVT, 167 cells slower for hold |
+| `make signoff` lanes, run 22 | 24 min | +12.4 | 0 | +7.58 | sign-off run on 8 threads |
 
 ## Closed
 
@@ -99,7 +103,7 @@ Earlier runs are listed in the run records' index.
   review table (findings R1 to R24) and the Murphi models of the message
   protocol and the lookup pipeline (`make model`, outside CI).
 - Full RTL at WALKS = 10 and a self-checking bench. All twelve bench runs
-  pass (16 of 16 bench items, run 20). The resets run sweeps a second core
+  pass (16 of 16 bench items, run 22). The resets run sweeps a second core
   reset over every cycle of the reload and of the handshake with a register
   write at each point, and the counterexamples run holds walks at one
   cache index to the specification's bound. Both failed on the RTL of
@@ -115,52 +119,51 @@ Earlier runs are listed in the run records' index.
   fails on five planted breaks.
 - Every flow stage from synthesis to GDS, each saving its database, and
   `make signoff`, which runs the views, the whole sign-off run, the
-  sustained IR map and the project's checks in three lanes. Run 20 ran
-  every stage from an empty build folder.
-- Setup and hold in every mode and corner (run 20). Detailed routing still
-  loses setup against global route (25.9 ps in run 20), and the ECO stage
-  recovers it with SLVT swaps that need no new routing.
-- core_clk skew at SS, TT and FF, and the port registers' spread from the
-  mean (sign-off clocks, run 20).
+  sustained IR map and the project's checks in three lanes.
+- Sign-off: SIGNOFF PASS with every project step passing (run 22). Setup
+  and hold in every mode and corner, the clock items (clock-pin slew at TT
+  with each macro on a clock buffer of its own, run 21), signal slew (the
+  global-route stage repairs on its final routes, run 21), and core_clk
+  skew (the ECO stage's skew round, run 22).
 - Hand-off views (`make views`): GDS, a LEF abstract, Liberty models at
   SS, TT and FF each written in a session of its own, both netlists, SPEF
   and each mode's SDC. The models pass their own check against the
-  block's STA now that the port buffers stand at their pins, and the
-  committed models and LEF pass sign-off's rebuilt check (run 20).
-- Routing, DRC and LVS at sign-off (run 20).
+  block's STA. The flow gave the same views from the same inputs twice
+  (run 21's rebuilt check).
+- Routing, DRC and LVS at sign-off (run 22).
 - The floorplan check and the final layout check, each failing on its
   planted faults.
 - CI (`.ci/run`): validate, bench, mutants, coverage, r7-check,
   r7-check-bad, reset-x, reset-x-bad, place, early, check-floorplan,
-  check-floorplan-bad, placed-scan-shift, placed-scan-shift-bad (14 of 14 on a clean clone of commit ca9a074 with an empty HOME, on this machine).
+  check-floorplan-bad, placed-scan-shift, placed-scan-shift-bad (14 of 14
+  on a clean clone of commit 86316a4 with an empty HOME, on this machine).
 
 ## Open
 
-Every open sign-off item stands in `signoff/pending` with its figure.
+`signoff/pending` is empty. These weaknesses remain:
 
-- Signal slew on one net (run 20). place16109 (BUFx5) drives 43.9 fF of
-  wire to five loads spread over 85 um, and its two far pins read 352.9 ps
-  at SS against 320. The global-route stage's last slew repair, an SLVT
-  driver and a BUFx10 driver (328.9 ps by estimate) did not clear it. The
-  net needs a buffer near its far loads, set at the global-route stage.
-- Clock-pin slew at TT (run 20). Seven clock pins read over 60 ps, worst
-  78.1 ps at u_lookup.res_entry[14]/CLK, which read 59.2 ps in run 19. Its
-  leaf (clkbuf_leaf_41_core_clk_regs, BUFx16f) drives 17 registers spread
-  over 28 x 53 um, and the wire from it to res_entry[14] (24.1 ps of
-  delay) takes the slew from 29.6 to 78.1 ps. A leaf split at the tree
-  stage is the fix.
-- An ECO that routes again. Rerouting only the changed nets among the
-  wires that stay gave 1.2 million router violations in the first
-  iteration (run 20, section 2), and a whole-block reroute made a clock
-  branch 200 ps late (run 19). The ECO stage therefore changes threshold
-  voltages only. A 2-net change routed among the kept wires ended its
-  first iteration with 299 violations, and was not run to its end (run 20,
-  section 2).
+- No single `make signoff` at one commit from an empty build folder has
+  given the signed-off database. Run 21 did that and failed only the
+  project's skew check; run 22 reran the ECO stage and the lanes on run
+  21's routed database after the skew round was added. In run 22 the
+  rebuilt check compares the views with copies from the same build, so
+  it shows nothing there.
+- The ECO stage changes threshold voltages only. An ECO that routes again
+  is not available: rerouting only the changed nets among the kept wires
+  gave 1.2 million router violations in the first iteration (run 20,
+  section 2). Detailed routing still loses setup against global route
+  (19.5 ps in run 21), and the ECO stage recovers it with SLVT swaps.
+- Margins are small in places: setup +12.4 ps and hold +7.58 ps at FF,
+  clock-pin slew 55.2 ps against 60 at TT, signal slew 310.4 ps against
+  320 at FF.
 - scan_en stays under case analysis in shift. Left free with the
   half-period budget, its paths into the other domain's scan flops meet
   the crossing bound of one core_clk period, and the locked limits allow
   no longer set_max_delay (run 15). Its distribution is a planned tree of
   481 buffers.
+- scan_out[5] is driven over 185 um of wire round the host bank and reads
+  361 ps of slew at the port by the global-route estimate (run 21's
+  trial). Sign-off does not judge port slew.
 - Residual weaknesses. A host invalidation does not clear the PWC. The R7
   checker runs outside sign-off's bench, which refuses a bind into the
   design. Eight mutants survive (run 15, section 2). The lowest free
@@ -210,6 +213,7 @@ into `build/flow`.
 | `make views` | the hand-off views from the final database, into `build/flow/views` |
 | `make views-commit` | copies the LEF and the three Liberty models into `views/` |
 | `make signoff` | `make gds`, then in three lanes: the views and the whole sign-off run with `--record`, the sustained IR map, and the project's final checks |
+| `signoff run signoff/kirkoswald_mmu.toml --release` | the release bars on the built database, from the project's checkout, after `make signoff` |
 | `make check-layout` | the project's checks of the final layout at SS, TT and FF |
 | `make ir-sustained` | sign-off's power and IR checks for the sustained workload |
 | `make model` | the Murphi models |
