@@ -351,7 +351,10 @@ specification, section 4.
 The block has full scan. scan_mode holds both synchronized resets released,
 and scan_en is the shift enable and the clock gates' test enable. Shift runs
 at 100 MHz on both clocks with scan_mode and scan_en high, and both must be
-held low in function and BIST. The 17 chains are listed below. They
+held low in function and BIST. scan_en may change only while both clocks are
+stopped, at least 1.111 ns before the next rising edge of either clock: the
+shift mode times it as an asynchronous input with that bound to every SE and
+clock gate test enable pin, and times the capture cycle at 100 MHz. The 17 chains are listed below. They
 are built of SDFHx1 flops, which invert from cell to cell, so a chain with
 an odd number of inversions gives its data back inverted at scan_out. The
 chains are stitched after global placement and ordered again by clock leaf

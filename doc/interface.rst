@@ -114,7 +114,10 @@ high, in which case the next transfer starts in that cycle.
 --------
 
 With scan_mode and scan_en high, each chain shifts one bit per clock at up to
-100 MHz, from scan_in[n] to scan_out[n]. The chains are built of SDFHx1 flops
+100 MHz, from scan_in[n] to scan_out[n]. scan_en changes only while both
+clocks are stopped, at least 1.111 ns before the next rising edge of either
+clock. With scan_en low and scan_mode high, each clock edge loads the flops'
+functional inputs (capture). The chains are built of SDFHx1 flops
 and so invert between scan cells. Chains 0 to 15 are on core_clk and chain 16
 on cfg_clk. Chain lengths are set at stitching and are given with the netlist.
 

@@ -697,11 +697,19 @@ Mode   Clocks                                 Case analysis
 =====  =====================================  ==========================================
 func   core_clk 1.111 ns, cfg_clk 10 ns       scan_mode 0, scan_en 0, BIST select 0
 mbist  core_clk 1.111 ns, cfg_clk 10 ns       scan_mode 0, scan_en 0, BIST select 1
-shift  core_clk 10 ns, cfg_clk 10 ns          scan_mode 1, scan_en 1
+shift  core_clk 10 ns, cfg_clk 10 ns          scan_mode 1
 =====  =====================================  ==========================================
 
 Every path between the two clocks, and from each asynchronous reset input, is
-held to a maximum delay of 1.111 ns. The crossings are listed below. Each
+held to a maximum delay of 1.111 ns. In shift, scan_en is free, so that the
+mode times both the shift cycle and the capture cycle at 100 MHz. It reaches
+the scan flops and clock gates of both clocks, which are asynchronous, and
+changes only while both clocks are stopped between shift and capture, so it
+is timed as an asynchronous input: at most 1.111 ns from the pin to every SE
+and clock gate test enable pin, without clock latency and without a hold
+check. A half-period input budget against one clock cannot serve here: its
+paths into the other clock's scan flops are crossings, which the
+specification bounds at 1.111 ns including the 5 ns budget. The crossings are listed below. Each
 single bit passes a two-flop synchronizer (kmmu_sync_bit).
 
 ======================  =========  ==============================================

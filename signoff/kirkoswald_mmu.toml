@@ -137,6 +137,12 @@ modes  = ["shift"]
 reason = "scan_mode holds both synchronized resets released in shift, so the raw resets reach no register"
 
 [[crossing]]
+scheme = "static"
+from   = ["scan_en"]
+modes  = ["shift"]
+reason = "scan_en changes only while both clocks are stopped between shift and capture"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["u_cfg.config_req", "u_cfg.count_ack", "u_cfg.bist_start"]
 reason = "cfg_clk levels of the configuration handshake, the counter handshake and the BIST request, each into a kmmu_sync_bit on core_clk"

@@ -19,10 +19,12 @@ create_clock -name cfg_clk  -period 10000 [get_ports cfg_clk]
 # as well as the functional ones.
 set_case_analysis 0 [get_ports scan_mode]
 
-# scan_en is held constant in every sign-off mode (0 in func and mbist, 1 in
-# shift), so its own transition is timed in none of them. Its setup here,
-# from a half-period input budget to about 9,700 SE pins at 1.111 ns, would
-# only draw repair: it is a false path for setup, and keeps its hold check.
+# scan_en is held at 0 in func and mbist. In shift it is free, as an
+# asynchronous input bounded by 1.111 ns from the pin to about 10,000 SE and
+# clock gate test enable pins (ports_shift.sdc), which its planned tree
+# (scan_enable_tree.tcl) meets without repair. Its setup here, from a
+# half-period input budget at 1.111 ns, would only draw repair: it is a
+# false path for setup, and keeps its hold check.
 set_false_path -setup -from [get_ports scan_en]
 
 # ------------------------------------------------------------------------------

@@ -11,7 +11,7 @@ set cfg_io  [at_mean_arrival cfg_clk]
 # core_clk: every core-domain port, half the 10 ns period
 # ------------------------------------------------------------------------------
 
-set core_in  [get_ports -filter "direction == input"  {miss_* l2_* inv_* scan_en scan_mode}]
+set core_in  [get_ports -filter "direction == input"  {miss_* l2_* inv_* scan_mode}]
 set core_out [get_ports -filter "direction == output" {miss_* l2_* inv_*}]
 for {set chain 0} {$chain < 16} {incr chain} {
   lappend core_in  {*}[get_ports "scan_in\[$chain\]"]
@@ -34,3 +34,14 @@ set_input_delay  {*}$cfg_io -max 5000 $cfg_in
 set_input_delay  {*}$cfg_io -min 0    $cfg_in
 set_output_delay {*}$cfg_io -max 5000 $cfg_out
 set_output_delay {*}$cfg_io -min 0    $cfg_out
+
+# ------------------------------------------------------------------------------
+# Scan enable
+# ------------------------------------------------------------------------------
+
+# scan_en reaches the scan flops of both clocks, which are asynchronous, and
+# changes only while both clocks are stopped between shift and capture. It is
+# an asynchronous input, bounded by one core_clk period from the pin without
+# clock latency, and has no hold check against either clock.
+set_max_delay 1111 -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]

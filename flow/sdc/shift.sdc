@@ -13,7 +13,6 @@ create_clock -name cfg_clk  -period 10000 [get_ports cfg_clk]
 # Case analysis
 # ------------------------------------------------------------------------------
 
-# Shift holds test mode and shift enable high: the reset synchronizers are
-# bypassed and every scan flop loads its scan input.
+# Shift holds test mode high: the reset synchronizers are bypassed. scan_en is
+# left free, so that both the shift and the capture cycle are timed.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
