@@ -69,7 +69,7 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=resets",
-      "+test=regs",
+      "+test=regs +macro_fault=hgc_tag",
       "+test=random +seed=1",
       "+test=counterexamples",
       "+test=sweep"

@@ -3,7 +3,8 @@ Kirkoswald-MMU design review
 ============================
 
 Each row below is a fault found in the architecture plan by working a concrete
-case through it, with the fix now in the plan, the run that covers it and where that run stands.
+case through it, or (R25) by a bench check against the interface
+specification, with the fix now in the plan, the run that covers it and where that run stands.
 
 .. list-table::
    :header-rows: 1
@@ -278,3 +279,19 @@ case through it, with the fix now in the plan, the run that covers it and where 
      - The row is read by two AND-OR levels of decoded index lines.
      - every bench run; routed timing at SS (flow run)
      - bench passes (run 15); timing at global route in run 15
+   * - R25
+     - The interface specification had fail and BIST_RESULT read 0 while done
+       is 0, and the cfg-side copies did not.
+     - After a run that finds a failing macro, start is written 0 and done
+       falls. BIST_CTRL then reads 0x200 and BIST_RESULT the fail map, and
+       both keep these values through the next run until its done. No bench
+       run had made BIST fail before, so no check saw it.
+     - minor
+     - The specification now states the held result, loaded while done is 1
+       and cleared only by cfg_rst_n. The RTL was left as it is, because the
+       result is read with done at 1 in every sequence that the integration
+       notes give, and a change would have rebuilt the released layout.
+     - +test=regs +macro_fault=hgc_tag (a read-data bit of the tag macro held
+       at 0 in the bench's model; BIST_CTRL and BIST_RESULT at done and after
+       done falls)
+     - bench passes (run 23)

@@ -385,10 +385,11 @@ Address  Register     Bits    Field     Access  Meaning
 =======  ===========  ======  ========  ======  ============================================
 0x010    BIST_CTRL    [0]     start     RW      1 requests a run, 0 ends it
 0x010    BIST_CTRL    [8]     done      RO      the requested run is complete
-0x010    BIST_CTRL    [9]     fail      RO      a macro failed, 0 while done is 0
+0x010    BIST_CTRL    [9]     fail      RO      a macro failed in the last completed run
 0x010    BIST_CTRL    [10]    running   RO      start is 1 and done is 0
-0x014    BIST_RESULT  [10:0]  fail_map  RO      fail bit of each macro, [7:0] hgc_entry_0 to
-                                                7, [8] hgc_tag, [9] pwc_data, [10] pwc_tag
+0x014    BIST_RESULT  [10:0]  fail_map  RO      fail bit of each macro in the last completed
+                                                run, [7:0] hgc_entry_0 to 7, [8] hgc_tag, [9]
+                                                pwc_data, [10] pwc_tag
 =======  ===========  ======  ========  ======  ============================================
 
 A run takes the following steps:
@@ -402,6 +403,9 @@ A run takes the following steps:
 4. read fail and BIST_RESULT for the failing macros;
 5. write BIST_CTRL with start clear, after which done falls and
    miss_req_ready returns.
+
+fail and BIST_RESULT keep the completed run's result after done falls, and
+change only at the next run's done or at cfg_rst_n.
 
 Every cached entry is invalid after a run. A reset during a run abandons it.
 BIST never starts from a reset alone, so a run interrupted by a reset, or a

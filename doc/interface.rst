@@ -158,11 +158,11 @@ HPT_SIZE       [5:0]    size         RW      8              log2 groups, legal 8
                                                             as written
 BIST_CTRL      [0]      start        RW      0              1 requests a run, 0 ends it
 BIST_CTRL      [8]      done         RO      0              the core has completed the requested run
-BIST_CTRL      [9]      fail         RO      0              a macro failed; 0 while done is 0
+BIST_CTRL      [9]      fail         RO      0              a macro failed in the last completed run
 BIST_CTRL      [10]     running      RO      0              start is 1 and done is 0
 BIST_RESULT    [10:0]   fail_map     RO      0              [7:0] hgc_entry_0 to 7, [8] hgc_tag,
-                                                            [9] pwc_data, [10] pwc_tag; 0 while done
-                                                            is 0
+                                                            [9] pwc_data, [10] pwc_tag, from the last
+                                                            completed run
 STATUS         [0]      loaded       RO      0              the core holds a configuration
 STATUS         [1]      core_out     RO      0              the core domain is out of reset
 COUNT_WALKS    [31:0]   walks        RO      0              responses transferred, faults included,
@@ -171,6 +171,10 @@ COUNT_FAULTS   [31:0]   faults       RO      0              responses transferre
                                                             fault status, wrapping
 COUNT_INVAL    [31:0]   invals       RO      0              inv_ack pulses, wrapping
 =============  =======  ===========  ======  =============  ===========================================
+
+fail and fail_map are loaded while done is 1 and keep their values after done
+falls, through the next run, until that run's done. Only cfg_rst_n clears
+them, so they are read with done at 1.
 
 A write to HPT_BASE_LO, HPT_BASE_HI or HPT_SIZE sends the whole configuration
 (hpt_base[47:7] and hpt_size) to the core, which uses it no later than 10

@@ -179,6 +179,7 @@ module kmmu_tb;
   response_t   got_unused;
   longint      latency_sum       = 0;
   response_t   last_response     = '0;
+  longint      taken_cycle[16];
 
   // latency of each host-only response by its page, while a test asks for it
   bit          record_latency    = 1'b0;
@@ -196,6 +197,12 @@ module kmmu_tb;
   longint      inv_ack_cycle     = 0;
   int unsigned inv_done          = 0;
   int unsigned inv_posted        = 0;
+
+  // memory BIST result expected from +macro_fault, in BIST_RESULT order
+  string       macro_names[11]    = '{"hgc_entry_0", "hgc_entry_1", "hgc_entry_2", "hgc_entry_3",
+                                      "hgc_entry_4", "hgc_entry_5", "hgc_entry_6", "hgc_entry_7",
+                                      "hgc_tag", "pwc_data", "pwc_tag"};
+  bit [10:0]   fault_map          = 11'd0;
 
   int          return_beat        = 0;
   int          launch_countdown   = -1;
@@ -240,6 +247,7 @@ module kmmu_tb;
     if (record_latency && r.kind)
       page_latency[r.vpn] = last_latency;
     last_response = got;
+    taken_cycle[got.tag] = core_cycle;
     live[got.tag] = 1'b0;
     legacy[got.tag].delete();
     model::prune_additions();
@@ -668,6 +676,7 @@ module kmmu_tb;
   // Memory BIST from the register port; a request and an invalidation are posted while it runs
   task automatic run_bist(string label, request_t probe, bit use_probe);
     bit [31:0]   value;
+    bit [31:0]   expected;
     int          polls = 0;
     bist_start();
     wait_cfg_cycles(4);
@@ -687,11 +696,12 @@ module kmmu_tb;
     if (!value[8])
       model::fail($sformatf("%s: memory BIST never finished (BIST_CTRL %h)", label, value));
     $display("INFO %s: BIST done seen at cycle %0d", label, core_cycle);
-    if (value != 32'h101)
-      model::fail($sformatf("%s: BIST_CTRL %h at done (101)", label, value));
+    expected = (fault_map != 11'd0) ? 32'h301 : 32'h101;
+    if (value != expected)
+      model::fail($sformatf("%s: BIST_CTRL %h at done (%h)", label, value, expected));
     if (use_probe && inv_done < inv_posted)
       model::fail($sformatf("%s: invalidation not acknowledged during memory BIST", label));
-    expect_reg(REG_BIST_RESULT, 32'd0, "BIST_RESULT");
+    expect_reg(REG_BIST_RESULT, {21'd0, fault_map}, "BIST_RESULT");
     bist_finish();
     polls = 0;
     do begin
@@ -699,9 +709,15 @@ module kmmu_tb;
       register_read(REG_BIST_CTRL, value);
       polls++;
     end while (value[8] && polls < 50);
-    if (value != 32'd0)
-      model::fail($sformatf("%s: BIST_CTRL %h after the start bit was cleared", label, value));
-    $display("INFO %s: memory BIST passed", label);
+    // fail and BIST_RESULT keep the completed run's result after done falls
+    expected = (fault_map != 11'd0) ? 32'h200 : 32'h0;
+    if (value != expected)
+      model::fail($sformatf("%s: BIST_CTRL %h after the start bit was cleared (%h)", label, value, expected));
+    expect_reg(REG_BIST_RESULT, {21'd0, fault_map}, "BIST_RESULT after done");
+    if (fault_map != 11'd0)
+      $display("INFO %s: memory BIST reported fail map %h", label, fault_map);
+    else
+      $display("INFO %s: memory BIST passed", label);
   endtask
 
   // BIST left with its start bit set: 0 pending behind a held response, 1 run active, 2 done
@@ -823,12 +839,16 @@ module kmmu_tb;
     bit [35:0]   pages[$];
     bit [35:0]   page;
     bit [40:0]   group;
+    bit [47:0]   addresses[16];
+    bit [63:0]   high;
+    change_c     c;
     response_t   got;
     int unsigned reads_before;
 
     for (int range = 0; range < 16; range++) begin
       page = model::new_gppn(lpid, 16 * range + int'(model::urange(0, 15)));
       group = model::host_group(lpid, page);
+      addresses[range] = model::group_address(lpid, page);
       void'(model::host_map(lpid, page, model::new_rpn(), 2'(range)));
       pages.push_back(page);
       while (model::group_has_room(lpid, page)) begin
@@ -848,6 +868,24 @@ module kmmu_tb;
     end
     if (u_l2.reads != reads_before)
       model::fail($sformatf("full group: %0d L2 reads for pages that were cached", u_l2.reads - reads_before));
+
+    // Each way in turn is remapped and invalidated while the rest of its group stays
+    // valid. Its cleared valid bit must make the next lookup refill the group.
+    for (int range = 0; range < 16; range++)
+      for (int way = 0; way < 8; way++) begin
+        high = model::peek64(addresses[range] + 48'(16 * way + 8));
+        if (!high[63])
+          continue;
+        model::change_begin("remap of one way");
+        model::host_remap(high[47:36], high[35:0], model::new_rpn(), 2'(way));
+        c = model::change_end(1);
+        invalidate(INV_HOST, high[47:36], 7'd0, high[35:0], c);
+        reads_before = u_l2.count_at(addresses[range]);
+        run_one(host_only(high[47:36], high[35:0]), got);
+        if (u_l2.count_at(addresses[range]) - reads_before != 1 || got.status != ST_OK)
+          model::fail($sformatf("full group: way %0d of index %h hit after its host page invalidation",
+                                way, addresses[range][14:7]));
+      end
 
     core_reset_pulse();
     foreach (pages[i])
@@ -1783,6 +1821,10 @@ module kmmu_tb;
           model::fail($sformatf("size register %0d: host-only translation failed", reg_size));
       end
     end
+
+    // BIST_CTRL and BIST_RESULT at done, with any macro that +macro_fault fails
+    run_bist("result fields", '0, 1'b0);
+    run_one(host_only(lpid, gppn), got);
     check_counters();
   endtask
 
@@ -2000,7 +2042,9 @@ module kmmu_tb;
   endtask
 
   // Every page-walk cache row filled, hit, then invalidated and checked after later fills.
-  // Walk j uses rows 3j, 3j + 1 and 3j + 2 at levels 4, 3 and 2.
+  // Walk j uses rows 3j, 3j + 1 and 3j + 2 at levels 4, 3 and 2. The repeated walk is
+  // accepted once in an even and once in an odd cycle, so each row is read in both
+  // phases after its fill.
   task automatic sweep_pwc_rows(space_t s);
     bit [35:0]   vpns[86];
     bit [35:0]   vpn;
@@ -2010,6 +2054,7 @@ module kmmu_tb;
     response_t   got;
     int unsigned guest_before;
     int unsigned leaf_before;
+    longint      accepted_in[2];
     for (int j = 0; j < 86; j++) begin
       vpn = 36'(model::rand64());
       row = 8'(3 * j);
@@ -2021,12 +2066,21 @@ module kmmu_tb;
       vpns[j] = vpn;
       model::guest_map(s.lpid, s.root, vpn, model::new_data_page(s.lpid, 2'(j)), 2'(j >> 2));
       run_bounded(nested(s, vpn), $sformatf("PWC rows of walk %0d", j), got);
-      guest_before = u_l2.guest_reads;
-      leaf_before = u_l2.leaf_reads;
-      run_bounded(nested(s, vpn), $sformatf("PWC rows of walk %0d again", j), got);
-      if (u_l2.guest_reads != guest_before || u_l2.leaf_reads != leaf_before + 1)
-        model::fail($sformatf("PWC rows %0d to %0d: repeated walk made %0d table reads (none)",
-                       3 * j, 3 * j + 2, u_l2.guest_reads - guest_before));
+      for (int phase = 0; phase < 2; phase++) begin
+        wait_quiet();
+        while (core_cycle % 2 != phase)
+          @(posedge core_clk);
+        guest_before = u_l2.guest_reads;
+        leaf_before = u_l2.leaf_reads;
+        run_bounded(nested(s, vpn), $sformatf("PWC rows of walk %0d again", j), got);
+        accepted_in[phase] = accept_cycle[got.tag];
+        if (u_l2.guest_reads != guest_before || u_l2.leaf_reads != leaf_before + 1)
+          model::fail($sformatf("PWC rows %0d to %0d: repeated walk made %0d table reads (none)",
+                         3 * j, 3 * j + 2, u_l2.guest_reads - guest_before));
+      end
+      if (accepted_in[0] % 2 == accepted_in[1] % 2)
+        model::fail($sformatf("bench: repeated walks of PWC rows %0d to %0d accepted in cycles of one phase",
+                       3 * j, 3 * j + 2));
 
       // new subtree from the top entry, so a stale row at any level gives the old page
       table_gppn = model::new_table(s.lpid);
@@ -2061,7 +2115,11 @@ module kmmu_tb;
       for (int half = 0; half < 2; half++) begin
         pattern = half ? ~pattern : 7'(model::rand64());
         s = new_space(lpid, pattern);
-        vpn = 36'(model::rand64());
+
+        // The walk must hit at level 4 when repeated, because its level-4 read is held
+        do
+          vpn = 36'(model::rand64());
+        while (!walk_conflict_free(nested(s, vpn)));
         model::guest_map(lpid, s.root, vpn, model::new_data_page(lpid, 2'b11), 2'(k));
         run_bounded(nested(s, vpn), "ctx pattern set-up", got);
         rsp_hold = 1'b1;
@@ -2107,6 +2165,7 @@ module kmmu_tb;
     bit [35:0]   page;
     bit [63:0]   entry;
     int unsigned inv_before;
+    int          target_tag;
     response_t   got;
     for (int k = 0; k < 10; k++) begin
       spaces[k] = new_space(12'(model::rand64()), 7'(model::rand64()));
@@ -2145,8 +2204,24 @@ module kmmu_tb;
         if (inv_done != inv_before)
           model::fail($sformatf("held walks: inv_ack (case %0d) while walk %0d held a matching response",
                          kind, target));
+
+        // The walks leave through a stalling port, so the target's response can wait
+        // in the response register after its turn comes. It must still precede inv_ack.
+        target_tag = -1;
+        for (int t = 0; t < 16; t++)
+          if (live[t] && !live_request[t].kind && live_request[t].lpid == spaces[target].lpid
+              && live_request[t].vpn == vpns[target])
+            target_tag = t;
+        rsp_ready_percent = 30;
         rsp_hold = 1'b0;
         wait_invalidations();
+        wait_quiet();
+        rsp_ready_percent = 100;
+        if (target_tag < 0)
+          model::fail($sformatf("held walks: walk %0d was not outstanding", target));
+        else if (taken_cycle[target_tag] >= inv_ack_cycle)
+          model::fail($sformatf("held walks: inv_ack (case %0d) in cycle %0d, before walk %0d's response in cycle %0d",
+                         kind, inv_ack_cycle, target, taken_cycle[target_tag]));
       end
     wait_quiet();
   endtask
@@ -2695,6 +2770,7 @@ module kmmu_tb;
   // ==========================================================================
 
   string       test_name = "random";
+  string       fault_name;
   int unsigned seed      = 1;
   bit          finished  = 1'b0;
 
@@ -2702,6 +2778,14 @@ module kmmu_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     model::random_seed(seed);
+    if ($value$plusargs("macro_fault=%s", fault_name)) begin
+      foreach (macro_names[i])
+        if (fault_name == macro_names[i])
+          fault_map[i] = 1'b1;
+      // Only the 256x34 model has the fault hook
+      if (fault_map != 11'h100 && fault_map != 11'h400)
+        model::fail($sformatf("+macro_fault=%s names neither hgc_tag nor pwc_tag", fault_name));
+    end
     case (test_name)
       "sustained", "mbist", "core_reset", "cfg_reset": watchdog_ns = 60000.0;
       "sweep":                                         watchdog_ns = 400000.0;

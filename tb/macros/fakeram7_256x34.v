@@ -31,6 +31,25 @@ module fakeram7_256x34 (
 
   integer word;
 
+  // Fault injection
+  // +macro_fault=NAME holds read data bit 33 at 0 in every instance whose
+  // path contains NAME. The engine writes that bit of hgc_tag and pwc_tag
+  // as 0, so the fault shows only in memory BIST.
+  reg [BITS-1:0] stuck_low = {BITS{1'b0}};
+
+  initial begin : fault_select
+    string target;
+    string path;
+    path = $sformatf("%m");
+    if ($value$plusargs("macro_fault=%s", target)) begin
+      for (int position = 0; position + target.len() <= path.len(); position++) begin
+        if (path.substr(position, position + target.len() - 1) == target) begin
+          stuck_low[BITS-1] = 1'b1;
+        end
+      end
+    end
+  end
+
   always @(posedge clk) begin
     if (ce_in === 1'b1) begin
       // Unknown control with chip enable spoils every word
@@ -43,7 +62,7 @@ module fakeram7_256x34 (
         if (we_in) begin
           memory[addr_in] <= wd_in;
         end
-        rd_out <= memory[addr_in];
+        rd_out <= memory[addr_in] & ~stuck_low;
       end
     end else begin
       rd_out <= {BITS{1'bx}};
