@@ -294,4 +294,4 @@ specification, with the fix now in the plan, the run that covers it and where th
      - +test=regs +macro_fault=hgc_tag (a read-data bit of the tag macro held
        at 0 in the bench's model; BIST_CTRL and BIST_RESULT at done and after
        done falls)
-     - bench passes (run 23)
+     - bench passes (release run of run 23)

@@ -12,17 +12,17 @@ a register port on cfg_clk at 100 MHz. Its ports and registers are given in the
 Kirkoswald-MMU interface specification, and its design in the Kirkoswald-MMU
 specification.
 
-The block is signed off on run 22's database (section 11). Every figure
-below names the run that made it, in the numbering of the run records. The
-figures of record are run 22's, on the RTL of 61999d8 and the grid of run 14
-(302918b). Every stage through detailed routing comes from run 21, in which
-one ``make signoff`` rebuilt the block from an empty build folder at commit
-c124d7c. Its clone was moved to 2a0aa1d during detailed routing, a commit
-that changes only the committed views and the pending list, which no stage
-reads. Run 22 copied that build folder and ran the ECO stage of commit
-c4617f0 again on run 21's routed database, followed by fill and ``make
-views``. Its timing models are committed at 39c25ab, and ``make signoff`` at
-39c25ab ran every sign-off lane on the result.
+The block is signed off on run 23's database (section 11). Every figure
+below names the run that made it, in the numbering of the run records. Run
+23 built the block with one ``make signoff`` from an empty build folder at
+commit ff5b924, on the RTL of 61999d8 and the grid of run 14 (302918b). Its
+database equals run 22's in every figure that sign-off and the project's
+checks give, and its rebuilt views equal those committed from run 22 (the
+rebuilt check passes on all four files). Figures named after run 22 are
+therefore also run 23's, apart from the shift mode's setup, which changed
+with the scan enable's constraint (section 9.1). Run 22 had run the ECO
+stage of c4617f0 on run 21's routed database, and its timing models are
+committed at 39c25ab.
 
 The ECO stage changes threshold voltages only. A cell's L, R and SL versions
 have the same footprint, so no net is routed again. A skew round first makes
@@ -33,7 +33,7 @@ on paths with less than 12 ps of hold slack one step slower where 30 ps of
 setup slack remains. Clock cells are left alone by the setup and hold
 rounds. The stage runs in two sessions. The first extracts the routed block
 and chooses the swaps, and the second makes them on the routed database
-without extracting it. In run 22 it left 3,356 SLVT cells, 5.0% of 67,730
+without extracting it. In runs 22 and 23 it left 3,356 SLVT cells, 5.0% of 67,730
 (``make check-layout``).
 
 2. Outline, keep-out and pins
@@ -444,17 +444,19 @@ The abstract and the three timing models are also committed in ``views/``
 committed models were written by ``make views`` from run 22's final
 database and committed at 39c25ab, and ``make views`` passes its own model
 check there (section 6). The abstract was written from run 12's, and the one
-rebuilt from run 22's is the same. Sign-off's rebuilt check of run 22 passes
-on all four files. Because the models were committed from the build that
-sign-off judged, that check shows only that they were committed unchanged.
+rebuilt from run 22's is the same. Sign-off's rebuilt check passes on all
+four files in run 23, whose build started empty, so the flow gives these
+views again from the committed sources.
 
 11. Sign-off
 ============
 
-The block is signed off on run 22's database. ``make signoff`` at commit
-39c25ab ended as below, and every project step passed: the views, the
-layout check, scan shift through all 17 chains, the four-state reset check
-on the final netlist, the sustained IR map and each planted-fault check.
+The block is signed off on run 23's database. ``make signoff`` at commit
+ff5b924, from an empty build folder, ended as below, and every project step
+passed: the views, the layout check, scan shift through all 17 chains, the
+four-state reset check on the final netlist, the sustained IR map and each
+planted-fault check. ``make signoff`` at the release commit, with the
+extended bench, reran the lanes on the same build with the same result.
 
 .. code-block:: text
 
@@ -465,7 +467,7 @@ The kit has no LVS deck, so LVS traced the GDS's metal and vias to the
 cells' pins and extracted no device. The lock check did not apply, because
 the run was made in a clone outside the project's folder. Setup and hold
 pass in every mode and corner, with the worst slack below (sign-off slack,
-run 22).
+run 23).
 
 ============  ======  ==========  =========
 Mode          Corner  Setup (ps)  Hold (ps)
@@ -473,14 +475,16 @@ Mode          Corner  Setup (ps)  Hold (ps)
 func, mbist   SS      +12.4       +29.32
 func, mbist   TT      +179.0      +18.04
 func, mbist   FF      +239.0      +7.58
-shift         SS      +846.7      +29.32
-shift         TT      +929.1      +18.04
-shift         FF      +970.5      +7.58
+shift         SS      +225.3      +29.32
+shift         TT      +466.0      +18.04
+shift         FF      +590.8      +7.58
 ============  ======  ==========  =========
 
 The worst setup path at SS runs from u_walks.walks[9].step[1] to
 u_l2.queue_addr[3][6], and the worst hold path at FF from
-u_walks.walks[4].root[24] to u_walks.rsp_root[24]. The clock pin slew and
+u_walks.walks[4].root[24] to u_walks.rsp_root[24]. In shift the worst setup
+path is scan_en's bound of 1.111 ns to a clock gate's test enable
+(u_lookup.u_hgc.u_tag_gate.u_icg at SS). The clock pin slew and
 the signal slew, which were over their limits in run 20, now pass. The
 clock pin slew at TT is 55.2 ps against 60 (section 4). The signal slew
 reaches 301.6 ps at SS (place17879/A), 301.8 ps at TT and 310.4 ps at FF
@@ -488,10 +492,6 @@ reaches 301.6 ps at SS (place17879/A), 301.8 ps at TT and 310.4 ps at FF
 
 The following weaknesses remain.
 
-- The final database was not rebuilt by one ``make signoff`` at one commit
-  from an empty build folder. Run 21 built every stage through detailed
-  routing that way at c124d7c, and run 22 ran the ECO stage of c4617f0 and
-  the sign-off lanes again on run 21's routed database.
 - The ECO stage's skew, setup and hold rounds change threshold voltages
   only. No cell is moved, resized or added after detailed routing, and the
   margins they reached are those of the table above and a core_clk skew of
@@ -499,3 +499,11 @@ The following weaknesses remain.
 - Every figure that passes through a macro is an estimate, since the macros
   have only a typical Liberty view, and so are the power and IR figures of
   section 3.
+- scan_out[5] is driven over 185 um of wire round the host bank. Its slew
+  at the port is 328.5 ps at SS and 318.1 ps at FF with a 10 fF load
+  (OpenSTA on run 22's database with sign-off's extraction), against the
+  320 ps that the block keeps on its cell pins. Sign-off does not judge
+  port slew. The core's scan logic should capture scan_out[5] with that
+  edge in mind.
+- scan_en is timed as an asynchronous input in shift, so the tester must
+  change it only while both clocks are stopped, as section 9.1 says.

@@ -287,13 +287,27 @@ hold are at SS unless the record says otherwise; "ideal" means ideal clocks.
      - 0 router violations; drc, lvs pass
      - 9,552.8
 
+   * - 23 scan_en free in shift; one ``make signoff`` from an empty build
+       folder
+     - ff5b924; lanes again at the release commit
+     - sign-off: SIGNOFF PASS, 28 pass; every project step passes; rebuilt
+       check passes against run 22's committed views
+     - +12.4
+     - 0
+     - +29.32 (SS), +7.58 (FF)
+     - 0
+     - 0 router violations; drc, lvs pass
+     - 9,552.8
+
 The records are the files named after each run in this folder.
 layout_placed.png is the placed block at commit 61addc5
 (``flow/placed_png.py``), and layout_routed.png the filled block of run 22,
-drawn by the same script from 6_final.def.
+drawn by the same script from 6_final.def. Run 23's picture is the same
+file to the byte.
 ir_virus_VDD.png, ir_virus_VSS.png, ir_sustained_VDD.png and
 ir_sustained_VSS.png are the static IR maps of both workloads in run 22
 (``scripts/ir_map.py`` on sign-off's ir/NET.voltage.csv; white no drop, red
 the worst 2 um bin, the keep-out and the host bank's rows in blue, the worst
-instance crossed in black). signoff.csv holds the figures of run 22's whole
-sign-off run (``--record``).
+instance crossed in black). Run 23's maps are the same files to the byte.
+signoff.csv holds the figures of run 23's whole sign-off run
+(``--record``).

@@ -4,13 +4,13 @@ kirkoswald_mmu,bench_sustained_interval_cycles,8.999
 kirkoswald_mmu,cell_area_um2,9552.8
 kirkoswald_mmu,core_area_um2,39788.2
 kirkoswald_mmu,die_area_um2,41602.5
-kirkoswald_mmu,excepted_endpoints,960
-kirkoswald_mmu,exceptions,14
+kirkoswald_mmu,excepted_endpoints,21090
+kirkoswald_mmu,exceptions,15
 kirkoswald_mmu,hold_slack_ns,0.007578
 kirkoswald_mmu,max_delays_ns,1.111
 kirkoswald_mmu,period_ns,1.111
 kirkoswald_mmu,power_mw,88.6781
 kirkoswald_mmu,setup_slack_ns,0.012351
 kirkoswald_mmu,synth_cells,51403
-kirkoswald_mmu,timed_endpoints,62356
+kirkoswald_mmu,timed_endpoints,72421
 kirkoswald_mmu,wire_length_um,746059

@@ -9,61 +9,57 @@ pipeline issuing one lookup per cycle, and 11 SRAM macros (an eight-way
 host-group cache of 256 groups, its tag macro, and a 256-entry page-walk
 cache).
 
-![Routed block at WALKS = 10, run 22](runs/layout_routed.png)
+![Routed block at WALKS = 10, run 23](runs/layout_routed.png)
 
 ## Status
 
-The block is **signed off**, and this is **release 1.0**. Run 22's `make
-signoff` (at 39c25ab) ended SIGNOFF PASS with 28 checks passed, and every
-project step passed with it: the layout check at SS, TT and FF, scan shift
-through all 17 chains, the four-state reset check on the final netlist
-and the sustained IR map. `signoff run --release` on the same database, in
-the project's checkout at c85a62f, ended SIGNOFF PASS with 30 checks
-passed, lock and record among them. Release 1.0 is the commit that adds
-this paragraph. Its design, flow scripts and views are those of 39c25ab,
-and the later commits add only records and documents.
-
-Run 22 reran the ECO stage and sign-off on run 21's routed database. Run
-21 had built every stage from an empty build folder in one `make signoff`
-(stages at c124d7c) and passed sign-off as well, but its core_clk skew at
-SS was 89.8 ps against 80. So the released database was not made by one
-`make signoff` at one commit from an empty build folder (see Open).
+The block is **signed off**, and this is **release 1.0**. Run 23 built it
+with one `make signoff` from an empty build folder in a fresh clone of
+ff5b924: every stage to GDS, the ECO stage included, the views, the whole
+sign-off run and the project's final checks. It ended SIGNOFF PASS with 28
+checks passed, every project step passed, and the rebuilt check found the
+committed views equal to the rebuilt ones. The release commit adds the
+extended bench and the documents to ff5b924 and changes no stage input.
+There `make signoff` reran the lanes on run 23's build (SIGNOFF PASS, 29
+passed, lock among them, and every step passed). The figures below are run 23's, from
+ff5b924 and the release run. Run 23's database equals run 22's in every
+figure.
 
 ## Targets against measured results
 
-Each figure below names the run that gave it. "Sign-off, run 22" is
-`signoff run --record` in `make signoff` at 39c25ab on run 22's filled
-database (RTL 61999d8, grid 302918b, stages through detailed routing from
-run 21 at c124d7c, ECO stage, fill, views and sign-off from c4617f0 and
-39c25ab). Figures that rest on the macros' typical-only timing views are
-estimates.
+Each figure below names the run that gave it. "Sign-off, run 23" is
+`signoff run --record` in run 23's `make signoff` at ff5b924 on its filled
+database (RTL 61999d8, grid 302918b, every stage built from an empty build
+folder). The bench figures come from the release run, whose bench is the
+extended one. Figures that rest on the macros' typical-only timing views
+are estimates.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained rate, cycles per translation | 9.0 at most | 8.999 | sign-off bench, run 22 |
-| Host-group hit latency, cycles | 7 at most | 6 | sign-off bench, run 22 |
-| Setup, func and mbist | 0 or better | +12.4 ps at SS, +179.0 at TT, +239.0 at FF | sign-off, run 22 |
-| Setup, shift | 0 or better | +846.7 ps at SS | sign-off, run 22 |
-| Hold, every mode | 0 or better | +29.32 ps at SS, +18.04 at TT, +7.58 at FF | sign-off, run 22 |
-| core_clk skew over registers and macro clock pins | 80 ps at most, each corner | 67.6 (SS), 60.6 (TT), 58.4 ps (FF) over 9,803 sinks | `check_layout.tcl`, run 22 |
-| Port registers from the mean arrival | 55.6 ps (5% of the period) | 34.3 (SS), 35.3 (TT), 36.6 ps (FF), none of 2,524 over | sign-off clocks, run 22 |
-| Clock-pin slew at TT | 60 ps | 55.2 ps at u_walks.walks[3].vpn[12]/CLK, none of 10,038 over | sign-off clocks, run 22 |
-| Signal slew | 320 ps | 301.6 ps at SS (place17879/A), 301.8 at TT, 310.4 at FF | sign-off electrical, run 22 |
-| Port budgets (miss 445, L2 555, inv 500 ps, reg 4.5 ns) | in the SDC | sdc 33 of 33 items pass | sign-off, run 22 |
-| SLVT share of cells | 25% at most | 5.0% (3,356 of 67,730) | `check_layout.tcl`, run 22 |
-| Power, virus workload | estimate | 88.68 mW at SS | sign-off power, run 22 |
-| Static IR drop, virus workload | 2.4% at most | VDD 1.01% (6.39 mV at u_lookup.u_pwc.pwc_tag.u_macro, x 38.5, y 87.2 um), VSS 1.11% (7.00 mV at clkbuf_5_7_0_core_clk_regs, x 122.0, y 29.2 um) | sign-off ir, run 22 |
-| Static IR drop, sustained workload | 2.4% at most | VDD 1.00% (6.28 mV at u_lookup.u_pwc.pwc_tag.u_macro), VSS 1.05% (6.62 mV at place15752, x 31.4, y 88.0 um); 84.81 mW | `make ir-sustained`, run 22 |
-| Utilization outside the keep-out | 52% at the floorplan | 52.5% at the floorplan, 59.1% final (fillers left out) | `make check-floorplan` in CI of 86316a4; `check_layout.tcl`, run 22 |
-| Die area | 41,602.5 um2 (258 x 161.25 um) | 41,602.5 um2 | sign-off goals, run 22 |
-| Cell count | about 50,000 (limit 100,000 x 1.5) | 51,403 synthesized, 67,730 placed | sign-off size, run 22 |
-| Routing | no violation | 0 router violations; sign-off routing, drc and lvs pass (lvs traces metal and vias to the cells' pins, since the kit has no device deck) | run 22 |
-| Scan shift through every chain | pass | 17 of 17 chains, every scan flop on a chain, on the final netlist | `scripts/scan_shift.sh`, run 22 |
-| Reset on the final netlist (four-state) | pass | pass | `scripts/reset_x_check.sh --netlist`, run 22 |
-| Memory BIST and bench on the final netlist | pass | gatesim 24 of 24 items | sign-off gatesim, run 22 |
-| Line and branch coverage over all bench runs | 90% | pass (coverage 3 of 3 items; 99.77% lines and 99.75% branches) | sign-off coverage, run 22 |
-| Mutants caught | 26 of 30, 14 of 20 in control | pass (mutants 2 of 2 items; 86.7% and 80.0%) | sign-off mutants, run 22 |
-| Timing models against the block's own STA (`make views`) | setup and hold within 1 ps, clock to output within 2% | setup and hold within 0.01 ps over 924 arcs, clock to output within 0.0 to +0.6 ps over 170 outputs at SS | `make views`, run 22 |
+| Sustained rate, cycles per translation | 9.0 at most | 8.999 | sign-off bench, release run of run 23 |
+| Host-group hit latency, cycles | 7 at most | 6 | sign-off bench, release run of run 23 |
+| Setup, func and mbist | 0 or better | +12.4 ps at SS, +179.0 at TT, +239.0 at FF | sign-off, run 23 |
+| Setup, shift (scan_en free, bounded by 1.111 ns) | 0 or better | +225.3 ps at SS, +466.0 at TT, +590.8 at FF | sign-off, run 23 |
+| Hold, every mode | 0 or better | +29.32 ps at SS, +18.04 at TT, +7.58 at FF | sign-off, run 23 |
+| core_clk skew over registers and macro clock pins | 80 ps at most, each corner | 67.6 (SS), 60.6 (TT), 58.4 ps (FF) over 9,803 sinks | `check_layout.tcl`, run 23 |
+| Port registers from the mean arrival | 55.6 ps (5% of the period) | 34.3 (SS), 35.3 (TT), 36.6 ps (FF), none of 2,524 over | sign-off clocks, run 23 |
+| Clock-pin slew at TT | 60 ps | 55.2 ps at u_walks.walks[3].vpn[12]/CLK, none of 10,038 over | sign-off clocks, run 23 |
+| Signal slew | 320 ps | 301.6 ps at SS (place17879/A), 301.8 at TT, 310.4 at FF | sign-off electrical, run 23 |
+| Port budgets (miss 445, L2 555, inv 500 ps, reg 4.5 ns) | in the SDC | sdc 33 of 33 items pass | sign-off, run 23 |
+| SLVT share of cells | 25% at most | 5.0% (3,356 of 67,730) | `check_layout.tcl`, run 23 |
+| Power, virus workload | estimate | 88.68 mW at SS | sign-off power, run 23 |
+| Static IR drop, virus workload | 2.4% at most | VDD 1.01% (6.39 mV at u_lookup.u_pwc.pwc_tag.u_macro, x 38.5, y 87.2 um), VSS 1.11% (7.00 mV at clkbuf_5_7_0_core_clk_regs, x 122.0, y 29.2 um) | sign-off ir, run 23 |
+| Static IR drop, sustained workload | 2.4% at most | VDD 1.00% (6.28 mV at u_lookup.u_pwc.pwc_tag.u_macro), VSS 1.05% (6.62 mV at place15752, x 31.4, y 88.0 um); 84.81 mW | `make ir-sustained`, run 23 |
+| Utilization outside the keep-out | 52% at the floorplan | 52.5% at the floorplan, 59.1% final (fillers left out) | `make check-floorplan` in CI of ff5b924; `check_layout.tcl`, run 23 |
+| Die area | 41,602.5 um2 (258 x 161.25 um) | 41,602.5 um2 | sign-off goals, run 23 |
+| Cell count | about 50,000 (limit 100,000 x 1.5) | 51,403 synthesized, 67,730 placed | sign-off size, run 23 |
+| Routing | no violation | 0 router violations; sign-off routing, drc and lvs pass (lvs traces metal and vias to the cells' pins, since the kit has no device deck) | run 23 |
+| Scan shift through every chain | pass | 17 of 17 chains, every scan flop on a chain, on the final netlist | `scripts/scan_shift.sh`, run 23 |
+| Reset on the final netlist (four-state) | pass | pass | `scripts/reset_x_check.sh --netlist`, run 23 |
+| Memory BIST and bench on the final netlist | pass | gatesim 24 of 24 items | sign-off gatesim, run 23 |
+| Line and branch coverage over all bench runs | 90% | pass (coverage 3 of 3 items; 99.77% lines and 99.75% branches) | sign-off coverage, run 23 |
+| Mutants caught | 26 of 30, 14 of 20 in control | pass (mutants 2 of 2 items; 29 of 30 and 17 of 20) | sign-off mutants, release run of run 23 |
+| Timing models against the block's own STA (`make views`) | setup and hold within 1 ps, clock to output within 2% | setup and hold within 0.01 ps over 924 arcs, clock to output within 0.0 to +0.6 ps over 170 outputs at SS | `make views`, run 23 |
 
 ## RTL freeze
 
@@ -79,35 +75,41 @@ The outline was fixed at the first freeze from the measured netlist
 (Kirkoswald-MMU specification, section 14.1). The grid is sized from the
 measured virus current (run 14).
 
-## Runs 21 and 22
+## Run 23
 
-Run 21 rebuilt every stage from an empty build folder in one `make
-signoff`, and run 22 reran the ECO stage, fill, views and sign-off on its
-routed database. The flow's own figures at SS (setup) and FF (hold) are
-below, from the stages' reports. Earlier runs are listed in the run
-records' index.
+Run 23 is one `make signoff` from an empty build folder at ff5b924, from
+19:48 to 23:11 (3 h 22 min). CI and bench runs shared the 15 cores during
+its first hour, and sign-off's gatesim during the ECO stage, so the stages
+took longer than in run 21. The flow's own figures at SS (setup) and FF
+(hold) are below, from the stages' reports. Each equals run 21's (up to
+detailed routing) or run 22's (from the ECO stage). Earlier runs are listed
+in the run records' index.
 
 | Stage | Time | Setup WNS at SS (ps) | Setup TNS (ps) | Hold (ps) | Remarks |
 |---|---|---|---|---|---|
-| synthesis to scan insertion | 4 min | -- | -- | -- | 51,414 cells by the flow's count |
-| placement and scan chains | 5 min | -- | -- | -- | |
+| synthesis | 3 min | -- | -- | -- | 51,414 cells by the flow's count |
+| floorplan to detailed placement, scan chains | 8 min | -- | -- | -- | |
 | tree and its repair | 14 min | +7.59 | 0 | +17.55 (FF) | 11 macro clock buffers |
-| global route with repair | 51 min | -28.36 | -34 | +3.14 | 0 overflow |
-| detailed routing | 50 min | -47.85 | -4,055 | +33.70 (SS), -0.54 (FF) | 0 violations, 14 threads, 33.0 GB peak |
-| ECO stage, run 22 | 9 min | +12.35 | 0 | +29.32 (SS), +7.58 (FF) | 3 clock buffers for skew, 2,707 cells to SLVT, 167 cells slower for hold |
-| `make signoff` lanes, run 22 | 24 min | +12.4 | 0 | +7.58 | sign-off run on 8 threads |
+| global route with repair | 61 min | -28.36 | -34 | +3.14 | 0 overflow |
+| detailed routing | 59 min | -47.85 | -4,055 | +33.70 (SS), -0.54 (FF) | 0 violations, 14 threads |
+| ECO stage | 13 min | +12.35 | 0 | +29.32 (SS), +7.58 (FF) | 3 clock buffers for skew, 2,707 cells to SLVT, 167 cells slower for hold |
+| fill and GDS | 3 min | -- | -- | -- | |
+| `make signoff` lanes | 40 min | +12.4 | 0 | +7.58 | sign-off run on 8 threads (31 min) |
 
 ## Closed
 
 - Specification, interface specification, integration notes, design
-  review table (findings R1 to R24) and the Murphi models of the message
+  review table (findings R1 to R25) and the Murphi models of the message
   protocol and the lookup pipeline (`make model`, outside CI).
 - Full RTL at WALKS = 10 and a self-checking bench. All twelve bench runs
-  pass (16 of 16 bench items, run 22). The resets run sweeps a second core
-  reset over every cycle of the reload and of the handshake with a register
-  write at each point, and the counterexamples run holds walks at one
-  cache index to the specification's bound. Both failed on the RTL of
-  55dd889 (`tests/cases/reload_race_second_reset.txt`).
+  pass (16 of 16 bench items, release run of run 23). The resets run
+  sweeps a second core reset over every cycle of the reload and of the
+  handshake with a register write at each point, and the counterexamples
+  run holds walks at one cache index to the specification's bound. Both
+  failed on the RTL of 55dd889 (`tests/cases/reload_race_second_reset.txt`).
+  The regs run makes memory BIST fail through a read-data fault in the
+  tag macro's model (`+macro_fault=hgc_tag`) and checks BIST_CTRL and
+  BIST_RESULT during and after the handshake (review R25).
 - The power grid sized from the measured virus current with straps added
   in the host-bank gaps (run 14). The flow's IR analysis before routing is
   calibrated to sign-off's virus power (`make ir-placed`).
@@ -116,60 +118,70 @@ records' index.
 - The four-state reset check in Icarus on the RTL and on a netlist, with a
   bad input for each.
 - Scan with 17 chains and a shift simulation through every chain, which
-  fails on five planted breaks.
+  fails on five planted breaks. The shift mode leaves scan_en free and
+  times the capture cycle at 100 MHz (ff5b924, run 23).
 - Every flow stage from synthesis to GDS, each saving its database, and
   `make signoff`, which runs the views, the whole sign-off run, the
   sustained IR map and the project's checks in three lanes.
-- Sign-off: SIGNOFF PASS with every project step passing (run 22). Setup
-  and hold in every mode and corner, the clock items (clock-pin slew at TT
-  with each macro on a clock buffer of its own, run 21), signal slew (the
-  global-route stage repairs on its final routes, run 21), and core_clk
-  skew (the ECO stage's skew round, run 22).
+- Sign-off: SIGNOFF PASS with every project step passing, in one `make
+  signoff` from an empty build folder (run 23), and `signoff run
+  --release` at the release commit.
 - Hand-off views (`make views`): GDS, a LEF abstract, Liberty models at
   SS, TT and FF each written in a session of its own, both netlists, SPEF
   and each mode's SDC. The models pass their own check against the
-  block's STA. The flow gave the same views from the same inputs twice
-  (run 21's rebuilt check).
-- Routing, DRC and LVS at sign-off (run 22).
+  block's STA, and the views rebuilt from an empty build folder equal the
+  committed ones (run 23's rebuilt check).
+- Routing, DRC and LVS at sign-off (run 23).
 - The floorplan check and the final layout check, each failing on its
   planted faults.
 - CI (`.ci/run`): validate, bench, mutants, coverage, r7-check,
   r7-check-bad, reset-x, reset-x-bad, place, early, check-floorplan,
   check-floorplan-bad, placed-scan-shift, placed-scan-shift-bad (14 of 14
-  on a clean clone of commit 86316a4 with an empty HOME, on this machine).
+  on a clean clone of commit ff5b924 with an empty HOME, on this machine).
 
 ## Open
 
 `signoff/pending` is empty. These weaknesses remain:
 
-- No single `make signoff` at one commit from an empty build folder has
-  given the signed-off database. Run 21 did that and failed only the
-  project's skew check; run 22 reran the ECO stage and the lanes on run
-  21's routed database after the skew round was added. In run 22 the
-  rebuilt check compares the views with copies from the same build, so
-  it shows nothing there.
+- scan_en is timed in shift as an asynchronous input, at most 1.111 ns
+  from the pin to every SE and clock gate test enable pin, and not with
+  the half-period input budget against one clock. Its paths into the
+  other clock's scan flops are crossings, which the locked limits bound
+  at 1.111 ns with the budget counted in, so the budget cannot be met
+  (run 15, two attempts). The tester must change scan_en only while both
+  clocks are stopped (integration notes, section 9.1).
 - The ECO stage changes threshold voltages only. An ECO that routes again
   is not available: rerouting only the changed nets among the kept wires
   gave 1.2 million router violations in the first iteration (run 20,
   section 2). Detailed routing still loses setup against global route
-  (19.5 ps in run 21), and the ECO stage recovers it with SLVT swaps.
+  (19.5 ps in runs 21 and 23), and the ECO stage recovers it with SLVT
+  swaps.
 - Margins are small in places: setup +12.4 ps and hold +7.58 ps at FF,
   clock-pin slew 55.2 ps against 60 at TT, signal slew 310.4 ps against
   320 at FF.
-- scan_en stays under case analysis in shift. Left free with the
-  half-period budget, its paths into the other domain's scan flops meet
-  the crossing bound of one core_clk period, and the locked limits allow
-  no longer set_max_delay (run 15). Its distribution is a planned tree of
-  481 buffers.
-- scan_out[5] is driven over 185 um of wire round the host bank and reads
-  361 ps of slew at the port by the global-route estimate (run 21's
-  trial). Sign-off does not judge port slew.
+- scan_out[5] is driven over 185 um of wire round the host bank. Its port
+  slew is 328.5 ps at SS and 318.1 ps at FF with 10 fF (OpenSTA with
+  sign-off's extraction of run 22's database, which run 23 repeats).
+  Sign-off does not judge port slew.
+- Four mutants survive (runs 15 and 23). By reading the RTL, not by
+  proof, none of them changes a port: a clock gate's test enable stuck at
+  1 (power only), the tag macro written on every fill beat with the same
+  index and tag, the poison-all select of a partition or global
+  invalidation, and a BIST address select in states where the address is
+  0. The poison-all logic therefore looks redundant, and was left in the
+  frozen RTL.
+- The BIST result fields keep the last completed run's result after done
+  falls. The interface specification was changed to say so (review R25)
+  rather than the RTL, to keep the released layout.
 - Residual weaknesses. A host invalidation does not clear the PWC. The R7
   checker runs outside sign-off's bench, which refuses a bind into the
-  design. Eight mutants survive (run 15, section 2). The lowest free
-  walk's registers and the idle invalidation registers are clocked or
-  loaded in every cycle, and that power was not measured. The LEF abstract
-  obstructs the keep-out fully below M8.
+  design. The lowest free walk's registers and the idle invalidation
+  registers are clocked or loaded in every cycle, and that power was not
+  measured. The LEF abstract obstructs the keep-out fully below M8. The
+  duplicates tool finds the extract-and-report block repeated in the ECO
+  stage's setup and hold rounds, and the incremental-route block repeated
+  in global_route.tcl, left so that the released flow stays the one that
+  built the database.
 
 ## Documents
 
