@@ -455,8 +455,9 @@ The block is signed off on run 23's database. ``make signoff`` at commit
 ff5b924, from an empty build folder, ended as below, and every project step
 passed: the views, the layout check, scan shift through all 17 chains, the
 four-state reset check on the final netlist, the sustained IR map and each
-planted-fault check. ``make signoff`` at the release commit, with the
-extended bench, reran the lanes on the same build with the same result.
+planted-fault check. ``make signoff`` at 3095945, with the extended bench,
+reran the lanes on the same build with the same result, and ``signoff run
+--release`` there ended SIGNOFF PASS with 30 checks passed.
 
 .. code-block:: text
 
@@ -464,8 +465,9 @@ extended bench, reran the lanes on the same build with the same result.
 
 Routing, DRC and LVS pass. The DRC deck ran on 89 of the die's 442 windows.
 The kit has no LVS deck, so LVS traced the GDS's metal and vias to the
-cells' pins and extracted no device. The lock check did not apply, because
-the run was made in a clone outside the project's folder. Setup and hold
+cells' pins and extracted no device. The lock check did not apply in run 23's
+clone, which lies outside the project's folder, and passed in the
+project's checkout at 3095945. Setup and hold
 pass in every mode and corner, with the worst slack below (sign-off slack,
 run 23).
 

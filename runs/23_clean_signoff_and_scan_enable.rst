@@ -177,6 +177,19 @@ maps that ``scripts/ir_map.py`` draws from its voltage files equal run 22's
 to the byte, so the committed maps stand for run 23. Mutants are 29 of 30
 and 17 of 20, coverage 99.77% of lines and 99.75% of branches.
 
+``signoff run signoff/kirkoswald_mmu.toml --release`` then ran in the same
+checkout at 3095945, which commits this record's first version and
+runs/signoff.csv, from 23:41 to 00:16 on 8 threads, beside CI on a clean
+clone of the same commit (14 of 14 passed):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  rebuilt      4 of 4 items passed
+   PASS  goals        4 of 4 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS kirkoswald_mmu: 30 passed; not applicable: frozen, antenna, levels, faults
+
 5. What was not done
 ====================
 

@@ -21,7 +21,11 @@ checks passed, every project step passed, and the rebuilt check found the
 committed views equal to the rebuilt ones. The release commit adds the
 extended bench and the documents to ff5b924 and changes no stage input.
 There `make signoff` reran the lanes on run 23's build (SIGNOFF PASS, 29
-passed, lock among them, and every step passed). The figures below are run 23's, from
+passed, lock among them, and every step passed), and `signoff run
+--release` at 3095945 ended SIGNOFF PASS with 30 checks passed, lock,
+rebuilt and record among them. Release 1.0 is the commit that adds this
+paragraph, and the later commits after ff5b924 change only the bench and
+the documents. The figures below are run 23's, from
 ff5b924 and the release run. Run 23's database equals run 22's in every
 figure.
 
@@ -137,7 +141,8 @@ in the run records' index.
 - CI (`.ci/run`): validate, bench, mutants, coverage, r7-check,
   r7-check-bad, reset-x, reset-x-bad, place, early, check-floorplan,
   check-floorplan-bad, placed-scan-shift, placed-scan-shift-bad (14 of 14
-  on a clean clone of commit ff5b924 with an empty HOME, on this machine).
+  on clean clones of commits ff5b924 and 3095945 with an empty HOME, on this
+  machine).
 
 ## Open
 
