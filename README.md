@@ -18,15 +18,14 @@ with one `make signoff` from an empty build folder in a fresh clone of
 ff5b924: every stage to GDS, the ECO stage included, the views, the whole
 sign-off run and the project's final checks. It ended SIGNOFF PASS with 28
 checks passed, every project step passed, and the rebuilt check found the
-committed views equal to the rebuilt ones. The release commit adds the
-extended bench and the documents to ff5b924 and changes no stage input.
-There `make signoff` reran the lanes on run 23's build (SIGNOFF PASS, 29
+committed views equal to the rebuilt ones. The commits after ff5b924 add
+the extended bench (8af9ea4) and documents, and change no stage input. At
+8af9ea4 `make signoff` reran the lanes on run 23's build (SIGNOFF PASS, 29
 passed, lock among them, and every step passed), and `signoff run
 --release` at 3095945 ended SIGNOFF PASS with 30 checks passed, lock,
 rebuilt and record among them. Release 1.0 is the commit that adds this
-paragraph, and the later commits after ff5b924 change only the bench and
-the documents. The figures below are run 23's, from
-ff5b924 and the release run. Run 23's database equals run 22's in every
+paragraph. The figures below are run 23's, from ff5b924 and the release
+run. Run 23's database equals run 22's in every
 figure.
 
 ## Targets against measured results
