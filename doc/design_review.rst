@@ -5,6 +5,9 @@ Kirkoswald-MMU design review
 Each row below is a fault found in the architecture plan by working a concrete
 case through it, or (R25) by a bench check against the interface
 specification, with the fix now in the plan, the run that covers it and where that run stands.
+Rows E1 to E11 were found in the same way in the plan of ECO 1 (release 1.1,
+the page-walk cache off control and the scan_out[5] drive), before its RTL
+patch. E1 to E5 concern the method of the change and E6 to E11 its function.
 
 .. list-table::
    :header-rows: 1
@@ -295,3 +298,123 @@ specification, with the fix now in the plan, the run that covers it and where th
        at 0 in the bench's model; BIST_CTRL and BIST_RESULT at done and after
        done falls)
      - bench passes (release run of run 23)
+   * - E1
+     - Changed-net routing on this block had blown up three times.
+     - 746 unwired nets gave 1.2 million router violations at 30% of the first
+       iteration, and a 2-net change had not converged, so the plan's routing
+       step would miss from the start.
+     - serious
+     - A routing trial with the scan_out[5] buffer alone, run to convergence in
+       a session that extracts nothing, compares held-wire routing from the DEF
+       with the plain incremental route. The fallback is a detailed reroute on
+       the kept global-route guides, not a new global route.
+     - ECO 1 routing trial (run 24)
+     - open
+   * - E2
+     - A port-slew item judged on release 1.0 would fail its own make signoff.
+     - The item fails above 320 ps, and release 1.0's scan_out[5] reads 328.5
+       ps at SS.
+     - minor
+     - The item judges the ECO's database. Release 1.0's database is its
+       planted failing input, run as an expected failure.
+     - make eco1-check-layout and make eco1-check-layout-bad
+     - open
+   * - E3
+     - A thirteenth bench run would fail the design check.
+     - A run of its own for pwc_off = 1 makes thirteen runs, over the twelve
+       allowed, and the locked regs run expects 0x01C to read 0.
+     - minor
+     - The new cases go into the existing runs, the sustained run prints a
+       second FIGURE, and the bench patch takes 0x01C off the reserved list.
+     - bench of ECO 1 (signoff/kirkoswald_mmu_eco1.toml)
+     - open
+   * - E4
+     - The ECO's goals and frozen items would count more than the change.
+     - nets_rerouted also counts neighbours that the router moves and nets
+       cleared for DRT-1231, and an upsized start cell that moves fails frozen
+       placement.
+     - minor
+     - The bounds are derived from the trial and the chosen method, and a
+       resized start cell keeps its footprint or is listed with its reason.
+     - frozen and goals of ECO 1
+     - open
+   * - E5
+     - CI ran mutants and coverage only on the locked base.
+     - The RTL that changes is the patched copy, so its new lines and mutants
+       were never judged in CI.
+     - minor
+     - CI runs mutants and coverage on the ECO configuration, and the base's
+       leave CI.
+     - CI (make ci)
+     - open
+   * - E6
+     - A CTRL write after a cfg reset alone loads the reset HPT values into the
+       running core.
+     - The core runs with a nonzero hpt_base and pwc_off = 1, and cfg_rst_n
+       alone is asserted. CTRL then reads 0, and software clears it in traffic.
+       The transfer carries hpt_base 0 and hpt_size 8, and host misses read the
+       wrong table.
+     - serious
+     - The interface specification states that a CTRL write also sends HPT_BASE
+       and HPT_SIZE, and that after a cfg reset alone the HPT registers are
+       written again before CTRL. A synchronizer of its own for pwc_off was not
+       taken, because the change requires CTRL to travel in the configuration
+       transfer under its reload rules.
+     - +test=cfg_reset: HPT restored, then CTRL written in traffic, every
+       translation against the reference model
+     - open
+   * - E7
+     - No rule at the ports could fail a wrong pwc_off.
+     - An engine that stops PWC fills while pwc_off is 1, skips guest
+       invalidations while it is 1, or loses it on the reload after a core
+       reset gives the same translations, so a bench that checks only
+       translations passes it.
+     - serious
+     - The specification gives exact entry reads per walk with the bit at 1,
+       and the leaf read alone after a clear when the entries were filled while
+       it was 1. It also states that the flag gates only the hit test.
+     - +test=random (entry reads by class), +test=invalidate (guest
+       invalidation while off, then clear), +test=resets and +test=cfg_reset
+       (warm-up and repeat walk after each reset)
+     - open
+   * - E8
+     - The outcome table required an invalidation after every configuration
+       write.
+     - A CTRL write is a configuration write, and the row told the requester to
+       stop misses and invalidate, while the specification says pwc_off needs
+       neither. The window in which the outcome is free was not given.
+     - minor
+     - The row now covers the HPT registers, and a CTRL row gives the free
+       window, from the first cycle of reg_req to 10 cfg_clk cycles after
+       reg_ack.
+     - +test=random
+     - open
+   * - E9
+     - The rate with pwc_off = 1 was not derived.
+     - Each walk needs 4 entry reads of 4 beats, so the L2 return bus allows
+       one translation every 16 cycles, not about 12 as three more reads
+       suggest.
+     - minor
+     - The specification derives the 16-cycle bound. The second FIGURE of the
+       sustained run has no target.
+     - +test=sustained (sustained_interval_pwc_off_cycles)
+     - open
+   * - E10
+     - The plan said that response order was unchanged.
+     - With pwc_off = 1 a host-only request accepted at cycle 80 is answered
+       before a nested walk accepted at cycle 0.
+     - minor
+     - The specification says the bit changes no translation or fault, and
+       responses keep the any-order rule.
+     - +test=random and +test=sustained (scoreboards match by tag)
+     - open
+   * - E11
+     - The new flops change scan chain lengths and polarity.
+     - One flop added to a core chain shifts its output by a cycle and inverts
+       it, and two added to chain 16 lengthen it by two, so release 1.0's chain
+       data fails.
+     - minor
+     - The integration notes give release 1.1's chains, and the shift
+       simulation traces the chains from the ECO netlist.
+     - scripts/scan_shift.sh on the ECO netlist
+     - open

@@ -139,6 +139,7 @@ Address  Name          Access  Content
 0x010    BIST_CTRL     RW/RO   BIST start, done, fail, running
 0x014    BIST_RESULT   RO      fail bit of each macro
 0x018    STATUS        RO      core configuration loaded, core out of reset
+0x01C    CTRL          RW      page-walk cache off (release 1.1)
 0x020    COUNT_WALKS   RO      responses transferred
 0x024    COUNT_FAULTS  RO      fault responses transferred
 0x028    COUNT_INVAL   RO      invalidations acknowledged
@@ -165,6 +166,8 @@ BIST_RESULT    [10:0]   fail_map     RO      0              [7:0] hgc_entry_0 to
                                                             completed run
 STATUS         [0]      loaded       RO      0              the core holds a configuration
 STATUS         [1]      core_out     RO      0              the core domain is out of reset
+CTRL           [0]      pwc_off      RW      0              1: no guest lookup hits the page-walk
+                                                            cache (release 1.1)
 COUNT_WALKS    [31:0]   walks        RO      0              responses transferred, faults included,
                                                             wrapping at 32 bits
 COUNT_FAULTS   [31:0]   faults       RO      0              responses transferred with guest or host
@@ -176,9 +179,9 @@ fail and fail_map are loaded while done is 1 and keep their values after done
 falls, through the next run, until that run's done. Only cfg_rst_n clears
 them, so they are read with done at 1.
 
-A write to HPT_BASE_LO, HPT_BASE_HI or HPT_SIZE sends the whole configuration
-(hpt_base[47:7] and hpt_size) to the core, which uses it no later than 10
-cfg_clk cycles after the write's reg_ack. The registers hold the last value
+A write to HPT_BASE_LO, HPT_BASE_HI, HPT_SIZE or CTRL sends the whole
+configuration (hpt_base[47:7], hpt_size and pwc_off) to the core, which uses
+it no later than 10 cfg_clk cycles after the write's reg_ack. The registers hold the last value
 written, which after a cfg reset alone can differ from the copy that the core
 still uses. STATUS and the COUNT registers are synchronized from the core
 domain, and each lags the core by at most 10 cfg_clk cycles. The COUNT
@@ -187,6 +190,22 @@ first counter transfer that follows it. A run of BIST
 begins only once the core has seen start at 0 after its own reset, so a start
 written while the core domain is in reset needs a write of 0 and then 1 after
 STATUS.core_out reads 1.
+
+CTRL is new in release 1.1. In release 1.0, address 0x01C is unlisted and
+reads 0. While the core's copy of pwc_off is 1, every guest level of a walk is
+read over the L2 port, and translations and faults are unchanged. Responses
+keep the order rule of section 2.2, so with pwc_off at 1 a later request can
+be answered before an earlier walk. PWC fills are still written and
+invalidations still apply, so pwc_off can be cleared without an invalidation.
+The exact L2 reads and the rules for a change in mid-traffic are given in the
+Kirkoswald-MMU specification, section 5.
+
+A write to CTRL also sends HPT_BASE and HPT_SIZE, so CTRL is written only
+while those registers hold the values that the core uses. After a cfg reset
+alone the core keeps all its copies, pwc_off among them, while the registers
+read their reset values. Software must then write HPT_BASE_LO, HPT_BASE_HI
+and HPT_SIZE again, under the rule for HPT writes in section 4.2, before it
+writes CTRL.
 
 4. Requests that meet
 =====================
@@ -264,10 +283,15 @@ BIST against an invalidation                During a run, an invalidation is ack
                                             A probe already pending when the engine becomes idle either
                                             runs first or is dropped, and the order is free, because every
                                             valid bit is clear after the run.
-configuration write against walks in        The core switches to the new configuration between two cycles,
-flight                                      so a walk can use the old values for its earlier steps and the
+HPT register write against walks in flight  The core switches to the new configuration between two cycles,
+                                            so a walk can use the old values for its earlier steps and the
                                             new ones for later steps. Cached groups are kept. The requester
                                             stops misses and issues a global invalidation after a change.
+CTRL write against walks in flight          Each guest lookup uses the pwc_off value that it sampled. For
+(release 1.1)                               lookups issued from the first cycle of the write's reg_req to
+                                            10 cfg_clk cycles after its reg_ack, whether a guest level hits
+                                            or is read over L2 is free. Translations and faults are the
+                                            same either way, and no invalidation is needed.
 register access while the core domain is    The register port answers normally. A write is sent to the core
 in reset                                    when it leaves reset. STATUS reads 0, and the COUNT registers
                                             hold the last counts until the core sends new ones. A BIST

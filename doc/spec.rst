@@ -357,6 +357,49 @@ poisoned. Its bank slot is reserved at the last beat. A returned entry that is
 not valid is not written, still takes its slot, and ends the walk with a guest
 fault. A leaf read takes no slot and writes nothing.
 
+Release 1.1 adds a control that turns PWC hits off, CTRL.pwc_off in the
+Kirkoswald-MMU interface specification, section 3. The core holds its own copy
+of the bit, which the configuration transfer loads (section 12). A guest
+lookup samples the copy as it moves from ISSUE into INDEX. A lookup that
+samples 1 is treated as a level-1 lookup in the hit test, so it misses
+whatever the PWC holds, and the walk reads the entry over L2 exactly as on any
+other miss. The flag gates only the hit test. The read's class, its fill slot
+and the walk's next step come from the walk's own step, as before. Every
+other rule stands while the copy is 1, as listed below.
+
+* A returned entry of level 4, 3 or 2 still takes a PWC fill slot and writes
+  the PWC, so the cache stays current while it is off.
+* Guest, partition and global invalidations clear pvalid bits and mark walks
+  as before, and software must send them as before.
+* Clearing the bit needs no invalidation or other step. Lookups hit again from
+  the first one that samples 0.
+* A change of the core's copy restarts no walk and drops no result. Lookups
+  already past ISSUE finish with the value that they sampled, and every later
+  lookup samples the new value. A walk in flight can therefore mix hits and
+  forced misses, and its translation is the same either way.
+* During BIST every pvalid bit is held clear, so the bit has no effect there,
+  and a CTRL write is transferred to the core as in normal operation.
+
+The bit changes no translation or fault. The L2 entry reads that follow from
+it are exact, so a bench can check them.
+
+* A nested walk whose guest lookups all sample 1 sends one entry read for
+  each guest level that it reaches (levels 4 to 1), with that level's class,
+  between restarts.
+* A walk whose guest lookups all sample 0 sends only its leaf read if its
+  level-4, level-3 and level-2 entries were filled while the bit was 1 and no
+  invalidation, BIST run, core reset or other fill has touched those indices
+  since.
+
+Responses keep the order rule of the interface specification, section 2.2,
+so with the bit at 1 a later host-only request can be answered before an
+earlier nested walk. With the bit at 1 a best-case walk takes 9 lookup slots,
+3 fill slots and 4 entry reads. Each read returns 4 beats, and beats of two
+reads never interleave, so the L2 return bus limits the engine to one
+translation every 16 cycles, against 9 with the bit at 0. A single walk
+takes 51 + D + 3 x (5 + D) = 118 cycles at D = 13, so WALKS = 10 walks
+reach the bus limit.
+
 6. Walk sequence
 ================
 
@@ -715,7 +758,8 @@ single bit passes a two-flop synchronizer (kmmu_sync_bit).
 ======================  =========  ==============================================
 Crossing                Direction  Protocol
 ======================  =========  ==============================================
-configuration           cfg->core  held-data four-phase handshake, 47 bits
+configuration           cfg->core  held-data four-phase handshake, 48 bits
+                                   (47 in release 1.0, without pwc_off)
 reload request          core->cfg  level, high from the first cycle after a core
                                    reset until config_loaded is set
 counters                core->cfg  held-data four-phase handshake, 96 bits,
@@ -790,15 +834,18 @@ inv_ack are low during a core reset, and reg_ack is low during a cfg reset and
 for the two cycles of its synchronizer release.
 
 A core reset clears every walk, the pipeline, the L2 queue and beat registers,
-every hvalid and pvalid bit, the core's configuration copies and the counters.
+every hvalid and pvalid bit, the core's configuration copies (pwc_off among
+them from release 1.1) and the counters.
 The macros keep their contents, which no valid bit then covers. The L2 side
 must discard every read outstanding at a core reset and return no beat for it.
 The snapshot hold register of the counter transfer is not reset, so a core
 reset never changes data that the cfg side may be capturing.
 
 A cfg reset alone leaves the core running on its copies. The cfg registers
-return to their reset values (hpt_base 0, hpt_size 8) and are not sent to the
-core until one is written or the core asks for a reload.
+return to their reset values (hpt_base 0, hpt_size 8, pwc_off 0) and are not
+sent to the core until one is written or the core asks for a reload. A core
+running with pwc_off at 1 therefore keeps missing in the PWC after a cfg reset
+alone, while CTRL reads 0, until CTRL or an HPT register is written.
 
 13.2 Outcome in each phase of each crossing
 -------------------------------------------
