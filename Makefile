@@ -198,6 +198,29 @@ gds: fill
 	  "klayout -zz -rd build=$(BUILD) -r flow/gds.py"
 
 # ------------------------------------------------------------------------------
+# ECO 1 sources
+# ------------------------------------------------------------------------------
+
+# The frozen RTL and bench stay as released. ECO 1 patches a copy of them,
+# which only changes where the patched content changes.
+ECO1     = build/eco1
+ECO1_SRC = $(ECO1)/src
+
+.PHONY: eco1-sources
+eco1-sources:
+	@rm -rf $(ECO1_SRC).new && mkdir -p $(ECO1_SRC).new && cp -r rtl tb $(ECO1_SRC).new/
+	@patch -s -d $(ECO1_SRC).new -p1 < eco/eco1_rtl.patch
+	@if [ -s eco/eco1_tb.patch ]; then patch -s -d $(ECO1_SRC).new -p1 < eco/eco1_tb.patch; fi
+	@mkdir -p $(ECO1_SRC) && rsync -rc --delete $(ECO1_SRC).new/ $(ECO1_SRC)/ && rm -rf $(ECO1_SRC).new
+	@echo "eco1-sources: rtl and tb patched in $(ECO1_SRC)"
+
+# The patched RTL synthesized with the release's settings. Its netlist is the
+# source of the ECO's cones and the reference of the equivalence check.
+.PHONY: eco1-synth
+eco1-synth: eco1-sources
+	@$(MAKE) --no-print-directory synth BUILD=$(ECO1) RTL_FILES="$(sort $(wildcard $(ECO1_SRC)/rtl/*.v))"
+
+# ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
 
