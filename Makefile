@@ -221,6 +221,79 @@ eco1-synth: eco1-sources
 	@$(MAKE) --no-print-directory synth BUILD=$(ECO1) RTL_FILES="$(sort $(wildcard $(ECO1_SRC)/rtl/*.v))"
 
 # ------------------------------------------------------------------------------
+# ECO 1 on release 1.0's final database
+# ------------------------------------------------------------------------------
+
+# The cones of the changed registers come from the resynthesized netlist and
+# go into a copy of release 1.0's final database. The changed nets are then
+# routed in a scratch design that holds every other net's wires, and only
+# their wiring is copied back, so no other wire moves.
+ECO1_OPENROAD = KMMU_BUILD=$(ECO1) openroad -exit -no_init
+ECO1_START    = $(BUILD)/6_final.odb
+
+.PHONY: eco1-logic eco1-route eco1-final eco1-gds
+eco1-logic: gds eco1-synth
+	@$(STAGE) eco1_cones $(ECO1)/eco1_cones.tcl \
+	  "$(BUILD)/synth.v $(ECO1)/synth.v eco/eco1_cones.py" \
+	  "python3 eco/eco1_cones.py --old $(BUILD)/synth.v --new $(ECO1)/synth.v --out $(ECO1)/eco1_cones.tcl"
+	@$(STAGE) eco1_logic $(ECO1)/1_logic.odb \
+	  "$(ECO1_START) $(ECO1)/eco1_cones.tcl eco/eco1_logic.tcl flow/settings.tcl flow/load.tcl flow/scan_chains.tcl" \
+	  "ECO1_START_ODB=$(ECO1_START) ECO1_CONES=$(ECO1)/eco1_cones.tcl ECO1_LOGIC_ODB=$(ECO1)/1_logic.odb \
+	   $(ECO1_OPENROAD) -threads 4 eco/eco1_logic.tcl"
+	@grep "^eco1:" $(ECO1)/logs/eco1_logic.log
+
+eco1-route: eco1-logic
+	@$(STAGE) eco1_prepare $(ECO1)/2_patched.odb \
+	  "$(ECO1)/1_logic.odb $(ECO1)/1_logic_nets.txt eco/eco1_held_prepare.tcl eco/eco1_port_buffer.tcl flow/settings.tcl flow/load.tcl" \
+	  "ECO1_INPUT=$(ECO1)/1_logic.odb ECO1_OUTPUT=$(ECO1)/2_patched.odb ECO1_LOGIC_NETS=$(ECO1)/1_logic_nets.txt \
+	   $(ECO1_OPENROAD) -threads 1 eco/eco1_held_prepare.tcl"
+	@grep "^eco1:" $(ECO1)/logs/eco1_prepare.log | cut -c 1-200
+	@$(STAGE) eco1_route $(ECO1)/3_route.odb \
+	  "$(ECO1)/2_patched.odb $(ECO1)/2_patched.nets eco/eco1_route.sh eco/eco1_route_held.py" \
+	  "eco/eco1_route.sh $(ECO1)/2_patched.odb $(ECO1)/3_route.odb $(THREADS)"
+	@grep -E "^(held|route):" $(ECO1)/logs/eco1_route.log | cut -c 1-200
+	@$(STAGE) eco1_wires $(ECO1)/wires_diff.txt \
+	  "$(ECO1_START) $(ECO1)/3_route.odb $(ECO1)/3_route.nets $(ECO1)/1_logic_removed_nets.txt eco/eco1_wires.py eco/eco1_wire_diff.py" \
+	  "openroad -exit -no_init -threads 1 -python eco/eco1_wires.py $(ECO1_START) $(ECO1)/wires_start.tsv && \
+	   openroad -exit -no_init -threads 1 -python eco/eco1_wires.py $(ECO1)/3_route.odb $(ECO1)/wires_route.tsv && \
+	   python3 eco/eco1_wire_diff.py $(ECO1)/wires_start.tsv $(ECO1)/wires_route.tsv \
+	     @$(ECO1)/3_route.nets @$(ECO1)/1_logic_removed_nets.txt > $(ECO1)/wires_diff.txt"
+	@grep -E "^(wire diff|PASS|FAIL)" $(ECO1)/wires_diff.txt
+
+eco1-final: eco1-route
+	@$(STAGE) eco1_final $(ECO1)/6_final.odb \
+	  "$(ECO1)/3_route.odb eco/eco1_final.tcl flow/settings.tcl flow/load.tcl" \
+	  "ECO1_ROUTED_ODB=$(ECO1)/3_route.odb $(ECO1_OPENROAD) -threads 4 eco/eco1_final.tcl"
+
+eco1-gds: eco1-final
+	@$(STAGE) eco1_gds $(ECO1)/6_final.gds \
+	  "$(ECO1)/6_final.odb flow/gds.py" \
+	  "klayout -zz -rd build=$(ECO1) -r flow/gds.py"
+	@$(STAGE) eco1_png $(ECO1)/eco1_area.png \
+	  "$(ECO1)/6_final.gds $(ECO1)/eco1_cells.txt eco/eco1_png.py" \
+	  "klayout -zz -rd build=$(ECO1) -r eco/eco1_png.py"
+
+# ECO 1 bench, mutants and coverage on the patched RTL, and the four-state
+# reset check of the patched RTL
+SIGNOFF_ECO1 = signoff run signoff/kirkoswald_mmu_eco1.toml -j $(THREADS)
+
+.PHONY: eco1-bench eco1-mutants eco1-coverage eco1-reset-x eco1-validate
+eco1-bench: eco1-sources
+	$(SIGNOFF_ECO1) --only lock,design,bench --out $(ECO1)/signoff_bench
+
+eco1-mutants: eco1-sources
+	$(SIGNOFF_ECO1) --only mutants --out $(ECO1)/signoff_mutants
+
+eco1-coverage: eco1-sources
+	$(SIGNOFF_ECO1) --only coverage --out $(ECO1)/signoff_coverage
+
+eco1-reset-x:
+	scripts/reset_x_check.sh --patch eco/eco1_rtl.patch
+
+eco1-validate:
+	signoff validate signoff/kirkoswald_mmu_eco1.toml
+
+# ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
 
@@ -232,8 +305,12 @@ VIEW_FILES = kirkoswald_mmu.gds kirkoswald_mmu.lef kirkoswald_mmu.v kirkoswald_m
 # The slow corner's session extracts the SPEF, writes the abstract and the
 # netlists, and the typical and fast corners read its SPEF. Each model is
 # then held to the block's own port timing by views_table.py.
-.PHONY: views
+.PHONY: views views-written
 views: gds
+	@$(MAKE) --no-print-directory views-written
+
+# The recipe alone, on the database in $(BUILD)
+views-written:
 	@$(STAGE) views_SS $(VIEWS)/kirkoswald_mmu.SS.lib \
 	  "$(BUILD)/6_final.odb flow/settings.tcl flow/load.tcl flow/views.tcl scripts/views_lef.tcl $(SDC_FUNC)" \
 	  "KMMU_CORNER=SS $(OPENROAD) flow/views.tcl"
@@ -306,14 +383,20 @@ LAYOUT_CORNERS = SS TT FF
 
 # The slow corner extracts the routed layout into $(BUILD)/check_layout.spef,
 # and the typical and fast corners read that file.
-.PHONY: check-layout
+.PHONY: check-layout check-layout-run
 check-layout: fill
+	@$(MAKE) --no-print-directory check-layout-run
+
+# The recipe alone, on the database in $(BUILD). PORT_SLEW=1 adds the output
+# port slew item, which is judged from release 1.1 on.
+PORT_SLEW ?= 0
+check-layout-run:
 	@mkdir -p $(BUILD)/logs
 	@rm -f $(BUILD)/check_layout.spef
 	@status=0; \
 	for corner in $(LAYOUT_CORNERS); do \
 	  spef=$$([ $$corner = SS ] || echo KMMU_SPEF=$(BUILD)/check_layout.spef); \
-	  env KMMU_CORNER=$$corner KMMU_LAYOUT_DB=$(BUILD)/6_final.odb $$spef $(CHECK_LAYOUT) \
+	  env KMMU_CORNER=$$corner KMMU_LAYOUT_DB=$(BUILD)/6_final.odb KMMU_PORT_SLEW=$(PORT_SLEW) $$spef $(CHECK_LAYOUT) \
 	    > $(BUILD)/logs/check_layout_$$corner.log 2>&1 || status=1; \
 	  grep -E "^(PASS|FAIL|OPEN|INFO|Error|check_layout)" $(BUILD)/logs/check_layout_$$corner.log; \
 	done; \
@@ -442,33 +525,79 @@ signoff-run: gds
 ir-sustained: gds
 	signoff run signoff/kirkoswald_mmu.toml -j $(IR_THREADS) --only power,ir -D workload=test=sustained --out $(BUILD)/signoff_ir_sustained
 
-# Every stage from the netlist to GDS, the sign-off command and the project's
-# own checks of the final layout. The steps run in three lanes side by side,
-# which share the 15 cores: the views, then the sign-off run on 8 threads
-# (its rebuilt check compares the committed views with those just built);
-# the sustained IR map on 4; and the project's checks on 3. Each step's
-# output is in $(BUILD)/logs/step_NAME.log, each step runs, and the target
-# fails if any of them failed.
+# ECO 1's views, sign-off run, sustained IR map and the project's checks on
+# its database. The port-slew item is judged on ECO 1, and its planted
+# failing input is release 1.0's database, checked at SS in a folder of its
+# own.
+.PHONY: eco1-views eco1-views-commit eco1-signoff-run eco1-ir-sustained eco1-check-layout eco1-check-layout-bad \
+  eco1-scan-shift eco1-scan-shift-bad eco1-reset-x-netlist eco1-reset-x-netlist-bad
+eco1-views: eco1-gds
+	@$(MAKE) --no-print-directory views-written BUILD=$(ECO1)
+
+eco1-views-commit:
+	@for file in $(VIEWS_COMMITTED); do \
+	  [ -s $(ECO1)/views/$$file ] || { echo "eco1-views-commit: $(ECO1)/views/$$file is missing; run make eco1-views"; exit 1; }; \
+	  cp $(ECO1)/views/$$file views/$$(echo $$file | sed 's/^kirkoswald_mmu/kirkoswald_mmu_eco1/') || exit 1; \
+	done
+	@echo "eco1-views-commit: release 1.1's abstract and models copied into views/ as kirkoswald_mmu_eco1.*"
+
+eco1-signoff-run: eco1-gds
+	$(SIGNOFF_ECO1) --record
+
+eco1-ir-sustained: eco1-gds
+	signoff run signoff/kirkoswald_mmu_eco1.toml -j $(IR_THREADS) --only power,ir -D workload=test=sustained \
+	  --out $(ECO1)/signoff_ir_sustained
+
+eco1-check-layout: eco1-gds
+	@$(MAKE) --no-print-directory check-layout-run BUILD=$(ECO1) PORT_SLEW=1
+
+eco1-check-layout-bad: gds
+	@mkdir -p $(ECO1)/port_slew_bad/logs
+	@KMMU_BUILD=$(ECO1)/port_slew_bad KMMU_CORNER=SS KMMU_LAYOUT_DB=$(BUILD)/6_final.odb KMMU_PORT_SLEW=1 \
+	  openroad -exit -no_init -threads $(CHECK_THREADS) scripts/check_layout.tcl \
+	  > $(ECO1)/port_slew_bad/logs/check_layout_SS.log 2>&1; \
+	status=$$?; grep -E "^(FAIL|OPEN)" $(ECO1)/port_slew_bad/logs/check_layout_SS.log; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL  port/slew/SS:" $(ECO1)/port_slew_bad/logs/check_layout_SS.log; then \
+	  echo "eco1-check-layout-bad: release 1.0's database failed the port-slew item, as it must"; \
+	else \
+	  echo "eco1-check-layout-bad: release 1.0's database passed the port-slew item"; exit 1; \
+	fi
+
+eco1-scan-shift eco1-scan-shift-bad eco1-reset-x-netlist eco1-reset-x-netlist-bad: eco1-final
+	@$(MAKE) --no-print-directory $(@:eco1-%=%) BUILD=$(ECO1) NETLIST=$(ECO1)/6_final.v
+
+# Every stage from the netlist to GDS for release 1.0 and ECO 1, then the
+# sign-off command and the project's own checks on each database. The steps
+# of each run in three lanes side by side, which share the 15 cores: the
+# views, then the sign-off run on 8 threads (its rebuilt check compares the
+# committed views with those just built); the sustained IR map on 4; and the
+# project's checks on 3. Release 1.0's lanes run first and ECO 1's follow.
+# Each step's output is in $(BUILD)/logs/step_NAME.log, each step runs, and
+# the target fails if any of them failed.
 SIGNOFF_LANES = "views signoff-run" "ir-sustained" \
   "check-layout check-layout-bad scan-shift scan-shift-bad reset-x-netlist reset-x-netlist-bad"
-SIGNOFF_STEPS = views signoff-run ir-sustained check-layout check-layout-bad scan-shift scan-shift-bad reset-x-netlist reset-x-netlist-bad
+ECO1_LANES = "eco1-views eco1-signoff-run" "eco1-ir-sustained" \
+  "eco1-check-layout eco1-check-layout-bad eco1-scan-shift eco1-scan-shift-bad eco1-reset-x-netlist eco1-reset-x-netlist-bad"
 
 .PHONY: signoff
-signoff: gds
+signoff: gds eco1-gds
 	@mkdir -p $(BUILD)/logs; rm -f $(BUILD)/logs/signoff_failed; \
-	for lane in $(SIGNOFF_LANES); do \
-	  ( for step in $$lane; do \
-	      start=$$(date +%s); \
-	      if $(MAKE) --no-print-directory $$step > $(BUILD)/logs/step_$$step.log 2>&1; then \
-	        echo "SIGNOFF STEP PASS $$step ($$(( $$(date +%s) - start )) s)"; \
-	      else \
-	        tail -n 20 $(BUILD)/logs/step_$$step.log; \
-	        echo "SIGNOFF STEP FAIL $$step ($$(( $$(date +%s) - start )) s, log in $(BUILD)/logs/step_$$step.log)"; \
-	        touch $(BUILD)/logs/signoff_failed; \
-	      fi; \
-	    done ) & \
+	for wave in release eco1; do \
+	  if [ $$wave = release ]; then lanes=($(SIGNOFF_LANES)); else lanes=($(ECO1_LANES)); fi; \
+	  for lane in "$${lanes[@]}"; do \
+	    ( for step in $$lane; do \
+	        start=$$(date +%s); \
+	        if $(MAKE) --no-print-directory $$step > $(BUILD)/logs/step_$$step.log 2>&1; then \
+	          echo "SIGNOFF STEP PASS $$step ($$(( $$(date +%s) - start )) s)"; \
+	        else \
+	          tail -n 20 $(BUILD)/logs/step_$$step.log; \
+	          echo "SIGNOFF STEP FAIL $$step ($$(( $$(date +%s) - start )) s, log in $(BUILD)/logs/step_$$step.log)"; \
+	          touch $(BUILD)/logs/signoff_failed; \
+	        fi; \
+	      done ) & \
+	  done; \
+	  wait; \
 	done; \
-	wait; \
 	if [ -f $(BUILD)/logs/signoff_failed ]; then exit 1; fi
 
 .PHONY: model
@@ -479,7 +608,10 @@ model:
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-CI_STEPS = validate bench mutants coverage r7-check r7-check-bad reset-x reset-x-bad place early check-floorplan check-floorplan-bad placed-scan-shift placed-scan-shift-bad
+# Release 1.0's RTL and bench are locked, so its mutants and coverage run in
+# make signoff, and CI runs them on ECO 1's patched RTL, which changes.
+CI_STEPS = validate eco1-validate bench eco1-bench eco1-mutants eco1-coverage r7-check r7-check-bad \
+  reset-x reset-x-bad eco1-reset-x place early check-floorplan check-floorplan-bad placed-scan-shift placed-scan-shift-bad
 
 .PHONY: ci
 ci:

@@ -423,6 +423,42 @@ if {[llength $unread]} {
 }
 
 # ------------------------------------------------------------------------------
+# Output port slew
+# ------------------------------------------------------------------------------
+
+# Judged from release 1.1 on, with KMMU_PORT_SLEW set. Release 1.0 drives
+# scan_out[5] over 185 um of wire and exceeds the limit, so its database is
+# this item's planted failing input.
+set port_slew_limit_ps 320.0
+if {[info exists ::env(KMMU_PORT_SLEW)] && $::env(KMMU_PORT_SLEW)} {
+  set worst ""
+  set over {}
+  set unmeasured {}
+  set outputs [get_ports -filter "direction == output"]
+  foreach port $outputs {
+    set slew [get_property $port slew_max]
+    if {![string is double -strict $slew]} {
+      lappend unmeasured [get_full_name $port]
+      continue
+    }
+    if {$slew > $port_slew_limit_ps} {
+      lappend over [format "%s %.1f ps" [get_full_name $port] $slew]
+    }
+    if {$worst eq "" || $slew > [lindex $worst 0]} {
+      set worst [list $slew [get_full_name $port]]
+    }
+  }
+  if {![llength $outputs] || [llength $unmeasured] || $worst eq ""} {
+    result 0 port/slew/$corner "not measured: [llength $outputs] outputs, [llength $unmeasured] without a slew"
+  } else {
+    result [expr {![llength $over]}] port/slew/$corner \
+      [format "%d of %d outputs over %.0f ps with the SDC's load, worst %.1f ps at %s%s" \
+         [llength $over] [llength $outputs] $port_slew_limit_ps [lindex $worst 0] [lindex $worst 1] \
+         [expr {[llength $over] ? ", over: [join $over {, }]" : ""}]]
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------------------
 
