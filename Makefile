@@ -249,7 +249,7 @@ eco1-route: eco1-logic
 	   $(ECO1_OPENROAD) -threads 1 eco/eco1_held_prepare.tcl"
 	@grep "^eco1:" $(ECO1)/logs/eco1_prepare.log | cut -c 1-200
 	@$(STAGE) eco1_route $(ECO1)/3_route.odb \
-	  "$(ECO1)/2_patched.odb $(ECO1)/2_patched.nets eco/eco1_route.sh eco/eco1_route_held.py" \
+	  "$(ECO1)/2_patched.odb $(ECO1)/2_patched.nets eco/eco1_route.sh eco/eco1_route_held.py eco/eco1_route_check.tcl" \
 	  "eco/eco1_route.sh $(ECO1)/2_patched.odb $(ECO1)/3_route.odb $(THREADS)"
 	@grep -E "^(held|route):" $(ECO1)/logs/eco1_route.log | cut -c 1-200
 	@$(STAGE) eco1_wires $(ECO1)/wires_diff.txt \
@@ -260,10 +260,19 @@ eco1-route: eco1-logic
 	     @$(ECO1)/3_route.nets @$(ECO1)/1_logic_removed_nets.txt > $(ECO1)/wires_diff.txt"
 	@grep -E "^(wire diff|PASS|FAIL)" $(ECO1)/wires_diff.txt
 
+# Release 1.0's ECO stage then runs again on the routed change in a folder
+# of its own: threshold voltage swaps alone, so no wire moves.
 eco1-final: eco1-route
+	@mkdir -p $(ECO1)/vt
+	@$(STAGE) eco1_vt $(ECO1)/vt/5_3_eco.odb \
+	  "$(ECO1)/3_route.odb flow/settings.tcl flow/load.tcl flow/eco.tcl flow/eco_apply.tcl $(SDC_FLOW)" \
+	  "cp $(ECO1)/3_route.odb $(ECO1)/vt/5_2_route.odb && \
+	   KMMU_BUILD=$(ECO1)/vt openroad -exit -no_init -threads $(THREADS) flow/eco.tcl && \
+	   KMMU_BUILD=$(ECO1)/vt openroad -exit -no_init -threads $(THREADS) flow/eco_apply.tcl"
+	@grep -E "^eco(_apply)?:" $(ECO1)/vt/logs/eco1_vt.log | cut -c 1-200
 	@$(STAGE) eco1_final $(ECO1)/6_final.odb \
-	  "$(ECO1)/3_route.odb eco/eco1_final.tcl flow/settings.tcl flow/load.tcl" \
-	  "ECO1_ROUTED_ODB=$(ECO1)/3_route.odb $(ECO1_OPENROAD) -threads 4 eco/eco1_final.tcl"
+	  "$(ECO1)/vt/5_3_eco.odb eco/eco1_final.tcl flow/settings.tcl flow/load.tcl" \
+	  "ECO1_ROUTED_ODB=$(ECO1)/vt/5_3_eco.odb $(ECO1_OPENROAD) -threads 4 eco/eco1_final.tcl"
 
 eco1-gds: eco1-final
 	@$(STAGE) eco1_gds $(ECO1)/6_final.gds \

@@ -34,6 +34,14 @@ if released_file and os.path.exists(released_file):
         released = [line.strip() for line in channel if line.strip() and line.strip() not in changed]
 routed = changed + released
 
+
+# Escaped names (walks\[3\]) read back from the DEF without their escapes
+def plain(name):
+    return name.replace("\\", "")
+
+
+routed_plain = {plain(name) for name in routed}
+
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 lefs = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
 lefs += [os.path.join(platform, "lef", f"asap7sc7p5t_28_{flavour}_1x_220121a.lef") for flavour in ("L", "R", "SL")]
@@ -55,6 +63,10 @@ for lef in lefs:
 design = Design(tech)
 design.readDef(stem + ".def")
 block = design.getBlock()
+nets = {plain(net.getName()): net for net in block.getNets()}
+missing = [name for name in routed if plain(name) not in nets]
+if missing:
+    sys.exit(f"route: {len(missing)} nets to route are not in the design, first {missing[0]}")
 
 # ------------------------------------------------------------------------------
 # Every other net held as special wires
@@ -63,7 +75,7 @@ block = design.getBlock()
 start = time.time()
 held = boxes = patches = 0
 for net in block.getNets():
-    if net.getName() in routed or net.isSpecial():
+    if plain(net.getName()) in routed_plain or net.isSpecial():
         continue
     wire = net.getWire()
     if wire is not None:
@@ -129,7 +141,7 @@ def report_nets(report):
 
 # A released net is routed again from nothing
 for name in released:
-    wire = block.findNet(name).getWire()
+    wire = nets[plain(name)].getWire()
     if wire is not None:
         odb.dbWire.destroy(wire)
 
@@ -146,8 +158,8 @@ print(f"route: {len(routed)} nets routed ({len(released)} of them released), {vi
 if violations:
     if not os.path.exists(report):
         sys.exit(f"route: {violations} violations and no report {report}")
-    blocking = sorted(name for name in report_nets(report) - set(routed)
-                      if block.findNet(name) is not None and name not in supplies)
+    blocking = sorted(name for name in report_nets(report)
+                      if plain(name) not in routed_plain and plain(name) in nets and name not in supplies)
     with open(f"{work}/blocking.nets", "w") as channel:
         channel.write("".join(name + "\n" for name in blocking))
     print(f"route: {len(blocking)} held nets in violations: {' '.join(blocking)}")
@@ -164,11 +176,12 @@ print(f"route: {len(routed)} nets rerouted, {len(changed)} changed and {len(rele
 target_db = odb.dbDatabase.create()
 odb.read_db(target_db, patched_db)
 target = target_db.getChip().getBlock()
+target_nets = {plain(net.getName()): net for net in target.getNets()}
 target_tech = target_db.getTech()
 
 for name in routed:
-    source_net = block.findNet(name)
-    target_net = target.findNet(name)
+    source_net = nets[plain(name)]
+    target_net = target_nets[plain(name)]
     source_wire = source_net.getWire()
     if source_wire is None:
         sys.exit(f"splice: the router left {name} without wires")

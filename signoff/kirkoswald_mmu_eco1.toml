@@ -26,8 +26,7 @@ gds   = "build/eco1/$layout.gds"
 #   _54572_ to _54578_, _83331_ to _83334_, _91252_
 #                   gates of the old cones of config_wanted, reg_rdata[0] and
 #                   read_leaf, dead once the new cones drive them
-#   FILLER_*        fill cells under the new cells and the scan_out[5] buffer
-#   u_cfg.pwc_off_master$*, u_cfg.config_data?47?$*, u_cfg.pwc_off$*
+#   u_cfg.pwc_off_master$*, u_cfg.config_data[47]$*, u_cfg.pwc_off$*
 #                   new registers, which are new sinks of three clock leaves
 [frozen]
 start  = "build/flow/6_final.odb"
@@ -35,10 +34,9 @@ keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   "_54572_", "_54573_", "_54574_", "_54575_", "_54576_", "_54577_", "_54578_",
   "_83331_", "_83332_", "_83333_", "_83334_", "_91252_",
-  "FILLER_*",
-  "u_cfg.pwc_off_master$*", "u_cfg.config_data?47?$*", "u_cfg.pwc_off$*",
+  "u_cfg.pwc_off_master$*", "u_cfg.config_data[47]$*", "u_cfg.pwc_off$*",
 ]
-reason = "dead gates of the replaced cones are removed, fill under the new cells is taken out, and the three new registers are new clock sinks"
+reason = "dead gates of the replaced cones are removed, and the three new registers are new clock sinks"
 
 # ------------------------------------------------------------------------------
 # Modes
