@@ -509,3 +509,38 @@ The following weaknesses remain.
   edge in mind.
 - scan_en is timed as an asynchronous input in shift, so the tester must
   change it only while both clocks are stopped, as section 9.1 says.
+
+12. Release 1.1
+===============
+
+Release 1.1 is ECO 1, made on release 1.0's final database without a new
+place and route. It adds the CTRL register, whose pwc_off bit turns page-walk
+cache hits off, and a buffer that drives scan_out[5] from beside its pin.
+Release 1.0 stays buildable as it is, and ``make signoff`` builds and signs
+off both. The differences that integration sees are listed below.
+
+=====================  ==========================================================
+Item                   Release 1.1 against release 1.0
+=====================  ==========================================================
+ports                  unchanged: names, widths, pin shapes, edges and order
+registers              CTRL at 0x01C (pwc_off in bit 0, reset 0 by cfg_rst_n);
+                       in release 1.0 the address reads 0
+configuration          48 bits, pwc_off added; a CTRL write also sends
+transfer               HPT_BASE and HPT_SIZE, so after a cfg reset alone the
+                       HPT registers are written again before CTRL
+scan chains            chain 13 has 613 flops (612 in 1.0) and chain 16 has 246
+                       (244); every other chain is unchanged
+scan_out[5]            driven by a BUFx4 beside the pin in place of 185 um of
+                       wire, so its port slew falls from 328.5 ps to about 60 ps
+                       at SS
+views                  ``views/kirkoswald_mmu_eco1.lef`` and
+                       ``views/kirkoswald_mmu_eco1.CORNER.lib`` beside release
+                       1.0's files, written by ``make eco1-views``
+=====================  ==========================================================
+
+With pwc_off at 1 every guest level of a walk is read over the L2 port, so
+the L2 side sees four entry reads per nested walk instead of one, and the
+sustained rate falls to one translation every 16 cycles (the Kirkoswald-MMU
+specification, section 5). With pwc_off at 0 the block behaves as release
+1.0 does.
+

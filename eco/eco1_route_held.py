@@ -139,7 +139,9 @@ def report_nets(report):
     return names
 
 
-# A released net is routed again from nothing
+# A released net is routed again from nothing. Kept as an ordinary routed
+# net instead, its old wires carried markers that the router kept working
+# on (210 after twelve iterations, most of them end-of-line rules).
 for name in released:
     wire = nets[plain(name)].getWire()
     if wire is not None:
