@@ -207,11 +207,13 @@ ECO1     = build/eco1
 ECO1_SRC = $(ECO1)/src
 
 .PHONY: eco1-sources
+# Lanes of make signoff run this side by side, so each patches a copy of
+# its own.
 eco1-sources:
-	@rm -rf $(ECO1_SRC).new && mkdir -p $(ECO1_SRC).new && cp -r rtl tb $(ECO1_SRC).new/
-	@patch -s -d $(ECO1_SRC).new -p1 < eco/eco1_rtl.patch
-	@if [ -s eco/eco1_tb.patch ]; then patch -s -d $(ECO1_SRC).new -p1 < eco/eco1_tb.patch; fi
-	@mkdir -p $(ECO1_SRC) && rsync -rc --delete $(ECO1_SRC).new/ $(ECO1_SRC)/ && rm -rf $(ECO1_SRC).new
+	@mkdir -p $(ECO1_SRC); copy=$$(mktemp -d $(ECO1)/src.XXXXXX) && cp -r rtl tb $$copy/ && \
+	patch -s -d $$copy -p1 < eco/eco1_rtl.patch && \
+	{ [ ! -s eco/eco1_tb.patch ] || patch -s -d $$copy -p1 < eco/eco1_tb.patch; } && \
+	rsync -rc --delete $$copy/ $(ECO1_SRC)/; status=$$?; rm -rf $$copy; exit $$status
 	@echo "eco1-sources: rtl and tb patched in $(ECO1_SRC)"
 
 # The patched RTL synthesized with the release's settings. Its netlist is the
@@ -249,8 +251,8 @@ eco1-route: eco1-logic
 	   $(ECO1_OPENROAD) -threads 1 eco/eco1_held_prepare.tcl"
 	@grep "^eco1:" $(ECO1)/logs/eco1_prepare.log | cut -c 1-200
 	@$(STAGE) eco1_route $(ECO1)/3_route.odb \
-	  "$(ECO1)/2_patched.odb $(ECO1)/2_patched.nets eco/eco1_route.sh eco/eco1_route_held.py eco/eco1_route_check.tcl eco/eco1_route_markers.py" \
-	  "eco/eco1_route.sh $(ECO1)/2_patched.odb $(ECO1)/3_route.odb $(THREADS)"
+	  "$(ECO1)/2_patched.odb $(ECO1)/2_patched.nets eco/eco1_released.nets eco/eco1_route.sh eco/eco1_route_held.py eco/eco1_route_check.tcl eco/eco1_route_markers.py" \
+	  "eco/eco1_route.sh $(ECO1)/2_patched.odb $(ECO1)/3_route.odb $(THREADS) eco/eco1_released.nets"
 	@grep -E "^(held|route):" $(ECO1)/logs/eco1_route.log | cut -c 1-200
 	@$(STAGE) eco1_wires $(ECO1)/wires_diff.txt \
 	  "$(ECO1_START) $(ECO1)/3_route.odb $(ECO1)/3_route.nets $(ECO1)/1_logic_removed_nets.txt eco/eco1_wires.py eco/eco1_wire_diff.py" \

@@ -3,11 +3,12 @@
 # eco1_route.sh    Held-wire routing rounds until the router ends clean
 # ==============================================================================
 
-# eco1_route.sh PATCHED.odb OUTPUT.odb THREADS
+# eco1_route.sh PATCHED.odb OUTPUT.odb THREADS RELEASED.nets
 # A round that ends with held nets in the router's violations lists them,
 # and the next round routes them again with the changed nets, four rounds
-# at most. The released list of an earlier run of this step is kept,
-# because a fresh run releases the same nets in its first rounds.
+# at most. RELEASED.nets starts the list. It holds the 64 held nets that
+# earlier rounds released: 8 and then 2 named by the router, and 54 that
+# the router's checker found meeting the change in the real design.
 #
 # The clean result is then checked in the real design. The scratch router
 # judged held wires for shorts but not for corner spacing, and never judged
@@ -24,7 +25,7 @@ threads=$3
 work=${output%.odb}
 released=$work.released
 mkdir -p "$work"
-touch "$released"
+cp "$4" "$released"
 
 routed=0
 for round in 1 2 3 4; do

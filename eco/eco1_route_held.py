@@ -31,7 +31,8 @@ with open(stem + ".nets") as channel:
 released = []
 if released_file and os.path.exists(released_file):
     with open(released_file) as channel:
-        released = [line.strip() for line in channel if line.strip() and line.strip() not in changed]
+        released = [line.strip() for line in channel
+                    if line.strip() and not line.startswith("#") and line.strip() not in changed]
 routed = changed + released
 
 

@@ -11,12 +11,17 @@
 import sys
 
 
+# Names are compared without their escapes (walks\[3\] and walks[3])
+def plain(name):
+    return name.replace("\\", "")
+
+
 def load(path):
     rows = {}
     with open(path) as channel:
         for line in channel:
             name, digest, segments, vias, patches = line.rstrip("\n").split("\t")
-            rows[name] = (digest, int(segments), int(vias), int(patches))
+            rows[plain(name)] = (digest, int(segments), int(vias), int(patches))
     return rows
 
 
@@ -25,9 +30,9 @@ allowed = set()
 for argument in sys.argv[3:]:
     if argument.startswith("@"):
         with open(argument[1:]) as channel:
-            allowed.update(line.strip() for line in channel if line.strip())
+            allowed.update(plain(line.strip()) for line in channel if line.strip())
     else:
-        allowed.add(argument)
+        allowed.add(plain(argument))
 
 changed = sorted(name for name in before.keys() & after.keys() if before[name][0] != after[name][0])
 added = sorted(after.keys() - before.keys())

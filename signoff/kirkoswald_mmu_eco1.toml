@@ -39,6 +39,29 @@ except = [
 reason = "dead gates of the replaced cones are removed, and the three new registers are new clock sinks"
 
 # ------------------------------------------------------------------------------
+# Goals of the ECO
+# ------------------------------------------------------------------------------
+
+# Cells added: the cones' 79 gates and 3 flops (eco/eco1_cones.py), and the
+# scan_out[5] buffer. Fill is not counted.
+[[goal]]
+figure = "cells_added"
+max    = 83
+
+# Nets rerouted: 142 nets whose pins the cones changed and 2 of the buffer,
+# 64 held nets that the held-wire route released (10 named by the router and
+# 54 by the router's checker in the real design, eco/eco1_route.sh), and the
+# 12 nets removed with the dead gates. The method clears no net for DRT-1231
+# and runs no global route over the kept wires, so no other net is counted.
+[[goal]]
+figure = "nets_rerouted"
+max    = 220
+
+# The rate with pwc_off at 1 has no target; it is recorded
+[[goal]]
+figure = "bench_sustained_interval_pwc_off_cycles"
+
+# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 
