@@ -309,7 +309,9 @@ patch. E1 to E5 concern the method of the change and E6 to E11 its function.
        with the plain incremental route. The fallback is a detailed reroute on
        the kept global-route guides, not a new global route.
      - ECO 1 routing trial (run 24)
-     - open
+     - trial: the held-wire route converged (2, then 0 violations) and the
+       incremental one did not (run 24); the ECO route passes the router but
+       fails sign-off routing and LVS (run 24, open)
    * - E2
      - A port-slew item judged on release 1.0 would fail its own make signoff.
      - The item fails above 320 ps, and release 1.0's scan_out[5] reads 328.5
@@ -318,7 +320,8 @@ patch. E1 to E5 concern the method of the change and E6 to E11 its function.
      - The item judges the ECO's database. Release 1.0's database is its
        planted failing input, run as an expected failure.
      - make eco1-check-layout and make eco1-check-layout-bad
-     - open
+     - passes: release 1.0 fails the item at SS with 328.5 ps, ECO 1 passes it
+       at every corner (run 24)
    * - E3
      - A thirteenth bench run would fail the design check.
      - A run of its own for pwc_off = 1 makes thirteen runs, over the twelve
@@ -327,7 +330,7 @@ patch. E1 to E5 concern the method of the change and E6 to E11 its function.
      - The new cases go into the existing runs, the sustained run prints a
        second FIGURE, and the bench patch takes 0x01C off the reserved list.
      - bench of ECO 1 (signoff/kirkoswald_mmu_eco1.toml)
-     - open
+     - passes: 16 of 16 bench items (run 24)
    * - E4
      - The ECO's goals and frozen items would count more than the change.
      - nets_rerouted also counts neighbours that the router moves and nets
@@ -337,7 +340,8 @@ patch. E1 to E5 concern the method of the change and E6 to E11 its function.
      - The bounds are derived from the trial and the chosen method, and a
        resized start cell keeps its footprint or is listed with its reason.
      - frozen and goals of ECO 1
-     - open
+     - goals set at 83 cells added and 220 nets rerouted, with their derivation
+       in the configuration (run 24)
    * - E5
      - CI ran mutants and coverage only on the locked base.
      - The RTL that changes is the patched copy, so its new lines and mutants
@@ -346,7 +350,7 @@ patch. E1 to E5 concern the method of the change and E6 to E11 its function.
      - CI runs mutants and coverage on the ECO configuration, and the base's
        leave CI.
      - CI (make ci)
-     - open
+     - CI passes 17 of 17 (e80b102, run 24)
    * - E6
      - A CTRL write after a cfg reset alone loads the reset HPT values into the
        running core.
@@ -362,7 +366,7 @@ patch. E1 to E5 concern the method of the change and E6 to E11 its function.
        transfer under its reload rules.
      - +test=cfg_reset: HPT restored, then CTRL written in traffic, every
        translation against the reference model
-     - open
+     - passes (run 24)
    * - E7
      - No rule at the ports could fail a wrong pwc_off.
      - An engine that stops PWC fills while pwc_off is 1, skips guest
@@ -376,7 +380,7 @@ patch. E1 to E5 concern the method of the change and E6 to E11 its function.
      - +test=random (entry reads by class), +test=invalidate (guest
        invalidation while off, then clear), +test=resets and +test=cfg_reset
        (warm-up and repeat walk after each reset)
-     - open
+     - passes (run 24)
    * - E8
      - The outcome table required an invalidation after every configuration
        write.
@@ -388,7 +392,7 @@ patch. E1 to E5 concern the method of the change and E6 to E11 its function.
        window, from the first cycle of reg_req to 10 cfg_clk cycles after
        reg_ack.
      - +test=random
-     - open
+     - passes (run 24)
    * - E9
      - The rate with pwc_off = 1 was not derived.
      - Each walk needs 4 entry reads of 4 beats, so the L2 return bus allows
@@ -398,7 +402,7 @@ patch. E1 to E5 concern the method of the change and E6 to E11 its function.
      - The specification derives the 16-cycle bound. The second FIGURE of the
        sustained run has no target.
      - +test=sustained (sustained_interval_pwc_off_cycles)
-     - open
+     - passes: 16.051 cycles with pwc_off at 1 (run 24)
    * - E10
      - The plan said that response order was unchanged.
      - With pwc_off = 1 a host-only request accepted at cycle 80 is answered
@@ -407,7 +411,7 @@ patch. E1 to E5 concern the method of the change and E6 to E11 its function.
      - The specification says the bit changes no translation or fault, and
        responses keep the any-order rule.
      - +test=random and +test=sustained (scoreboards match by tag)
-     - open
+     - passes (run 24)
    * - E11
      - The new flops change scan chain lengths and polarity.
      - One flop added to a core chain shifts its output by a cycle and inverts
@@ -417,4 +421,5 @@ patch. E1 to E5 concern the method of the change and E6 to E11 its function.
      - The integration notes give release 1.1's chains, and the shift
        simulation traces the chains from the ECO netlist.
      - scripts/scan_shift.sh on the ECO netlist
-     - open
+     - passes: 17 of 17 chains, chain 13 at 613 and chain 16 at 246 flops (run
+       24)

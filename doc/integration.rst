@@ -12,7 +12,8 @@ a register port on cfg_clk at 100 MHz. Its ports and registers are given in the
 Kirkoswald-MMU interface specification, and its design in the Kirkoswald-MMU
 specification.
 
-The block is signed off on run 23's database (section 11). Every figure
+The block is signed off on run 23's database (section 11). Release 1.1,
+the ECO of section 12, is built on that database and is not signed off. Every figure
 below names the run that made it, in the numbering of the run records. Run
 23 built the block with one ``make signoff`` from an empty build folder at
 commit ff5b924, on the RTL of 61999d8 and the grid of run 14 (302918b). Its
@@ -533,6 +534,10 @@ scan chains            chain 13 has 613 flops (612 in 1.0) and chain 16 has 246
 scan_out[5]            driven by a BUFx4 beside the pin in place of 185 um of
                        wire, so its port slew falls from 328.5 ps to about 60 ps
                        at SS
+register port timing   setup at the inputs 496.3 ps at SS (425.4 in 1.0), from
+                       the new cones on reg_addr and reg_write; input slack
+                       stays 4,806.7 ps against the 4.5 ns budget (run 24's
+                       models)
 views                  ``views/kirkoswald_mmu_eco1.lef`` and
                        ``views/kirkoswald_mmu_eco1.CORNER.lib`` beside release
                        1.0's files, written by ``make eco1-views``

@@ -33,7 +33,7 @@ for round in 1 2 3 4; do
   openroad -exit -no_init -threads "$threads" -python eco/eco1_route_held.py \
     "$patched" "$output" "$threads" "$released" || status=$?
   if [ "$status" -eq 0 ]; then
-    echo "route: clean after round $round, $(wc -l < "$released") held nets released"
+    echo "route: clean after round $round, $(grep -vc "^#" "$released") held nets released"
     routed=1
     break
   fi

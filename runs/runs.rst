@@ -299,6 +299,18 @@ hold are at SS unless the record says otherwise; "ideal" means ideal clocks.
      - 0 router violations; drc, lvs pass
      - 9,552.8
 
+   * - 24 ECO 1 (release 1.1) on release 1.0's final database
+     - 13e01cc
+     - ECO routed and streamed; sign-off fails routing and LVS on the
+       routed change, every other check passes
+     - +12.0 (after the ECO's threshold-voltage stage)
+     - 0
+     - +29.76 (SS), +7.45 (FF)
+     - --
+     - 0 router violations in the scratch design; sign-off routing and LVS
+       fail
+     - 9,559.4
+
 The records are the files named after each run in this folder.
 layout_placed.png is the placed block at commit 61addc5
 (``flow/placed_png.py``), and layout_routed.png the filled block of run 22,
@@ -310,4 +322,6 @@ ir_sustained_VSS.png are the static IR maps of both workloads in run 22
 the worst 2 um bin, the keep-out and the host bank's rows in blue, the worst
 instance crossed in black). Run 23's maps are the same files to the byte.
 signoff.csv holds the figures of run 23's whole sign-off run
-(``--record``).
+(``--record``), and the rows named kirkoswald_mmu_eco1 those of run 24's
+sign-off of ECO 1. eco1_area.png is ECO 1's changed area, the new cells in
+red on M2 to M4 (``eco/eco1_png.py`` on run 24's GDS).

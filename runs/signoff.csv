@@ -14,3 +14,19 @@ kirkoswald_mmu,setup_slack_ns,0.012351
 kirkoswald_mmu,synth_cells,51403
 kirkoswald_mmu,timed_endpoints,72421
 kirkoswald_mmu,wire_length_um,746059
+kirkoswald_mmu_eco1,bench_host_hit_latency_cycles,6
+kirkoswald_mmu_eco1,bench_sustained_interval_cycles,8.999
+kirkoswald_mmu_eco1,bench_sustained_interval_pwc_off_cycles,16.051
+kirkoswald_mmu_eco1,cell_area_um2,9559.41
+kirkoswald_mmu_eco1,core_area_um2,39788.2
+kirkoswald_mmu_eco1,die_area_um2,41602.5
+kirkoswald_mmu_eco1,excepted_endpoints,21102
+kirkoswald_mmu_eco1,exceptions,15
+kirkoswald_mmu_eco1,hold_slack_ns,0.00745
+kirkoswald_mmu_eco1,max_delays_ns,1.111
+kirkoswald_mmu_eco1,period_ns,1.111
+kirkoswald_mmu_eco1,power_mw,88.6955
+kirkoswald_mmu_eco1,setup_slack_ns,0.011991
+kirkoswald_mmu_eco1,synth_cells,52293
+kirkoswald_mmu_eco1,timed_endpoints,72442
+kirkoswald_mmu_eco1,wire_length_um,748220

@@ -11,22 +11,34 @@ cache).
 
 ![Routed block at WALKS = 10, run 23](runs/layout_routed.png)
 
+## Releases
+
+Each release's commit and state are below. Release 1.0 stays buildable by
+`make` as it was released, and ECO 1 (release 1.1) is built on its final
+database by the `eco1-*` targets.
+
+| Release | Commit | State |
+|---|---|---|
+| 1.0 | 6bfd0eb | signed off: run 23 (`make signoff` from an empty build folder at ff5b924), `signoff run --release` SIGNOFF PASS with 30 checks at 3095945, and again at 472b7a4 (run 24) |
+| 1.1 (ECO 1: CTRL.pwc_off and the scan_out[5] drive) | not declared | not signed off: run 24's sign-off of the ECO fails routing and LVS on conflicts between rerouted or new cells and the wires that the ECO kept (section "Release 1.1" below) |
+
 ## Status
 
-The block is **signed off**, and this is **release 1.0**. Run 23 built it
-with one `make signoff` from an empty build folder in a fresh clone of
-ff5b924: every stage to GDS, the ECO stage included, the views, the whole
-sign-off run and the project's final checks. It ended SIGNOFF PASS with 28
-checks passed, every project step passed, and the rebuilt check found the
-committed views equal to the rebuilt ones. The commits after ff5b924 add
-the extended bench (8af9ea4) and documents, and change no stage input. At
-8af9ea4 `make signoff` reran the lanes on run 23's build (SIGNOFF PASS, 29
-passed, lock among them, and every step passed), and `signoff run
---release` at 3095945 ended SIGNOFF PASS with 30 checks passed, lock,
-rebuilt and record among them. Release 1.0 is the commit that adds this
-paragraph. The figures below are run 23's, from ff5b924 and the release
-run. Run 23's database equals run 22's in every
-figure.
+Release 1.0 is **signed off**. Run 23 built it with one `make signoff` from
+an empty build folder in a fresh clone of ff5b924: every stage to GDS, the
+ECO stage included, the views, the whole sign-off run and the project's
+final checks. It ended SIGNOFF PASS with 28 checks passed, every project
+step passed, and the rebuilt check found the committed views equal to the
+rebuilt ones. `signoff run --release` ended SIGNOFF PASS with 30 checks
+passed at 3095945, and again at 472b7a4 in run 24, whose commits leave
+release 1.0's stage inputs as they were. The figures below are run 23's,
+from ff5b924 and the release run.
+
+Release 1.1 is **not signed off**. ECO 1 is made on release 1.0's final
+database (run 24): its logic, timing, clocks, port slew, IR, scan and
+equivalence pass, but sign-off's routing and LVS checks fail on the routed
+change, and `signoff/pending` lists both. No `make signoff` of both
+releases from a clean checkout has been run yet.
 
 ## Targets against measured results
 
@@ -63,6 +75,50 @@ are estimates.
 | Line and branch coverage over all bench runs | 90% | pass (coverage 3 of 3 items; 99.77% lines and 99.75% branches) | sign-off coverage, run 23 |
 | Mutants caught | 26 of 30, 14 of 20 in control | pass (mutants 2 of 2 items; 29 of 30 and 17 of 20) | sign-off mutants, release run of run 23 |
 | Timing models against the block's own STA (`make views`) | setup and hold within 1 ps, clock to output within 2% | setup and hold within 0.01 ps over 924 arcs, clock to output within 0.0 to +0.6 ps over 170 outputs at SS | `make views`, run 23 |
+
+## Release 1.1 (ECO 1)
+
+ECO 1 adds the CTRL register at 0x01C, whose pwc_off bit makes every guest
+lookup miss the page-walk cache so that each guest level is read over L2,
+and a BUFx4 that drives scan_out[5] from beside its pin. The RTL and bench
+changes are patches in `eco/` that `make eco1-sources` applies to a copy of
+the frozen sources. `make eco1-gds` copies the changed registers' cones
+from the resynthesized patched RTL into release 1.0's final database, adds
+the buffer, routes the changed nets among the kept wires of every other net
+in a scratch design and copies their wiring back, runs release 1.0's
+threshold-voltage ECO stage again, and streams the GDS. Run 24 is its
+record; the figures below come from it: the ECO's database from `make
+eco1-gds` at e80b102, whose route stage 13e01cc repeats byte for byte, and
+the sign-off of `signoff/kirkoswald_mmu_eco1.toml` at 13e01cc.
+
+| Target | Limit | ECO 1 | Run |
+|---|---|---|---|
+| Sustained rate, pwc_off 0 | 9.0 cycles at most | 8.999 | ECO bench, run 24 |
+| Sustained rate, pwc_off 1 | no target | 16.051 (bus bound 16) | ECO bench, run 24 |
+| Host-group hit latency | 7 cycles at most | 6 | ECO bench, run 24 |
+| Output port slew, SS / TT / FF | 320 ps | 260.4 / 254.7 / 251.6 ps (scan_out[13]); scan_out[5] at about 60 ps | `make eco1-check-layout`, run 24 |
+| core_clk skew, SS / TT / FF | 80 ps | 67.5 / 60.8 / 58.5 ps | `make eco1-check-layout`, run 24 |
+| SLVT share | 25% | 5.0% (3,398 of 67,801) | `make eco1-check-layout`, run 24 |
+| IR drop, sustained workload | 2.4% | VDD 0.99%, VSS 0.98% (83.45 mW) | `make eco1-ir-sustained`, run 24 |
+| Cells added, removed | goal 83 added | 83 added, 12 removed, 0 moved | sign-off frozen, run 24 |
+| Nets rerouted | goal 220 | 220 | sign-off frozen, run 24 |
+| Scan shift, four-state reset on the ECO netlist | pass | 17 of 17 chains; pass | `make eco1-scan-shift`, `scripts/reset_x_check.sh --netlist`, run 24 |
+| Equivalence with the resynthesized RTL | pass | 10,041 of 10,041 registers | sign-off equiv, run 24 |
+| Setup, func and mbist / shift | 0 or better | +12.0 / +225.9 ps at SS, +169.5 / +466.5 at TT, +241.7 / +591.2 at FF | sign-off, run 24 |
+| Hold, every mode | 0 or better | +29.76 ps at SS, +18.39 at TT, +7.45 at FF | sign-off, run 24 |
+| IR drop, virus workload | 2.4% | VDD 1.01%, VSS 1.11% (88.70 mW) | sign-off, run 24 |
+| Clock-pin slew at TT, port registers | 60 ps, 55.6 ps | 55.5 ps; 34.4 ps at SS | sign-off clocks, run 24 |
+| Routing, DRC, LVS | no violation | fail: 26 + 51 corner-spacing markers and 4 shorts (routing), 6 + 19 M2/M3 corner-to-corner (DRC), 1 short through u_cfg.config_data[47] (LVS) | sign-off, run 24 |
+
+Sign-off of ECO 1 ended `SIGNOFF FAIL kirkoswald_mmu_eco1: 27 passed;
+failed: routing, drc, lvs` (run 24, before those three went into
+`signoff/pending`). The held-wire route judged the kept wires for shorts
+only, so the routed change breaks corner spacing against them, and wires
+kept over the fill that a new flop replaced cross it. Run 24 records the
+routing trial, the cause of the earlier ECO blow-ups (parasitics extracted
+in the routing session dropped every patch wire) and three attempts at the
+ECO's route.
+
 
 ## RTL freeze
 
@@ -137,15 +193,42 @@ in the run records' index.
 - Routing, DRC and LVS at sign-off (run 23).
 - The floorplan check and the final layout check, each failing on its
   planted faults.
-- CI (`.ci/run`): validate, bench, mutants, coverage, r7-check,
-  r7-check-bad, reset-x, reset-x-bad, place, early, check-floorplan,
-  check-floorplan-bad, placed-scan-shift, placed-scan-shift-bad (14 of 14
-  on clean clones of commits ff5b924 and 3095945 with an empty HOME, on this
-  machine).
+- ECO 1 (release 1.1) up to its routed database: the plan and its review
+  (findings E1 to E11, before the RTL patch), the RTL and bench patches, the
+  specification's pwc_off rules, the cones on release 1.0's database with
+  equivalence proved, the scan_out[5] buffer, the routing trial and the
+  cause of the earlier ECO blow-ups (run 24), and the project's layout,
+  scan and reset checks on the ECO's database, all passing. Release 1.1's
+  LEF and Liberty models are committed in `views/` beside release 1.0's.
+- CI (`.ci/run`): validate and bench for both configurations, mutants and
+  coverage on ECO 1's patched RTL, r7-check, r7-check-bad, reset-x,
+  reset-x-bad, eco1-reset-x, place, early, check-floorplan,
+  check-floorplan-bad, placed-scan-shift, placed-scan-shift-bad (17 of 17
+  on clean clones of e80b102 and 13e01cc with an empty HOME, on this
+  machine). Release 1.0's mutants and coverage stay in `make signoff`.
 
 ## Open
 
-`signoff/pending` is empty. These weaknesses remain:
+`signoff/pending` lists release 1.1's routing and LVS items. Release 1.1
+is open as below.
+
+- Routing of ECO 1. The changed nets are routed in a scratch design that
+  holds every other net as special wires. Its router judges those wires
+  for shorts only, so the routed change breaks corner spacing against kept
+  wires on M2 and M3, and wires kept over the fill that the new cells
+  replaced cross them. Sign-off's routing check fails on these markers,
+  and LVS on one short through the new flop u_cfg.config_data[47]. Three
+  attempts are recorded in run 24; the plan's fallback, a detailed reroute
+  of every net on its kept guides, was not run.
+- `make signoff` of both releases from a clean checkout has not been run,
+  and `signoff run signoff/kirkoswald_mmu_eco1.toml --release` was not run
+  while routing and LVS fail. The ECO's figures come from `make eco1-*`
+  steps on run 23's build, whose release 1.0 stages were not rebuilt.
+- A second mutant draw on the patched RTL (`--seed 2`) caught 25 of 30,
+  under the bar of 26. None of its six survivors is in the new logic, and
+  the default draw put no mutant there either.
+
+Release 1.0's weaknesses remain:
 
 - scan_en is timed in shift as an asynchronous input, at most 1.111 ns
   from the pin to every SE and clock gate test enable pin, and not with
@@ -154,19 +237,19 @@ in the run records' index.
   at 1.111 ns with the budget counted in, so the budget cannot be met
   (run 15, two attempts). The tester must change scan_en only while both
   clocks are stopped (integration notes, section 9.1).
-- The ECO stage changes threshold voltages only. An ECO that routes again
-  is not available: rerouting only the changed nets among the kept wires
-  gave 1.2 million router violations in the first iteration (run 20,
-  section 2). Detailed routing still loses setup against global route
-  (19.5 ps in runs 21 and 23), and the ECO stage recovers it with SLVT
-  swaps.
+- The ECO stage changes threshold voltages only. The 1.2 million router
+  violations of run 20's rerouting came from extracting parasitics in the
+  routing session, which dropped every patch wire (run 24, section 4).
+  Detailed routing still loses setup against global route (19.5 ps in runs
+  21 and 23), and the ECO stage recovers it with SLVT swaps.
 - Margins are small in places: setup +12.4 ps and hold +7.58 ps at FF,
   clock-pin slew 55.2 ps against 60 at TT, signal slew 310.4 ps against
   320 at FF.
 - scan_out[5] is driven over 185 um of wire round the host bank. Its port
   slew is 328.5 ps at SS and 318.1 ps at FF with 10 fF (OpenSTA with
   sign-off's extraction of run 22's database, which run 23 repeats).
-  Sign-off does not judge port slew.
+  Sign-off does not judge port slew. Release 1.0's database is the planted
+  failing input of the port-slew item that release 1.1's layout check adds.
 - Four mutants survive (runs 15 and 23). By reading the RTL, not by
   proof, none of them changes a port: a clock gate's test enable stuck at
   1 (power only), the tag macro written on every fill beat with the same
@@ -196,7 +279,8 @@ The design and its records are in the files below.
 | Kirkoswald-MMU specification | `doc/spec.rst` |
 | Kirkoswald-MMU interface specification (ports and registers) | `doc/interface.rst` |
 | Kirkoswald-MMU integration notes | `doc/integration.rst` |
-| Kirkoswald-MMU design review (findings R1 to R24 and their tests) | `doc/design_review.rst` |
+| Kirkoswald-MMU design review (findings R1 to R25 and E1 to E11, and their tests) | `doc/design_review.rst` |
+| ECO 1 patches, scripts and design JSON | `eco/` |
 | Kirkoswald-MMU protocol and pipeline models | `doc/models.rst` |
 | Kirkoswald-MMU views (abstract and timing models) | `views/README.rst` |
 | Run records and their index | `runs/runs.rst`, `runs/NN_*.rst` |
@@ -207,13 +291,13 @@ The design and its records are in the files below.
 The project needs the `signoff` command (the project's sign-off), OpenROAD
 with OpenROAD-flow-scripts at `$FLOW_HOME` (asap7 platform), Yosys, Verilator,
 Icarus Verilog, KLayout, and rumur for `make model`. CI (`.ci/run`) installs
-make, gawk, coreutils and python3 where they are missing and fails if an EDA
-tool or `signoff` is absent.
+make, gawk, coreutils, python3, patch and rsync where they are missing and
+fails if an EDA tool or `signoff` is absent.
 
 ## Use
 
-The commands below build the design, its views and its checks. Results go
-into `build/flow`.
+The commands below build the design, its views and its checks. Release
+1.0's results go into `build/flow` and ECO 1's into `build/eco1`.
 
 | Command | What it does |
 |---|---|
@@ -237,6 +321,13 @@ into `build/flow`.
 | `make coverage`, `make r7-check` | sign-off's coverage check, and the fill order checker |
 | `scripts/reset_x_check.sh [--netlist FILE]` | the four-state reset check on the RTL or on a netlist |
 | `scripts/ir_map.py VOLTAGE_CSV NET OUT_PNG` | a PNG of an IR map from sign-off's ir/NET.voltage.csv (NET is VDD or VSS) |
+| `make eco1-sources`, `make eco1-synth` | the frozen RTL and bench patched from `eco/` into `build/eco1/src`, and the patched RTL synthesized |
+| `make eco1-bench`, `make eco1-mutants`, `make eco1-coverage`, `make eco1-reset-x` | sign-off's bench, mutants and coverage, and the four-state reset check, on the patched sources |
+| `make eco1-gds` | ECO 1 on release 1.0's final database: cones, the scan_out[5] buffer, the held-wire route, the threshold-voltage stage and the GDS |
+| `make eco1-views`, `make eco1-views-commit` | release 1.1's views into `build/eco1/views`, and its LEF and models into `views/` as `kirkoswald_mmu_eco1.*` |
+| `make eco1-check-layout`, `make eco1-check-layout-bad` | the final layout check of ECO 1 with the port-slew item, and that item on release 1.0's database, which must fail |
+| `make eco1-signoff-run`, `make eco1-ir-sustained` | sign-off of `signoff/kirkoswald_mmu_eco1.toml` with `--record`, and its sustained IR map |
+| `make signoff` | also builds ECO 1 and runs its lanes after release 1.0's |
 | `make ci` | what CI runs (`.ci/run` calls it) |
 
 Stages skip when the content of their inputs is unchanged. `build/` may be a
