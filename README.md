@@ -20,7 +20,7 @@ database by the `eco1-*` targets.
 | Release | Commit | State |
 |---|---|---|
 | 1.0 | 6bfd0eb | signed off: run 23 (`make signoff` from an empty build folder at ff5b924), `signoff run --release` SIGNOFF PASS with 30 checks at 3095945, and again at 472b7a4 (run 24) |
-| 1.1 (ECO 1: CTRL.pwc_off and the scan_out[5] drive) | not declared | not signed off: run 24's sign-off of the ECO fails routing and LVS on conflicts between rerouted or new cells and the wires that the ECO kept (section "Release 1.1" below) |
+| 1.1 (ECO 1: CTRL.pwc_off and the scan_out[5] drive) | not declared | not signed off: run 24's sign-off of the ECO fails routing, DRC and LVS on conflicts between rerouted wires or new cells and the wires that the ECO kept (section "Release 1.1" below) |
 
 ## Status
 
@@ -36,8 +36,8 @@ from ff5b924 and the release run.
 
 Release 1.1 is **not signed off**. ECO 1 is made on release 1.0's final
 database (run 24): its logic, timing, clocks, port slew, IR, scan and
-equivalence pass, but sign-off's routing and LVS checks fail on the routed
-change, and `signoff/pending` lists both. No `make signoff` of both
+equivalence pass, but sign-off's routing, DRC and LVS checks fail on the
+routed change, and `signoff/pending` lists all three. No `make signoff` of both
 releases from a clean checkout has been run yet.
 
 ## Targets against measured results
@@ -209,7 +209,7 @@ in the run records' index.
 
 ## Open
 
-`signoff/pending` lists release 1.1's routing and LVS items. Release 1.1
+`signoff/pending` lists release 1.1's routing, DRC and LVS items. Release 1.1
 is open as below.
 
 - Routing of ECO 1. The changed nets are routed in a scratch design that
