@@ -251,8 +251,8 @@ eco1-route: eco1-logic
 	   $(ECO1_OPENROAD) -threads 1 eco/eco1_held_prepare.tcl"
 	@grep "^eco1:" $(ECO1)/logs/eco1_prepare.log | cut -c 1-200
 	@$(STAGE) eco1_route $(ECO1)/3_route.odb \
-	  "$(ECO1)/2_patched.odb $(ECO1)/2_patched.nets eco/eco1_released.nets eco/eco1_route.sh eco/eco1_route_held.py eco/eco1_route_check.tcl eco/eco1_route_markers.py" \
-	  "eco/eco1_route.sh $(ECO1)/2_patched.odb $(ECO1)/3_route.odb $(THREADS) eco/eco1_released.nets"
+	  "$(ECO1)/2_patched.odb $(ECO1)/2_patched.nets eco/eco1_released.nets eco/eco1_keepouts.txt eco/eco1_route.sh eco/eco1_route_held.py eco/eco1_route_splice.py eco/eco1_route_check.tcl eco/eco1_route_markers.py" \
+	  "eco/eco1_route.sh $(ECO1)/2_patched.odb $(ECO1)/3_route.odb $(THREADS) eco/eco1_released.nets eco/eco1_keepouts.txt"
 	@grep -E "^(held|route):" $(ECO1)/logs/eco1_route.log | cut -c 1-200
 	@$(STAGE) eco1_wires $(ECO1)/wires_diff.txt \
 	  "$(ECO1_START) $(ECO1)/3_route.odb $(ECO1)/3_route.nets $(ECO1)/1_logic_removed_nets.txt eco/eco1_wires.py eco/eco1_wire_diff.py" \

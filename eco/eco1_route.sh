@@ -1,21 +1,22 @@
 #!/usr/bin/env bash
 # ==============================================================================
-# eco1_route.sh    Held-wire routing rounds until the router ends clean
+# eco1_route.sh    Held-wire routing rounds until the real design checks clean
 # ==============================================================================
 
-# eco1_route.sh PATCHED.odb OUTPUT.odb THREADS RELEASED.nets
-# A round that ends with held nets in the router's violations lists them,
-# and the next round routes them again with the changed nets, four rounds
-# at most. RELEASED.nets starts the list. It holds the 64 held nets that
-# earlier rounds released: 8 and then 2 named by the router, and 54 that
-# the router's checker found meeting the change in the real design.
-#
-# The clean result is then checked in the real design. The scratch router
-# judged held wires for shorts but not for corner spacing, and never judged
-# a held wire against a new cell, so markers of that kind can remain. They
-# are reported here, and sign-off's routing check judges them. Releasing
-# their held nets in further rounds did not converge (55 to 60 new held
-# nets in every round).
+# eco1_route.sh PATCHED.odb OUTPUT.odb THREADS RELEASED.nets KEEPOUTS
+# Each round routes the changed nets among held wires in a scratch design
+# (eco/eco1_route_held.py), splices them into the patched database
+# (eco/eco1_route_splice.py), and
+# checks the real design there with the router's checker, since the scratch
+# router judged held wires for shorts only (no corner spacing, and never
+# against a cell). A round that ends with router violations releases the
+# held nets in them; one whose check finds markers of the change releases
+# the held nets that meet a new cell and adds a keep-out round each other
+# marker, or releases the marker's held nets where a keep-out was already
+# (eco/eco1_route_markers.py). Eight rounds at most; the stage fails
+# unless the last check finds no marker of the change.
+# RELEASED.nets and KEEPOUTS start the lists; they hold what earlier runs of
+# these rounds found, so that make reaches the clean route in one round.
 
 set -euo pipefail
 
@@ -24,50 +25,60 @@ output=$2
 threads=$3
 work=${output%.odb}
 released=$work.released
+keepouts=$work.keepouts
 mkdir -p "$work"
-cp "$4" "$released"
+grep -v "^#" "$4" > "$released" || true
+grep -v "^#" "$5" > "$keepouts" || true
 
-routed=0
-for round in 1 2 3 4; do
+# Eight tiles of the 258 x 161.25 um die, two sessions at a time (about
+# 9 GB each), or one at a time with ECO1_CHECK_SERIAL=1
+check() {
+  local reports=() report x y
+  rm -f "$work"/check_*.rpt
+  for x in 0 64500 129000 193500; do
+    for y in 0 80625; do
+      report="$work/check_${x}_${y}.rpt"
+      ECO1_ROUTED="$output" ECO1_TILE="$x $y $((x + 64500)) $((y + 80625))" ECO1_REPORT="$report" \
+        openroad -exit -no_init -threads $(( (threads + 1) / 2 )) eco/eco1_route_check.tcl \
+        > "${report%.rpt}.log" 2>&1 &
+      reports+=("$report")
+      if [ "${ECO1_CHECK_SERIAL:-0}" = 1 ]; then wait; fi
+    done
+    wait
+  done
+  for report in "${reports[@]}"; do
+    [ -f "$report" ] || { echo "route: the check of $report did not finish"; exit 1; }
+  done
+  python3 eco/eco1_route_markers.py "${output%.odb}.nets" "$keepouts" "$work/blocking.nets" "$work/new.keepouts" \
+    "${reports[@]}" > "$work/check.log"
+}
+
+for round in 1 2 3 4 5 6 7 8; do
   status=0
   openroad -exit -no_init -threads "$threads" -python eco/eco1_route_held.py \
-    "$patched" "$output" "$threads" "$released" || status=$?
+    "$patched" "$output" "$threads" "$released" "$keepouts" || status=$?
+  if [ "$status" -eq 3 ]; then
+    cp "$work/route_drc.rpt" "$work/route_drc_$round.rpt"
+    sort -u "$released" "$work/blocking.nets" -o "$released"
+    echo "route: round $round ended with router violations, $(wc -l < "$work/blocking.nets") held nets released"
+    continue
+  fi
+  [ "$status" -eq 0 ] || exit "$status"
+  openroad -exit -no_init -threads 1 -python eco/eco1_route_splice.py "$patched" "$work/wires.json" "$output"
+  status=0
+  check || status=$?
+  grep -v "^markers:" "$work/check.log"
+  cp "$work/check.log" "$work/check_$round.log"
   if [ "$status" -eq 0 ]; then
-    echo "route: clean after round $round, $(grep -vc "^#" "$released") held nets released"
-    routed=1
-    break
+    echo "route: clean in the real design after round $round, $(grep -c . "$released") held nets released" \
+      "by the rounds and $(grep -c . "$keepouts") keep-outs"
+    exit 0
   fi
-  if [ "$status" -ne 3 ]; then
-    exit "$status"
-  fi
-  cp "$work/route_drc.rpt" "$work/route_drc_$round.rpt"
+  [ "$status" -eq 3 ] || exit "$status"
   sort -u "$released" "$work/blocking.nets" -o "$released"
-  echo "route: round $round ended with violations, $(wc -l < "$work/blocking.nets") held nets released"
+  sort -u "$keepouts" "$work/new.keepouts" -o "$keepouts"
+  echo "route: round $round left markers of the change in the real design:" \
+    "$(wc -l < "$work/blocking.nets") held nets released, $(wc -l < "$work/new.keepouts") keep-outs added"
 done
-if [ "$routed" -eq 0 ]; then
-  echo "route: no clean route after four rounds"
-  exit 1
-fi
-
-# Eight tiles of the 258 x 161.25 um die, two sessions at a time
-reports=()
-for x in 0 64500 129000 193500; do
-  for y in 0 80625; do
-    report="$work/check_${x}_${y}.rpt"
-    ECO1_ROUTED="$output" ECO1_TILE="$x $y $((x + 64500)) $((y + 80625))" ECO1_REPORT="$report" \
-      openroad -exit -no_init -threads $(( (threads + 1) / 2 )) eco/eco1_route_check.tcl \
-      > "${report%.rpt}.log" 2>&1 &
-    reports+=("$report")
-  done
-  wait
-done
-for report in "${reports[@]}"; do
-  [ -f "$report" ] || { echo "route: the check of $report did not finish"; exit 1; }
-done
-status=0
-python3 eco/eco1_route_markers.py "${output%.odb}.nets" "$work/blocking.nets" "${reports[@]}" \
-  > "$work/check.log" || status=$?
-cat "$work/check.log"
-if [ "$status" -ne 0 ]; then
-  echo "route: markers of the change remain in the real design, listed in $work/check.log"
-fi
+echo "route: markers of the change remain after eight rounds, listed in $work/check.log"
+exit 1

@@ -2,17 +2,25 @@
 # eco1_route_held.py    Changed nets routed among held wires, then spliced
 # ==============================================================================
 
-# openroad -python eco/eco1_route_held.py PATCHED.odb OUTPUT.odb THREADS [RELEASED.nets]
+# openroad -python eco/eco1_route_held.py PATCHED.odb OUTPUT.odb THREADS [RELEASED.nets [KEEPOUTS]]
 # PATCHED.odb, its .def and its .nets come from eco/eco1_held_prepare.tcl.
 # OUTPUT.nets lists every net rerouted: the changed ones and the held ones
-# released because the router reported them in a violation.
+# released, because the router reported them in a violation, because the
+# router's checker named them in the real design, or because their wires
+# come within a spacing of a new cell's own shapes.
+# KEEPOUTS lists boxes (layer and corners in database units) where the
+# checker found a rerouted wire too near a held one in the real design.
+# They are obstructions of the scratch design only, so the next round
+# routes the changed nets round them; they are not copied back.
 # A scratch design is read from the DEF (the router crashed on such a design
 # read from the .odb). Every other net is made special, its wires and patches
 # becoming special wires, so the router holds them as they are. The changed
 # nets' new wiring is then copied into PATCHED.odb, which keeps everything
-# else untouched, and written as OUTPUT.odb. No extraction runs here.
+# else untouched, and written as OUTPUT.odb by eco/eco1_route_splice.py.
+# No extraction runs here.
 
 import os
+import re
 import sys
 import time
 
@@ -21,6 +29,7 @@ from openroad import Design, Tech
 
 patched_db, output_db, threads = sys.argv[1], sys.argv[2], int(sys.argv[3])
 released_file = sys.argv[4] if len(sys.argv) > 4 else None
+keepout_file = sys.argv[5] if len(sys.argv) > 5 else None
 iterations = 12
 supplies = {"VDD", "VSS"}
 stem = os.path.splitext(patched_db)[0]
@@ -64,10 +73,82 @@ for lef in lefs:
 design = Design(tech)
 design.readDef(stem + ".def")
 block = design.getBlock()
+# Fill cells carry only the rails, which the supply nets' special wires
+# already hold, so the scratch design leaves them out: a third of the
+# memory, and the router never sees them
+fill = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("FILLER")]
+for inst in fill:
+    odb.dbInst.destroy(inst)
+print(f"held: {len(fill)} fill cells left out of the scratch design")
 nets = {plain(net.getName()): net for net in block.getNets()}
 missing = [name for name in routed if plain(name) not in nets]
 if missing:
     sys.exit(f"route: {len(missing)} nets to route are not in the design, first {missing[0]}")
+
+# ------------------------------------------------------------------------------
+# New cells' own shapes, and the checker's keep-outs
+# ------------------------------------------------------------------------------
+
+# The scratch router never judges a held wire against a cell (both are
+# fixed), and run 24's held wires over removed fill shorted the new scan
+# flop's M2. A held net with a wire or via shape within a spacing (20 nm,
+# the M2 and M3 corner spacing) of a new cell's pin or obstruction on the
+# same layer is released and routed again.
+new_cell = re.compile(r"^(eco1_.*|u_cfg\.pwc_off.*|u_cfg\.config_data\[47\].*)$")
+margin = 20
+cell_shapes = {}
+for inst in block.getInsts():
+    if not new_cell.match(plain(inst.getName())):
+        continue
+    master = inst.getMaster()
+    bbox = inst.getBBox()
+    orient = inst.getOrient()
+    if orient not in ("R0", "MX", "MY", "R180"):
+        sys.exit(f"route: {inst.getName()} has orientation {orient}")
+    boxes = list(master.getObstructions())
+    for mterm in master.getMTerms():
+        # The rails run on through the row, fill or no fill
+        if mterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        for mpin in mterm.getMPins():
+            boxes += list(mpin.getGeometry())
+    for box in boxes:
+        layer = box.getTechLayer()
+        if layer is None:
+            continue
+        # The master's box in the placed cell: mirrored about x for MX,
+        # about y for MY, both for R180
+        x1, x2 = box.xMin(), box.xMax()
+        y1, y2 = box.yMin(), box.yMax()
+        if orient in ("MY", "R180"):
+            x1, x2 = master.getWidth() - x2, master.getWidth() - x1
+        if orient in ("MX", "R180"):
+            y1, y2 = master.getHeight() - y2, master.getHeight() - y1
+        cell_shapes.setdefault(layer.getName(), []).append(
+            (bbox.xMin() + x1 - margin, bbox.yMin() + y1 - margin, bbox.xMin() + x2 + margin, bbox.yMin() + y2 + margin))
+if not cell_shapes:
+    sys.exit("route: no new cell found to keep held wires off")
+
+
+def near_new_cell(layer, x1, y1, x2, y2):
+    return any(x1 < bx2 and bx1 < x2 and y1 < by2 and by1 < y2
+               for bx1, by1, bx2, by2 in cell_shapes.get(layer, ()))
+
+
+keepouts = []
+if keepout_file and os.path.exists(keepout_file):
+    with open(keepout_file) as channel:
+        for line in channel:
+            if line.strip() and not line.startswith("#"):
+                layer, *corners = line.split()
+                keepouts.append((layer, *map(int, corners)))
+for layer, x1, y1, x2, y2 in keepouts:
+    tech_layer = block.getTech().findLayer(layer)
+    if tech_layer is None:
+        sys.exit(f"route: keep-out layer {layer} is not in the technology")
+    odb.dbObstruction.create(block, tech_layer, x1, y1, x2, y2)
+print(f"keepouts: {len(keepouts)} boxes from the checker; new cells' shapes on "
+      f"{' '.join(sorted(cell_shapes))}")
 
 # ------------------------------------------------------------------------------
 # Every other net held as special wires
@@ -75,12 +156,13 @@ if missing:
 
 start = time.time()
 held = boxes = patches = 0
+near_cells = []
 for net in block.getNets():
     if plain(net.getName()) in routed_plain or net.isSpecial():
         continue
     wire = net.getWire()
     if wire is not None:
-        swire = odb.dbSWire.create(net, "ROUTED")
+        shapes = []
         paths = odb.dbWirePathItr()
         paths.begin(wire)
         path = odb.dbWirePath()
@@ -90,12 +172,9 @@ for net in block.getNets():
                 shape = item.shape
                 if shape.isVia():
                     via = shape.getTechVia() or shape.getVia()
-                    x, y = shape.getViaXY()
-                    odb.dbSBox.create(swire, via, x, y, "NONE")
+                    shapes.append((via, *shape.getViaXY()))
                 else:
-                    odb.dbSBox.create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(),
-                                      shape.xMax(), shape.yMax(), "NONE")
-                boxes += 1
+                    shapes.append((shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
         # Patches are RECT entries, which the path iterator skips: each is an
         # offset from the point before it, on the path's layer at that point.
         offsets = rect_offsets(wire)
@@ -111,16 +190,41 @@ for net in block.getNets():
                 point = decoder.getPoint_ext()[:2]
             elif opcode == decoder.RECT:
                 x1, y1, x2, y2 = offsets[count]
-                odb.dbSBox.create(swire, decoder.getLayer(), point[0] + x1, point[1] + y1,
-                                  point[0] + x2, point[1] + y2, "NONE")
+                shapes.append((decoder.getLayer(), point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2))
                 count += 1
             opcode = decoder.next()
+        near = False
+        for entry in shapes:
+            if len(entry) == 3:
+                via, x, y = entry
+                near = any(near_new_cell(box.getTechLayer().getName(), box.xMin() + x, box.yMin() + y,
+                                         box.xMax() + x, box.yMax() + y)
+                           for box in via.getBoxes() if box.getTechLayer() is not None)
+            else:
+                near = near_new_cell(entry[0].getName(), *entry[1:])
+            if near:
+                break
+        if near:
+            near_cells.append(net.getName())
+            continue
+        swire = odb.dbSWire.create(net, "ROUTED")
+        for entry in shapes:
+            if len(entry) == 3:
+                odb.dbSBox.create(swire, entry[0], entry[1], entry[2], "NONE")
+            else:
+                odb.dbSBox.create(swire, *entry, "NONE")
+        boxes += len(shapes) - count
         patches += count
         odb.dbWire.destroy(wire)
     net.setSpecial()
     held += 1
+released += near_cells
+routed += near_cells
+routed_plain.update(plain(name) for name in near_cells)
 print(f"held: {held} nets made special, {boxes} wire and via shapes and {patches} patches "
-      f"as special wires ({time.time() - start:.0f} s); routed: {' '.join(routed)}")
+      f"as special wires ({time.time() - start:.0f} s); {len(near_cells)} held nets released near new cells: "
+      f"{' '.join(near_cells)}")
+print(f"held: routed: {' '.join(routed)}")
 
 # ------------------------------------------------------------------------------
 # Routing of the changed nets
@@ -131,13 +235,13 @@ print(f"held: {held} nets made special, {boxes} wire and via shapes and {patches
 # net that the router reports in a violation cannot move, so the round ends
 # by listing it, and eco/eco1_route.sh starts the next round with that net
 # released and routed again with the changed nets.
-def report_nets(report):
-    names = set()
+def report_markers(report):
+    markers = []
     with open(report) as channel:
         for line in channel:
             if line.strip().startswith("srcs:"):
-                names.update(item[4:] for item in line.split() if item.startswith("net:"))
-    return names
+                markers.append(line.split()[1:])
+    return markers
 
 
 # A released net is routed again from nothing. Kept as an ordinary routed
@@ -158,78 +262,82 @@ design.evalTclString(f"detailed_route -output_drc {report} -droute_end_iter {ite
 design.writeDb(os.path.join(work, "scratch_routed.odb"))
 violations = int(design.evalTclString("detailed_route_num_drvs"))
 print(f"route: {len(routed)} nets routed ({len(released)} of them released), {violations} violations")
+# A violation against a keep-out is the scratch design's own: the keep-outs
+# are not copied back, and the check in the real design judges the wires
+# there. Any other violation that names a held net releases it; one that
+# names only rerouted nets fails the route.
 if violations:
     if not os.path.exists(report):
         sys.exit(f"route: {violations} violations and no report {report}")
-    blocking = sorted(name for name in report_nets(report)
-                      if plain(name) not in routed_plain and plain(name) in nets and name not in supplies)
-    with open(f"{work}/blocking.nets", "w") as channel:
-        channel.write("".join(name + "\n" for name in blocking))
-    print(f"route: {len(blocking)} held nets in violations: {' '.join(blocking)}")
-    sys.exit(3 if blocking else 1)
+    blocking = set()
+    keepout_only = 0
+    for sources in report_markers(report):
+        names = {item[4:] for item in sources if item.startswith("net:")}
+        held_names = {name for name in names
+                      if plain(name) not in routed_plain and plain(name) in nets and name not in supplies}
+        if held_names:
+            blocking.update(held_names)
+        elif "obstruction:" in sources:
+            keepout_only += 1
+        else:
+            sys.exit(f"route: a violation names no held net and no keep-out: {' '.join(sources)}")
+    if blocking:
+        blocking = sorted(blocking)
+        with open(f"{work}/blocking.nets", "w") as channel:
+            channel.write("".join(name + "\n" for name in blocking))
+        print(f"route: {len(blocking)} held nets in violations: {' '.join(blocking)}")
+        sys.exit(3)
+    print(f"route: the {keepout_only} violations are against keep-outs alone; the real design is checked next")
 
 with open(os.path.splitext(output_db)[0] + ".nets", "w") as channel:
     channel.write("".join(name + "\n" for name in routed))
 print(f"route: {len(routed)} nets rerouted, {len(changed)} changed and {len(released)} released")
 
 # ------------------------------------------------------------------------------
-# Splice into the patched database
+# Rerouted wiring for the splice
 # ------------------------------------------------------------------------------
 
-target_db = odb.dbDatabase.create()
-odb.read_db(target_db, patched_db)
-target = target_db.getChip().getBlock()
-target_nets = {plain(net.getName()): net for net in target.getNets()}
-target_tech = target_db.getTech()
+# The scratch session ends after writing each rerouted net's wire entries;
+# eco/eco1_route_splice.py copies them into the patched database in a
+# session of its own, so that the two designs are never in memory together.
+import json
 
+entries = {}
 for name in routed:
-    source_net = nets[plain(name)]
-    target_net = target_nets[plain(name)]
-    source_wire = source_net.getWire()
+    source_wire = nets[plain(name)].getWire()
     if source_wire is None:
         sys.exit(f"splice: the router left {name} without wires")
-    if target_net.getWire() is not None:
-        if name not in released:
-            sys.exit(f"splice: {name} already has wires in {patched_db}")
-        odb.dbWire.destroy(target_net.getWire())
     offsets = rect_offsets(source_wire)
-    wire = odb.dbWire.create(target_net)
-    encoder = odb.dbWireEncoder()
-    encoder.begin(wire)
     decoder = odb.dbWireDecoder()
     decoder.begin(source_wire)
     count = 0
+    items = []
     opcode = decoder.next()
     while opcode != odb.dbWireDecoder.END_DECODE:
         if opcode == decoder.PATH:
-            encoder.newPath(target_tech.findLayer(decoder.getLayer().getName()), decoder.getWireType())
+            items.append(["PATH", decoder.getLayer().getName(), decoder.getWireType()])
         elif opcode == decoder.JUNCTION:
-            encoder.newPath(decoder.getJunctionValue(), decoder.getWireType())
+            items.append(["JUNCTION", decoder.getJunctionValue(), decoder.getWireType()])
         elif opcode == decoder.POINT:
-            encoder.addPoint(*decoder.getPoint())
+            items.append(["POINT", *decoder.getPoint()])
         elif opcode == decoder.POINT_EXT:
-            encoder.addPoint(*decoder.getPoint_ext())
+            items.append(["POINT", *decoder.getPoint_ext()])
         elif opcode == decoder.TECH_VIA:
-            encoder.addTechVia(target_tech.findVia(decoder.getTechVia().getName()))
+            items.append(["TECH_VIA", decoder.getTechVia().getName()])
         elif opcode == decoder.VIA:
-            source_via = decoder.getVia()
-            via = target.findVia(source_via.getName())
-            if via is None:
-                sys.exit(f"splice: via {source_via.getName()} of {name} is not in {patched_db}")
-            encoder.addVia(via)
+            items.append(["VIA", decoder.getVia().getName()])
         elif opcode == decoder.RECT:
-            encoder.addRect(*offsets[count])
+            items.append(["RECT", *offsets[count]])
             count += 1
         elif opcode == decoder.ITERM:
             iterm = decoder.getITerm()
-            encoder.addITerm(target.findInst(iterm.getInst().getName()).findITerm(iterm.getMTerm().getName()))
+            items.append(["ITERM", iterm.getInst().getName(), iterm.getMTerm().getName()])
         elif opcode == decoder.BTERM:
-            encoder.addBTerm(target.findBTerm(decoder.getBTerm().getName()))
+            items.append(["BTERM", decoder.getBTerm().getName()])
         elif opcode in (decoder.SHORT, decoder.VWIRE, decoder.RULE):
             sys.exit(f"splice: {name} has a wire entry ({opcode}) that this splice does not copy")
         opcode = decoder.next()
-    encoder.end()
-    print(f"splice: {name}: {wire.length()} entries copied, {count} patches, {wire.getLength() / 1000:.2f} um")
-
-odb.write_db(target_db, output_db)
-print(f"splice: wrote {output_db}")
+    entries[name] = {"released": name in released, "items": items, "patches": count}
+with open(f"{work}/wires.json", "w") as channel:
+    json.dump(entries, channel)
+print(f"route: wire entries of {len(entries)} nets written to {work}/wires.json")

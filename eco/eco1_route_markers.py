@@ -1,24 +1,45 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# eco1_route_markers.py    Held nets in router markers that touch the change
+# eco1_route_markers.py    Router's checker markers that touch the change
 # ==============================================================================
 
-# eco1_route_markers.py REROUTED.nets BLOCKING.nets REPORT ...
-# A marker touches the change if it names a rerouted net or a new cell. The
-# held nets that such markers name are written to BLOCKING.nets. Exit 0 if
-# no marker touches the change, 3 if held nets are listed, 1 if a marker of
-# the change names no held net.
+# eco1_route_markers.py REROUTED.nets KEEPOUTS BLOCKING.nets NEW.keepouts REPORT ...
+# A marker touches the change if it names a rerouted net or a new cell.
+# - A held net in a marker with a new cell cannot move out of its way, so
+#   it is written to BLOCKING.nets, to be released and routed again.
+# - A marker between a rerouted net and anything else (a held net, an old
+#   cell) gives a keep-out: its box, 5 nm wider on each side, on its layer,
+#   written to NEW.keepouts, so that the next scratch route keeps the
+#   rerouted wire out of it. Where KEEPOUTS (the rounds' keep-outs so far)
+#   already covers the marker, the router could not keep out of it, and the
+#   held nets in the marker are released instead.
+# - A marker that names one rerouted net alone (a notch of its own wires)
+#   is of a kind that release 1.0's routing carries by the hundred and
+#   sign-off does not judge; it is listed and left.
+# End-of-line keep-out markers are left out too: release 1.0's own routing
+# carries 675 of them, which sign-off's routing check does not judge.
+# Exit 0 if nothing is left to do, 3 if nets or keep-outs are listed, 1 if
+# a report cannot be read.
 
 import re
 import sys
 
-rerouted_file, blocking_file, reports = sys.argv[1], sys.argv[2], sys.argv[3:]
+rerouted_file, old_keepout_file, blocking_file, keepout_file = sys.argv[1:5]
+reports = sys.argv[5:]
+if not reports:
+    sys.exit("markers: no check report given")
 with open(rerouted_file) as channel:
-    rerouted = {line.strip() for line in channel if line.strip()}
-new_cell = re.compile(r"^(eco1_.*|u_cfg\.pwc_off.*|u_cfg\.config_data\\\[47\\\].*)$")
+    rerouted = {line.strip().replace("\\", "") for line in channel if line.strip()}
+old_keepouts = []
+with open(old_keepout_file) as channel:
+    for line in channel:
+        if line.strip() and not line.startswith("#"):
+            layer, *corners = line.split()
+            old_keepouts.append((layer, *map(int, corners)))
+new_cell = re.compile(r"^(eco1_.*|u_cfg\.pwc_off.*|u_cfg\.config_data\[47\].*)$")
+box_line = re.compile(r"^bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)$")
+bloat = 5
 
-# End-of-line keep-out markers are left out: release 1.0's own routing
-# carries 675 of them, which sign-off's routing check does not judge.
 markers = set()
 for report in reports:
     kind = None
@@ -29,34 +50,51 @@ for report in reports:
             kind = line.split(":", 1)[1].strip()
         elif line.strip().startswith("srcs:") and kind != "Lef58EolKeepOut":
             box = lines[index + 1].strip() if index + 1 < len(lines) else ""
+            if not box_line.match(box):
+                sys.exit(f"markers: {report}: unreadable box after '{line.strip()}': '{box}'")
             markers.add((kind, line.strip(), box))
 
-ours = 0
-unreleasable = 0
+ours = own = 0
 blocking = set()
-for kind, sources, box in markers:
-    nets = []
-    touches = False
+keepouts = set()
+for kind, sources, box in sorted(markers):
+    held, ours_nets, new_cells, old_cells = [], [], [], []
     for source in sources.split()[1:]:
         sort, _, name = source.partition(":")
+        name = name.replace("\\", "")
         if sort == "net":
-            if name in rerouted:
-                touches = True
-            else:
-                nets.append(name)
-        elif sort == "inst" and new_cell.match(name):
-            touches = True
-    if not touches:
+            (ours_nets if name in rerouted else held).append(name)
+        elif sort == "inst":
+            (new_cells if new_cell.match(name) else old_cells).append(name)
+    held = [name for name in held if name not in ("VDD", "VSS")]
+    if not ours_nets and not new_cells:
         continue
     ours += 1
-    held = [name for name in nets if name not in ("VDD", "VSS")]
-    if not held:
-        unreleasable += 1
-        print(f"markers: {kind} {sources} {box} names no held net")
-    blocking.update(held)
+    if new_cells and held:
+        blocking.update(held)
+        print(f"markers: release {' '.join(held)}: {kind} {sources} {box}")
+    elif held or old_cells or len(set(ours_nets)) > 1 or new_cells:
+        x1, y1, x2, y2, layer = box_line.match(box).groups()
+        dbu = [round(float(value) * 1000) for value in (x1, y1, x2, y2)]
+        keepout = (layer, dbu[0] - bloat, dbu[1] - bloat, dbu[2] + bloat, dbu[3] + bloat)
+        covered = any(old[0] == layer and old[1] <= keepout[3] and keepout[1] <= old[3]
+                      and old[2] <= keepout[4] and keepout[2] <= old[4] for old in old_keepouts)
+        if covered and held:
+            blocking.update(held)
+            print(f"markers: release {' '.join(held)} (a keep-out there already): {kind} {sources} {box}")
+        elif covered:
+            sys.exit(f"markers: a keep-out did not clear a marker with no held net: {kind} {sources} {box}")
+        else:
+            keepouts.add(keepout)
+            print(f"markers: keep-out: {kind} {sources} {box}")
+    else:
+        own += 1
+        print(f"markers: left (one rerouted net alone): {kind} {sources} {box}")
 
 with open(blocking_file, "w") as channel:
     channel.write("".join(name + "\n" for name in sorted(blocking)))
-print(f"check: {len(markers)} markers, {ours} touch the change, {len(blocking)} held nets in them, "
-      f"{unreleasable} with no held net")
-sys.exit(1 if unreleasable else 3 if ours else 0)
+with open(keepout_file, "w") as channel:
+    channel.write("".join(" ".join(map(str, entry)) + "\n" for entry in sorted(keepouts)))
+print(f"check: {len(markers)} markers, {ours} touch the change: {len(blocking)} held nets to release, "
+      f"{len(keepouts)} keep-outs, {own} of one rerouted net alone")
+sys.exit(3 if blocking or keepouts else 0)
