@@ -227,9 +227,12 @@ eco1-synth: eco1-sources
 # ------------------------------------------------------------------------------
 
 # The cones of the changed registers come from the resynthesized netlist and
-# go into a copy of release 1.0's final database. The changed nets are then
-# routed in a scratch design that holds every other net's wires, and only
-# their wiring is copied back, so no other wire moves.
+# go into a copy of release 1.0's final database. The changed nets get guides
+# from a global route in a scratch design that holds every other net's wires,
+# and the detailed router then routes the whole block again on release 1.0's
+# kept guides and those (the plan's fallback; the held-wire route of the
+# changed nets alone left corner-spacing markers against kept wires, runs 24
+# and 25). eco/eco1_route.sh, which ran those rounds, is not run by make.
 ECO1_OPENROAD = KMMU_BUILD=$(ECO1) openroad -exit -no_init
 ECO1_START    = $(BUILD)/6_final.odb
 
@@ -250,10 +253,19 @@ eco1-route: eco1-logic
 	  "ECO1_INPUT=$(ECO1)/1_logic.odb ECO1_OUTPUT=$(ECO1)/2_patched.odb ECO1_LOGIC_NETS=$(ECO1)/1_logic_nets.txt \
 	   $(ECO1_OPENROAD) -threads 1 eco/eco1_held_prepare.tcl"
 	@grep "^eco1:" $(ECO1)/logs/eco1_prepare.log | cut -c 1-200
+	@$(STAGE) eco1_guides $(ECO1)/2_guided.odb \
+	  "$(ECO1)/2_patched.odb $(ECO1)/2_patched.def $(ECO1)/2_patched.nets eco/eco1_route_held.py eco/eco1_route_guides.py" \
+	  "mkdir -p $(ECO1)/2_guides && \
+	   ECO1_GUIDES=$(ECO1)/2_guides/changed.guides openroad -exit -no_init -threads $(THREADS) -python eco/eco1_route_held.py \
+	     $(ECO1)/2_patched.odb $(ECO1)/2_guides/scratch.odb $(THREADS) && \
+	   openroad -exit -no_init -threads 1 -python eco/eco1_route_guides.py $(ECO1)/2_patched.odb \
+	     $(ECO1)/2_guides/changed.guides $(ECO1)/2_guided.odb"
+	@grep -E "^guides:" $(ECO1)/logs/eco1_guides.log
 	@$(STAGE) eco1_route $(ECO1)/3_route.odb \
-	  "$(ECO1)/2_patched.odb $(ECO1)/2_patched.nets eco/eco1_released.nets eco/eco1_keepouts.txt eco/eco1_route.sh eco/eco1_route_held.py eco/eco1_route_splice.py eco/eco1_route_check.tcl eco/eco1_route_markers.py" \
-	  "eco/eco1_route.sh $(ECO1)/2_patched.odb $(ECO1)/3_route.odb $(THREADS) eco/eco1_released.nets eco/eco1_keepouts.txt"
-	@grep -E "^(held|route):" $(ECO1)/logs/eco1_route.log | cut -c 1-200
+	  "$(ECO1)/2_guided.odb $(ECO1)/2_patched.nets eco/eco1_route_full.tcl flow/settings.tcl flow/load.tcl" \
+	  "ECO1_INPUT=$(ECO1)/2_guided.odb ECO1_OUTPUT=$(ECO1)/3_route.odb ECO1_NETS=$(ECO1)/2_patched.nets \
+	   ECO1_REROUTED=$(ECO1)/3_route.nets KMMU_ROUTE_THREADS=$(ROUTE_THREADS) $(ECO1_OPENROAD) -threads $(THREADS) eco/eco1_route_full.tcl"
+	@grep -E "^route full:|Number of violations" $(ECO1)/logs/eco1_route.log
 	@$(STAGE) eco1_wires $(ECO1)/wires_diff.txt \
 	  "$(ECO1_START) $(ECO1)/3_route.odb $(ECO1)/3_route.nets $(ECO1)/1_logic_removed_nets.txt eco/eco1_wires.py eco/eco1_wire_diff.py" \
 	  "openroad -exit -no_init -threads 1 -python eco/eco1_wires.py $(ECO1_START) $(ECO1)/wires_start.tsv && \

@@ -3,6 +3,9 @@
 # eco1_route.sh    Held-wire routing rounds until the real design checks clean
 # ==============================================================================
 
+# Not run by make: the held-wire rounds of runs 24 and 25, kept as the record
+# of that attempt. make routes ECO 1 with eco/eco1_route_full.tcl.
+
 # eco1_route.sh PATCHED.odb OUTPUT.odb THREADS RELEASED.nets KEEPOUTS
 # Each round routes the changed nets among held wires in a scratch design
 # (eco/eco1_route_held.py), splices them into the patched database
@@ -10,7 +13,8 @@
 # checks the real design there with the router's checker, since the scratch
 # router judged held wires for shorts only (no corner spacing, and never
 # against a cell). A round that ends with router violations releases the
-# held nets in them; one whose check finds markers of the change releases
+# held nets in them, or drops the keep-outs beside a violation of rerouted
+# nets alone; one whose check finds markers of the change releases
 # the held nets that meet a new cell and adds a keep-out round each other
 # marker, or releases the marker's held nets where a keep-out was already
 # (eco/eco1_route_markers.py). Eight rounds at most; the stage fails
@@ -57,6 +61,12 @@ for round in 1 2 3 4 5 6 7 8; do
   status=0
   openroad -exit -no_init -threads "$threads" -python eco/eco1_route_held.py \
     "$patched" "$output" "$threads" "$released" "$keepouts" || status=$?
+  if [ "$status" -eq 4 ]; then
+    grep -vxF -f "$work/drop.keepouts" "$keepouts" > "$keepouts.next" || true
+    mv "$keepouts.next" "$keepouts"
+    echo "route: round $round ended with rerouted nets crowded by keep-outs, $(wc -l < "$work/drop.keepouts") dropped"
+    continue
+  fi
   if [ "$status" -eq 3 ]; then
     cp "$work/route_drc.rpt" "$work/route_drc_$round.rpt"
     sort -u "$released" "$work/blocking.nets" -o "$released"

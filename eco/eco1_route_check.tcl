@@ -2,6 +2,8 @@
 # eco1_route_check.tcl    Router's checker on one tile of the ECO routing
 # ==============================================================================
 
+# Not run by make: part of the held-wire rounds (eco/eco1_route.sh).
+
 # ECO1_ROUTED names the spliced database, ECO1_TILE a box in database units
 # and ECO1_REPORT the marker file. Held wires were obstructions in the
 # scratch design, so the router never judged a held wire against a new cell,

@@ -237,10 +237,15 @@ print(f"held: routed: {' '.join(routed)}")
 # released and routed again with the changed nets.
 def report_markers(report):
     markers = []
+    box = re.compile(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)")
     with open(report) as channel:
-        for line in channel:
-            if line.strip().startswith("srcs:"):
-                markers.append(line.split()[1:])
+        lines = channel.read().split("\n")
+    for index, line in enumerate(lines):
+        if line.strip().startswith("srcs:"):
+            match = box.search(lines[index + 1]) if index + 1 < len(lines) else None
+            if not match:
+                sys.exit(f"route: {report}: no box after '{line.strip()}'")
+            markers.append((line.split()[1:], [round(float(value) * 1000) for value in match.groups()]))
     return markers
 
 
@@ -258,6 +263,20 @@ if os.path.exists(report):
 design.evalTclString(f"set_thread_count {threads}")
 design.evalTclString("set_routing_layers -signal M2-M7 -clock M4-M7")
 design.evalTclString(f"global_route -allow_congestion -verbose -congestion_report_file {work}/grt_congestion.rpt")
+# With ECO1_GUIDES set, the changed nets' guides are written there and the
+# session ends: eco/eco1_route_guides.py gives them to the full reroute.
+if os.environ.get("ECO1_GUIDES"):
+    lines = []
+    for name in changed:
+        for guide in nets[plain(name)].getGuides():
+            box = guide.getBox()
+            via = guide.getViaLayer()
+            lines.append(f"{name} {guide.getLayer().getName()} {via.getName() if via else '-'} "
+                         f"{box.xMin()} {box.yMin()} {box.xMax()} {box.yMax()} {int(guide.isCongested())}\n")
+    with open(os.environ["ECO1_GUIDES"], "w") as channel:
+        channel.write("".join(lines))
+    print(f"guides: {len(lines)} guides of {len(changed)} changed nets written to {os.environ['ECO1_GUIDES']}")
+    sys.exit(0)
 design.evalTclString(f"detailed_route -output_drc {report} -droute_end_iter {iterations} -verbose 1")
 design.writeDb(os.path.join(work, "scratch_routed.odb"))
 violations = int(design.evalTclString("detailed_route_num_drvs"))
@@ -271,7 +290,8 @@ if violations:
         sys.exit(f"route: {violations} violations and no report {report}")
     blocking = set()
     keepout_only = 0
-    for sources in report_markers(report):
+    crowded = set()
+    for sources, box in report_markers(report):
         names = {item[4:] for item in sources if item.startswith("net:")}
         held_names = {name for name in names
                       if plain(name) not in routed_plain and plain(name) in nets and name not in supplies}
@@ -280,7 +300,21 @@ if violations:
         elif "obstruction:" in sources:
             keepout_only += 1
         else:
-            sys.exit(f"route: a violation names no held net and no keep-out: {' '.join(sources)}")
+            # Rerouted nets alone: a keep-out within 1 um crowds them (run
+            # 25 saw a short beside one that the router could not keep out
+            # of), so it is dropped for the next round
+            near = [entry for entry in keepouts
+                    if entry[1] - 1000 <= box[2] and box[0] <= entry[3] + 1000
+                    and entry[2] - 1000 <= box[3] and box[1] <= entry[4] + 1000]
+            if not near:
+                sys.exit(f"route: a violation of rerouted nets alone, with no keep-out near: {' '.join(sources)}")
+            crowded.update(near)
+            print(f"route: violation of rerouted nets alone beside {len(near)} keep-outs: {' '.join(sources)}")
+    if crowded and not blocking:
+        with open(f"{work}/drop.keepouts", "w") as channel:
+            channel.write("".join(" ".join(map(str, entry)) + "\n" for entry in sorted(crowded)))
+        print(f"route: {len(crowded)} keep-outs dropped for the next round")
+        sys.exit(4)
     if blocking:
         blocking = sorted(blocking)
         with open(f"{work}/blocking.nets", "w") as channel:

@@ -3,6 +3,8 @@
 # eco1_route_markers.py    Router's checker markers that touch the change
 # ==============================================================================
 
+# Not run by make: part of the held-wire rounds (eco/eco1_route.sh).
+
 # eco1_route_markers.py REROUTED.nets KEEPOUTS BLOCKING.nets NEW.keepouts REPORT ...
 # A marker touches the change if it names a rerouted net or a new cell.
 # - A held net in a marker with a new cell cannot move out of its way, so
@@ -11,8 +13,10 @@
 #   cell) gives a keep-out: its box, 5 nm wider on each side, on its layer,
 #   written to NEW.keepouts, so that the next scratch route keeps the
 #   rerouted wire out of it. Where KEEPOUTS (the rounds' keep-outs so far)
-#   already covers the marker, the router could not keep out of it, and the
-#   held nets in the marker are released instead.
+#   already has one within 3 um of the marker, the rerouted wire has met
+#   held wires there before (a keep-out moves it onto the next corner, as
+#   rounds of run 25 showed), and the held nets in the marker are released
+#   instead, so that the router judges both nets by every rule.
 # - A marker that names one rerouted net alone (a notch of its own wires)
 #   is of a kind that release 1.0's routing carries by the hundred and
 #   sign-off does not judge; it is listed and left.
@@ -39,6 +43,7 @@ with open(old_keepout_file) as channel:
 new_cell = re.compile(r"^(eco1_.*|u_cfg\.pwc_off.*|u_cfg\.config_data\[47\].*)$")
 box_line = re.compile(r"^bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)$")
 bloat = 5
+near = 3000
 
 markers = set()
 for report in reports:
@@ -77,13 +82,13 @@ for kind, sources, box in sorted(markers):
         x1, y1, x2, y2, layer = box_line.match(box).groups()
         dbu = [round(float(value) * 1000) for value in (x1, y1, x2, y2)]
         keepout = (layer, dbu[0] - bloat, dbu[1] - bloat, dbu[2] + bloat, dbu[3] + bloat)
-        covered = any(old[0] == layer and old[1] <= keepout[3] and keepout[1] <= old[3]
-                      and old[2] <= keepout[4] and keepout[2] <= old[4] for old in old_keepouts)
+        covered = any(old[1] - near <= keepout[3] and keepout[1] <= old[3] + near
+                      and old[2] - near <= keepout[4] and keepout[2] <= old[4] + near for old in old_keepouts)
         if covered and held:
             blocking.update(held)
-            print(f"markers: release {' '.join(held)} (a keep-out there already): {kind} {sources} {box}")
+            print(f"markers: release {' '.join(held)} (a keep-out within 3 um): {kind} {sources} {box}")
         elif covered:
-            sys.exit(f"markers: a keep-out did not clear a marker with no held net: {kind} {sources} {box}")
+            sys.exit(f"markers: keep-outs did not clear a marker with no held net: {kind} {sources} {box}")
         else:
             keepouts.add(keepout)
             print(f"markers: keep-out: {kind} {sources} {box}")

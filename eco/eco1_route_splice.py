@@ -2,6 +2,8 @@
 # eco1_route_splice.py    Rerouted wiring spliced into the patched database
 # ==============================================================================
 
+# Not run by make: part of the held-wire rounds (eco/eco1_route.sh).
+
 # openroad -python eco/eco1_route_splice.py PATCHED.odb WIRES.json OUTPUT.odb
 # WIRES.json holds each rerouted net's wire entries, written by
 # eco/eco1_route_held.py from its scratch design. Each net's wire in

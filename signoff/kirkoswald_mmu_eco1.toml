@@ -48,14 +48,18 @@ reason = "dead gates of the replaced cones are removed, and the three new regist
 figure = "cells_added"
 max    = 83
 
-# Nets rerouted: 142 nets whose pins the cones changed and 2 of the buffer,
-# 64 held nets that the held-wire route released (10 named by the router and
-# 54 by the router's checker in the real design, eco/eco1_route.sh), and the
-# 12 nets removed with the dead gates. The method clears no net for DRT-1231
-# and runs no global route over the kept wires, so no other net is counted.
+# Nets rerouted: the route is the plan's fallback, a detailed reroute of
+# every signal net on release 1.0's kept guides (eco/eco1_route_full.tcl),
+# taken after the held-wire route of the changed nets alone left
+# corner-spacing markers against kept wires in runs 24 and 25. Any signal
+# net may therefore change: the 69,204 nets with wires after the route
+# (release 1.0's 69,133, less the 12 removed with the dead gates, plus the
+# 83 new ones; eco/eco1_wire_diff.py counts them), and the 12 removed nets,
+# 69,216 in all. No net is cleared for DRT-1231 and no global route runs
+# over the kept guides.
 [[goal]]
 figure = "nets_rerouted"
-max    = 220
+max    = 69216
 
 # The rate with pwc_off at 1 has no target; it is recorded
 [[goal]]
