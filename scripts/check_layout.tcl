@@ -448,6 +448,11 @@ if {[info exists ::env(KMMU_PORT_SLEW)] && $::env(KMMU_PORT_SLEW)} {
       set worst [list $slew [get_full_name $port]]
     }
   }
+  # The port that the ECO's buffer drives, for the record
+  set buffered [get_ports -quiet {scan_out[5]}]
+  if {[llength $buffered]} {
+    puts [format "INFO  port/slew/$corner: scan_out\[5\] %.1f ps" [get_property $buffered slew_max]]
+  }
   if {![llength $outputs] || [llength $unmeasured] || $worst eq ""} {
     result 0 port/slew/$corner "not measured: [llength $outputs] outputs, [llength $unmeasured] without a slew"
   } else {
