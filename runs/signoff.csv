@@ -22,11 +22,11 @@ kirkoswald_mmu_eco1,core_area_um2,39788.2
 kirkoswald_mmu_eco1,die_area_um2,41602.5
 kirkoswald_mmu_eco1,excepted_endpoints,21102
 kirkoswald_mmu_eco1,exceptions,15
-kirkoswald_mmu_eco1,hold_slack_ns,0.00745
+kirkoswald_mmu_eco1,hold_slack_ns,0.006757
 kirkoswald_mmu_eco1,max_delays_ns,1.111
 kirkoswald_mmu_eco1,period_ns,1.111
-kirkoswald_mmu_eco1,power_mw,88.6955
-kirkoswald_mmu_eco1,setup_slack_ns,0.011991
+kirkoswald_mmu_eco1,power_mw,88.6843
+kirkoswald_mmu_eco1,setup_slack_ns,0.012298
 kirkoswald_mmu_eco1,synth_cells,52293
 kirkoswald_mmu_eco1,timed_endpoints,72442
-kirkoswald_mmu_eco1,wire_length_um,748220
+kirkoswald_mmu_eco1,wire_length_um,747987
