@@ -308,10 +308,14 @@ patch. E1 to E5 concern the method of the change and E6 to E11 its function.
        a session that extracts nothing, compares held-wire routing from the DEF
        with the plain incremental route. The fallback is a detailed reroute on
        the kept global-route guides, not a new global route.
-     - ECO 1 routing trial (run 24)
+     - ECO 1 routing trial (run 24); ECO 1 route and sign-off (runs 24, 25)
      - trial: the held-wire route converged (2, then 0 violations) and the
-       incremental one did not (run 24); the ECO route passes the router but
-       fails sign-off routing and LVS (run 24, open)
+       incremental one did not (run 24). The held-wire route of the whole
+       change failed sign-off routing and LVS (run 24), and ten rounds with
+       the router's checker stalled at about ten corner-spacing markers (run
+       25). The fallback, a detailed reroute of every net on the kept
+       guides, ended with 0 router violations, and sign-off's routing, drc
+       and lvs pass (run 25)
    * - E2
      - A port-slew item judged on release 1.0 would fail its own make signoff.
      - The item fails above 320 ps, and release 1.0's scan_out[5] reads 328.5

@@ -13,8 +13,9 @@ Kirkoswald-MMU interface specification, and its design in the Kirkoswald-MMU
 specification.
 
 The block is signed off on run 23's database (section 11). Release 1.1,
-the ECO of section 12, is built on that database and is not signed off. Every figure
-below names the run that made it, in the numbering of the run records. Run
+the ECO of section 12, is built on that database; its sign-off passes (run
+25), but it is not yet declared. Every figure below names the run that made
+it, in the numbering of the run records. Run
 23 built the block with one ``make signoff`` from an empty build folder at
 commit ff5b924, on the RTL of 61999d8 and the grid of run 14 (302918b). Its
 database equals run 22's in every figure that sign-off and the project's
@@ -532,11 +533,14 @@ transfer               HPT_BASE and HPT_SIZE, so after a cfg reset alone the
 scan chains            chain 13 has 613 flops (612 in 1.0) and chain 16 has 246
                        (244); every other chain is unchanged
 scan_out[5]            driven by a BUFx4 beside the pin in place of 185 um of
-                       wire, so its port slew falls from 328.5 ps to about 60 ps
-                       at SS
-register port timing   setup at the inputs 496.3 ps at SS (425.4 in 1.0), from
+                       wire, so its port slew falls from 328.5 ps to 51.1 ps
+                       at SS (29.2 at FF, run 25)
+wiring                 every signal net routed again on release 1.0's global
+                       route guides (the ECO's route); cells and placement
+                       are release 1.0's but for the change
+register port timing   setup at the inputs 488.2 ps at SS (425.4 in 1.0), from
                        the new cones on reg_addr and reg_write; input slack
-                       stays 4,806.7 ps against the 4.5 ns budget (run 24's
+                       stays 4,818.4 ps against the 4.5 ns budget (run 25's
                        models)
 views                  ``views/kirkoswald_mmu_eco1.lef`` and
                        ``views/kirkoswald_mmu_eco1.CORNER.lib`` beside release

@@ -2,6 +2,10 @@
 # eco1_route_held.py    Changed nets routed among held wires, then spliced
 # ==============================================================================
 
+# make runs this with ECO1_GUIDES set, for the changed nets' guides alone
+# (the eco1_guides stage, ahead of eco/eco1_route_full.tcl); the held-wire
+# rounds of eco/eco1_route.sh, which make no longer runs, ran it in full.
+#
 # openroad -python eco/eco1_route_held.py PATCHED.odb OUTPUT.odb THREADS [RELEASED.nets [KEEPOUTS]]
 # PATCHED.odb, its .def and its .nets come from eco/eco1_held_prepare.tcl.
 # OUTPUT.nets lists every net rerouted: the changed ones and the held ones

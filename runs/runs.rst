@@ -311,6 +311,16 @@ hold are at SS unless the record says otherwise; "ideal" means ideal clocks.
        fail
      - 9,559.4
 
+   * - 25 ECO 1 routed again in full on the kept guides
+     - 585b5e5
+     - ECO signed off (``--record``); release 1.1 not declared
+     - +12.3 (after the ECO's threshold-voltage stage)
+     - 0
+     - +29.70 (SS), +6.76 (FF)
+     - --
+     - 0 router violations; sign-off routing, drc and lvs pass
+     - 9,559.4
+
 The records are the files named after each run in this folder.
 layout_placed.png is the placed block at commit 61addc5
 (``flow/placed_png.py``), and layout_routed.png the filled block of run 22,
@@ -322,6 +332,6 @@ ir_sustained_VSS.png are the static IR maps of both workloads in run 22
 the worst 2 um bin, the keep-out and the host bank's rows in blue, the worst
 instance crossed in black). Run 23's maps are the same files to the byte.
 signoff.csv holds the figures of run 23's whole sign-off run
-(``--record``), and the rows named kirkoswald_mmu_eco1 those of run 24's
+(``--record``), and the rows named kirkoswald_mmu_eco1 those of run 25's
 sign-off of ECO 1. eco1_area.png is ECO 1's changed area, the new cells in
-red on M2 to M4 (``eco/eco1_png.py`` on run 24's GDS).
+red on M2 to M4 (``eco/eco1_png.py`` on run 25's GDS).

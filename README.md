@@ -19,8 +19,8 @@ database by the `eco1-*` targets.
 
 | Release | Commit | State |
 |---|---|---|
-| 1.0 | 6bfd0eb | signed off: run 23 (`make signoff` from an empty build folder at ff5b924), `signoff run --release` SIGNOFF PASS with 30 checks at 3095945, and again at 472b7a4 (run 24) |
-| 1.1 (ECO 1: CTRL.pwc_off and the scan_out[5] drive) | not declared | not signed off: run 24's sign-off of the ECO fails routing, DRC and LVS on conflicts between rerouted wires or new cells and the wires that the ECO kept (section "Release 1.1" below) |
+| 1.0 | 6bfd0eb | signed off: run 23 (`make signoff` from an empty build folder at ff5b924), `signoff run --release` SIGNOFF PASS with 30 checks at 3095945, again at 472b7a4 (run 24) and at 585b5e5 (run 25) |
+| 1.1 (ECO 1: CTRL.pwc_off and the scan_out[5] drive) | not declared | sign-off passes: `signoff run signoff/kirkoswald_mmu_eco1.toml --record` SIGNOFF PASS with 30 checks at 585b5e5 (run 25), `--release` SIGNOFF PASS with 31 checks at ec0edaf (run 25); not declared, because no `make signoff` of both releases from an empty build folder has run with run 25's route |
 
 ## Status
 
@@ -30,15 +30,21 @@ ECO stage included, the views, the whole sign-off run and the project's
 final checks. It ended SIGNOFF PASS with 28 checks passed, every project
 step passed, and the rebuilt check found the committed views equal to the
 rebuilt ones. `signoff run --release` ended SIGNOFF PASS with 30 checks
-passed at 3095945, and again at 472b7a4 in run 24, whose commits leave
-release 1.0's stage inputs as they were. The figures below are run 23's,
+passed at 3095945, again at 472b7a4 in run 24 and at 585b5e5 in run 25,
+whose commits leave release 1.0's stage inputs as they were; a second build
+of release 1.0 from an empty build folder at 015e761 gave a final database
+equal to run 23's byte for byte (run 25). The figures below are run 23's,
 from ff5b924 and the release run.
 
-Release 1.1 is **not signed off**. ECO 1 is made on release 1.0's final
-database (run 24): its logic, timing, clocks, port slew, IR, scan and
-equivalence pass, but sign-off's routing, DRC and LVS checks fail on the
-routed change, and `signoff/pending` lists all three. No `make signoff` of both
-releases from a clean checkout has been run yet.
+Release 1.1 passes sign-off but is **not declared**. ECO 1 is made on
+release 1.0's final database. Run 25 routed it again in full on release
+1.0's kept global-route guides (the plan's fallback), and
+`signoff run signoff/kirkoswald_mmu_eco1.toml --record` then ended SIGNOFF
+PASS with 30 checks at 585b5e5, routing, DRC and LVS included, and
+`--release` SIGNOFF PASS with 31 checks at ec0edaf; the
+project's layout, scan, reset and IR checks pass on its database. No
+`make signoff` of both releases from an empty build folder has run with
+this route, so the release is not declared (see Open).
 
 ## Targets against measured results
 
@@ -84,41 +90,44 @@ and a BUFx4 that drives scan_out[5] from beside its pin. The RTL and bench
 changes are patches in `eco/` that `make eco1-sources` applies to a copy of
 the frozen sources. `make eco1-gds` copies the changed registers' cones
 from the resynthesized patched RTL into release 1.0's final database, adds
-the buffer, routes the changed nets among the kept wires of every other net
-in a scratch design and copies their wiring back, runs release 1.0's
-threshold-voltage ECO stage again, and streams the GDS. Run 24 is its
-record; the figures below come from it: the ECO's database from `make
-eco1-gds` at e80b102, whose route stage 13e01cc repeats byte for byte, and
-the sign-off of `signoff/kirkoswald_mmu_eco1.toml` at 13e01cc.
+the buffer, gives the changed nets guides from a global route among the
+kept wires, routes every signal net again on release 1.0's kept guides and
+those, runs release 1.0's threshold-voltage ECO stage again, and streams
+the GDS. Runs 24 and 25 are its records. The figures below are run 25's:
+the ECO's database from `make eco1-gds` on run 23's build (the route
+stage's database made by its script outside make on the same inputs and
+taken under its stamp, run 25, section 2), the project's checks on it, and
+the sign-off of `signoff/kirkoswald_mmu_eco1.toml --record` at 585b5e5.
 
 | Target | Limit | ECO 1 | Run |
 |---|---|---|---|
-| Sustained rate, pwc_off 0 | 9.0 cycles at most | 8.999 | ECO bench, run 24 |
-| Sustained rate, pwc_off 1 | no target | 16.051 (bus bound 16) | ECO bench, run 24 |
-| Host-group hit latency | 7 cycles at most | 6 | ECO bench, run 24 |
-| Output port slew, SS / TT / FF | 320 ps | 260.4 / 254.7 / 251.6 ps (scan_out[13]); scan_out[5] at about 60 ps | `make eco1-check-layout`, run 24 |
-| core_clk skew, SS / TT / FF | 80 ps | 67.5 / 60.8 / 58.5 ps | `make eco1-check-layout`, run 24 |
-| SLVT share | 25% | 5.0% (3,398 of 67,801) | `make eco1-check-layout`, run 24 |
-| IR drop, sustained workload | 2.4% | VDD 0.99%, VSS 0.98% (83.45 mW) | `make eco1-ir-sustained`, run 24 |
-| Cells added, removed | goal 83 added | 83 added, 12 removed, 0 moved | sign-off frozen, run 24 |
-| Nets rerouted | goal 220 | 220 | sign-off frozen, run 24 |
-| Scan shift, four-state reset on the ECO netlist | pass | 17 of 17 chains; pass | `make eco1-scan-shift`, `scripts/reset_x_check.sh --netlist`, run 24 |
-| Equivalence with the resynthesized RTL | pass | 10,041 of 10,041 registers | sign-off equiv, run 24 |
-| Setup, func and mbist / shift | 0 or better | +12.0 / +225.9 ps at SS, +169.5 / +466.5 at TT, +241.7 / +591.2 at FF | sign-off, run 24 |
-| Hold, every mode | 0 or better | +29.76 ps at SS, +18.39 at TT, +7.45 at FF | sign-off, run 24 |
-| IR drop, virus workload | 2.4% | VDD 1.01%, VSS 1.11% (88.70 mW) | sign-off, run 24 |
-| Clock-pin slew at TT, port registers | 60 ps, 55.6 ps | 55.5 ps; 34.4 ps at SS | sign-off clocks, run 24 |
-| Routing, DRC, LVS | no violation | fail: 26 + 51 corner-spacing markers and 4 shorts (routing), 6 + 19 M2/M3 corner-to-corner (DRC), 1 short through u_cfg.config_data[47] (LVS) | sign-off, run 24 |
+| Sustained rate, pwc_off 0 | 9.0 cycles at most | 8.999 | sign-off bench, run 25 |
+| Sustained rate, pwc_off 1 | no target | 16.051 (bus bound 16) | sign-off bench, run 25 |
+| Host-group hit latency | 7 cycles at most | 6 | sign-off bench, run 25 |
+| Output port slew, SS / TT / FF | 320 ps | 256.0 / 250.1 / 247.0 ps (scan_out[13]); scan_out[5] 51.1 / 36.7 / 29.2 ps | `make eco1-check-layout`, run 25 |
+| core_clk skew, SS / TT / FF | 80 ps | 67.1 / 60.2 / 57.8 ps | `make eco1-check-layout`, run 25 |
+| SLVT share | 25% | 5.0% (3,361 of 67,801) | `make eco1-check-layout`, run 25 |
+| IR drop, sustained workload | 2.4% | VDD 0.99%, VSS 0.98% (83.44 mW) | `make eco1-ir-sustained`, run 25 |
+| Cells added, removed, resized, moved | goal 83 added | 83, 12, 5, 0 | sign-off frozen, run 25 |
+| Nets rerouted | goal 69,216 (every net, the fallback route) | 38,331 | sign-off goals, run 25 |
+| Scan shift, four-state reset on the ECO netlist | pass | 17 of 17 chains; pass | `make eco1-scan-shift`, `make eco1-reset-x-netlist`, run 25 |
+| Equivalence with the resynthesized RTL | pass | 10,041 of 10,041 registers | sign-off equiv, run 25 |
+| Setup, func and mbist / shift | 0 or better | +12.3 / +225.1 ps at SS, +176.7 / +464.3 at TT, +248.9 / +588.1 at FF | sign-off, run 25 |
+| Hold, every mode | 0 or better | +29.70 ps at SS, +18.07 at TT, +6.76 at FF | sign-off, run 25 |
+| IR drop, virus workload | 2.4% | VDD 1.01%, VSS 1.11% (88.68 mW) | sign-off, run 25 |
+| Clock-pin slew at TT, port registers | 60 ps, 55.6 ps | 54.7 ps; 34.0 ps at SS, 36.4 at FF | sign-off clocks, run 25 |
+| Signal slew | 320 ps | 299.1 ps at SS, 290.0 at TT, 298.4 at FF | sign-off electrical, run 25 |
+| Routing, DRC, LVS | no violation | 0 router violations; routing 6 of 6, drc 3 of 3, lvs 7 of 7 items pass | sign-off, run 25 |
 
-Sign-off of ECO 1 ended `SIGNOFF FAIL kirkoswald_mmu_eco1: 27 passed;
-failed: routing, drc, lvs` (run 24, before those three went into
-`signoff/pending`). The held-wire route judged the kept wires for shorts
-only, so the routed change breaks corner spacing against them, and wires
-kept over the fill that a new flop replaced cross it. Run 24 records the
-routing trial, the cause of the earlier ECO blow-ups (parasitics extracted
-in the routing session dropped every patch wire) and three attempts at the
-ECO's route.
-
+The held-wire route of the changed nets alone, which keeps every other
+wire, failed sign-off's routing, DRC and LVS in run 24 (its scratch router
+judged the kept wires for shorts only), and ten rounds with the router's
+checker in run 25 stalled at about ten corner-spacing markers of the
+change. The plan's fallback then routed every net again: 0 router
+violations after 8 iterations in 73 minutes on 14 threads, with 38,331 nets
+changing their wires. Run 24 records the routing trial and the cause of the
+earlier ECO blow-ups (parasitics extracted in the routing session dropped
+every patch wire); run 25 records the rounds and the fallback.
 
 ## RTL freeze
 
@@ -193,37 +202,39 @@ in the run records' index.
 - Routing, DRC and LVS at sign-off (run 23).
 - The floorplan check and the final layout check, each failing on its
   planted faults.
-- ECO 1 (release 1.1) up to its routed database: the plan and its review
+- ECO 1 (release 1.1) through its sign-off: the plan and its review
   (findings E1 to E11, before the RTL patch), the RTL and bench patches, the
   specification's pwc_off rules, the cones on release 1.0's database with
   equivalence proved, the scan_out[5] buffer, the routing trial and the
-  cause of the earlier ECO blow-ups (run 24), and the project's layout,
-  scan and reset checks on the ECO's database, all passing. Release 1.1's
-  LEF and Liberty models are committed in `views/` beside release 1.0's.
+  cause of the earlier ECO blow-ups (run 24), the route on the kept guides
+  (run 25), the project's layout, scan, reset and IR checks on the ECO's
+  database, `signoff run signoff/kirkoswald_mmu_eco1.toml --record`
+  SIGNOFF PASS with 30 checks at 585b5e5, and `--release` SIGNOFF PASS
+  with 31 checks at ec0edaf (run 25). Release 1.1's LEF and
+  Liberty models are committed in `views/` beside release 1.0's.
 - CI (`.ci/run`): validate and bench for both configurations, mutants and
   coverage on ECO 1's patched RTL, r7-check, r7-check-bad, reset-x,
   reset-x-bad, eco1-reset-x, place, early, check-floorplan,
   check-floorplan-bad, placed-scan-shift, placed-scan-shift-bad (17 of 17
-  on clean clones of e80b102 and 13e01cc with an empty HOME, on this
-  machine). Release 1.0's mutants and coverage stay in `make signoff`.
+  on clean clones of 1bce63b and ec0edaf with an empty HOME, on this
+  machine, 30 minutes each beside other jobs). Release 1.0's mutants and coverage
+  stay in `make signoff`.
 
 ## Open
 
-`signoff/pending` lists release 1.1's routing, DRC and LVS items. Release 1.1
-is open as below.
+`signoff/pending` is empty. Release 1.1 is open as below.
 
-- Routing of ECO 1. The changed nets are routed in a scratch design that
-  holds every other net as special wires. Its router judges those wires
-  for shorts only, so the routed change breaks corner spacing against kept
-  wires on M2 and M3, and wires kept over the fill that the new cells
-  replaced cross them. Sign-off's routing check fails on these markers,
-  and LVS on one short through the new flop u_cfg.config_data[47]. Three
-  attempts are recorded in run 24; the plan's fallback, a detailed reroute
-  of every net on its kept guides, was not run.
-- `make signoff` of both releases from a clean checkout has not been run,
-  and `signoff run signoff/kirkoswald_mmu_eco1.toml --release` was not run
-  while routing and LVS fail. The ECO's figures come from `make eco1-*`
-  steps on run 23's build, whose release 1.0 stages were not rebuilt.
+- Release 1.1 is not declared. No `make signoff` of both releases from an
+  empty build folder has run with run 25's route. ECO 1's stages ran on run
+  23's build, and the route stage's database was made by its script outside
+  make and taken under its stamp. A second build of release 1.0 from an
+  empty build folder at 015e761 reached its GDS and equals run 23's byte
+  for byte (run 25); its sign-off lanes and ECO 1's stages were not run.
+- The route is the plan's fallback, so every signal net may move (38,331
+  did). The held-wire route of the changed nets alone, which would keep the
+  other wires, did not converge: its scratch router does not see corner
+  spacing against kept wires (runs 24 and 25).
+- Hold at FF is +6.76 ps after the reroute (+7.58 in release 1.0).
 - A second mutant draw on the patched RTL (`--seed 2`) caught 25 of 30,
   under the bar of 26. None of its six survivors is in the new logic, and
   the default draw put no mutant there either.
@@ -323,7 +334,7 @@ The commands below build the design, its views and its checks. Release
 | `scripts/ir_map.py VOLTAGE_CSV NET OUT_PNG` | a PNG of an IR map from sign-off's ir/NET.voltage.csv (NET is VDD or VSS) |
 | `make eco1-sources`, `make eco1-synth` | the frozen RTL and bench patched from `eco/` into `build/eco1/src`, and the patched RTL synthesized |
 | `make eco1-bench`, `make eco1-mutants`, `make eco1-coverage`, `make eco1-reset-x` | sign-off's bench, mutants and coverage, and the four-state reset check, on the patched sources |
-| `make eco1-gds` | ECO 1 on release 1.0's final database: cones, the scan_out[5] buffer, the held-wire route, the threshold-voltage stage and the GDS |
+| `make eco1-gds` | ECO 1 on release 1.0's final database: cones, the scan_out[5] buffer, the changed nets' guides and the detailed reroute of every net on the kept guides, the threshold-voltage stage and the GDS |
 | `make eco1-views`, `make eco1-views-commit` | release 1.1's views into `build/eco1/views`, and its LEF and models into `views/` as `kirkoswald_mmu_eco1.*` |
 | `make eco1-check-layout`, `make eco1-check-layout-bad` | the final layout check of ECO 1 with the port-slew item, and that item on release 1.0's database, which must fail |
 | `make eco1-signoff-run`, `make eco1-ir-sustained` | sign-off of `signoff/kirkoswald_mmu_eco1.toml` with `--record`, and its sustained IR map |
