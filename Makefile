@@ -30,7 +30,8 @@ SDC_ALL   = $(sort $(SDC_FLOW) $(SDC_FUNC) $(SDC_MBIST) $(SDC_SHIFT))
 
 STAGE    = flow/stage.sh
 OPENROAD = KMMU_BUILD=$(BUILD) openroad -exit -no_init -threads $(THREADS)
-SIGNOFF  = signoff run signoff/kirkoswald_mmu.toml -j $(THREADS)
+TOML    ?= signoff/kirkoswald_mmu.toml
+SIGNOFF  = signoff run $(TOML) -j $(THREADS)
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -216,86 +217,6 @@ eco1-sources:
 	rsync -rc --delete $$copy/ $(ECO1_SRC)/; status=$$?; rm -rf $$copy; exit $$status
 	@echo "eco1-sources: rtl and tb patched in $(ECO1_SRC)"
 
-# The patched RTL synthesized with the release's settings. Its netlist is the
-# source of the ECO's cones and the reference of the equivalence check.
-.PHONY: eco1-synth
-eco1-synth: eco1-sources
-	@$(MAKE) --no-print-directory synth BUILD=$(ECO1) RTL_FILES="$(sort $(wildcard $(ECO1_SRC)/rtl/*.v))"
-
-# ------------------------------------------------------------------------------
-# ECO 1 on release 1.0's final database
-# ------------------------------------------------------------------------------
-
-# The cones of the changed registers come from the resynthesized netlist and
-# go into a copy of release 1.0's final database. The changed nets get guides
-# from a global route in a scratch design that holds every other net's wires,
-# and the detailed router then routes the whole block again on release 1.0's
-# kept guides and those (the plan's fallback; the held-wire route of the
-# changed nets alone left corner-spacing markers against kept wires, runs 24
-# and 25). eco/eco1_route.sh, which ran those rounds, is not run by make.
-ECO1_OPENROAD = KMMU_BUILD=$(ECO1) openroad -exit -no_init
-ECO1_START    = $(BUILD)/6_final.odb
-
-.PHONY: eco1-logic eco1-route eco1-final eco1-gds
-eco1-logic: gds eco1-synth
-	@$(STAGE) eco1_cones $(ECO1)/eco1_cones.tcl \
-	  "$(BUILD)/synth.v $(ECO1)/synth.v eco/eco1_cones.py" \
-	  "python3 eco/eco1_cones.py --old $(BUILD)/synth.v --new $(ECO1)/synth.v --out $(ECO1)/eco1_cones.tcl"
-	@$(STAGE) eco1_logic $(ECO1)/1_logic.odb \
-	  "$(ECO1_START) $(ECO1)/eco1_cones.tcl eco/eco1_logic.tcl flow/settings.tcl flow/load.tcl flow/scan_chains.tcl" \
-	  "ECO1_START_ODB=$(ECO1_START) ECO1_CONES=$(ECO1)/eco1_cones.tcl ECO1_LOGIC_ODB=$(ECO1)/1_logic.odb \
-	   $(ECO1_OPENROAD) -threads 4 eco/eco1_logic.tcl"
-	@grep "^eco1:" $(ECO1)/logs/eco1_logic.log
-
-eco1-route: eco1-logic
-	@$(STAGE) eco1_prepare $(ECO1)/2_patched.odb \
-	  "$(ECO1)/1_logic.odb $(ECO1)/1_logic_nets.txt eco/eco1_held_prepare.tcl eco/eco1_port_buffer.tcl flow/settings.tcl flow/load.tcl" \
-	  "ECO1_INPUT=$(ECO1)/1_logic.odb ECO1_OUTPUT=$(ECO1)/2_patched.odb ECO1_LOGIC_NETS=$(ECO1)/1_logic_nets.txt \
-	   $(ECO1_OPENROAD) -threads 1 eco/eco1_held_prepare.tcl"
-	@grep "^eco1:" $(ECO1)/logs/eco1_prepare.log | cut -c 1-200
-	@$(STAGE) eco1_guides $(ECO1)/2_guided.odb \
-	  "$(ECO1)/2_patched.odb $(ECO1)/2_patched.def $(ECO1)/2_patched.nets eco/eco1_route_held.py eco/eco1_route_guides.py" \
-	  "mkdir -p $(ECO1)/2_guides && \
-	   ECO1_GUIDES=$(ECO1)/2_guides/changed.guides openroad -exit -no_init -threads $(THREADS) -python eco/eco1_route_held.py \
-	     $(ECO1)/2_patched.odb $(ECO1)/2_guides/scratch.odb $(THREADS) && \
-	   openroad -exit -no_init -threads 1 -python eco/eco1_route_guides.py $(ECO1)/2_patched.odb \
-	     $(ECO1)/2_guides/changed.guides $(ECO1)/2_guided.odb"
-	@grep -E "^guides:" $(ECO1)/logs/eco1_guides.log
-	@$(STAGE) eco1_route $(ECO1)/3_route.odb \
-	  "$(ECO1)/2_guided.odb $(ECO1)/2_patched.nets eco/eco1_route_full.tcl flow/settings.tcl flow/load.tcl" \
-	  "ECO1_INPUT=$(ECO1)/2_guided.odb ECO1_OUTPUT=$(ECO1)/3_route.odb ECO1_NETS=$(ECO1)/2_patched.nets \
-	   ECO1_REROUTED=$(ECO1)/3_route.nets KMMU_ROUTE_THREADS=$(ROUTE_THREADS) $(ECO1_OPENROAD) -threads $(THREADS) eco/eco1_route_full.tcl"
-	@grep -E "^route full:|Number of violations" $(ECO1)/logs/eco1_route.log
-	@$(STAGE) eco1_wires $(ECO1)/wires_diff.txt \
-	  "$(ECO1_START) $(ECO1)/3_route.odb $(ECO1)/3_route.nets $(ECO1)/1_logic_removed_nets.txt eco/eco1_wires.py eco/eco1_wire_diff.py" \
-	  "openroad -exit -no_init -threads 1 -python eco/eco1_wires.py $(ECO1_START) $(ECO1)/wires_start.tsv && \
-	   openroad -exit -no_init -threads 1 -python eco/eco1_wires.py $(ECO1)/3_route.odb $(ECO1)/wires_route.tsv && \
-	   python3 eco/eco1_wire_diff.py $(ECO1)/wires_start.tsv $(ECO1)/wires_route.tsv \
-	     @$(ECO1)/3_route.nets @$(ECO1)/1_logic_removed_nets.txt > $(ECO1)/wires_diff.txt"
-	@grep -E "^(wire diff|PASS|FAIL)" $(ECO1)/wires_diff.txt
-
-# Release 1.0's ECO stage then runs again on the routed change in a folder
-# of its own: threshold voltage swaps alone, so no wire moves.
-eco1-final: eco1-route
-	@mkdir -p $(ECO1)/vt
-	@$(STAGE) eco1_vt $(ECO1)/vt/5_3_eco.odb \
-	  "$(ECO1)/3_route.odb flow/settings.tcl flow/load.tcl flow/eco.tcl flow/eco_apply.tcl $(SDC_FLOW)" \
-	  "cp $(ECO1)/3_route.odb $(ECO1)/vt/5_2_route.odb && \
-	   KMMU_BUILD=$(ECO1)/vt openroad -exit -no_init -threads $(THREADS) flow/eco.tcl && \
-	   KMMU_BUILD=$(ECO1)/vt openroad -exit -no_init -threads $(THREADS) flow/eco_apply.tcl"
-	@grep -E "^eco(_apply)?:" $(ECO1)/vt/logs/eco1_vt.log | cut -c 1-200
-	@$(STAGE) eco1_final $(ECO1)/6_final.odb \
-	  "$(ECO1)/vt/5_3_eco.odb eco/eco1_final.tcl flow/settings.tcl flow/load.tcl" \
-	  "ECO1_ROUTED_ODB=$(ECO1)/vt/5_3_eco.odb $(ECO1_OPENROAD) -threads 4 eco/eco1_final.tcl"
-
-eco1-gds: eco1-final
-	@$(STAGE) eco1_gds $(ECO1)/6_final.gds \
-	  "$(ECO1)/6_final.odb flow/gds.py" \
-	  "klayout -zz -rd build=$(ECO1) -r flow/gds.py"
-	@$(STAGE) eco1_png $(ECO1)/eco1_area.png \
-	  "$(ECO1)/6_final.gds $(ECO1)/eco1_cells.txt eco/eco1_png.py" \
-	  "klayout -zz -rd build=$(ECO1) -r eco/eco1_png.py"
-
 # ECO 1 bench, mutants and coverage on the patched RTL, and the four-state
 # reset check of the patched RTL
 SIGNOFF_ECO1 = signoff run signoff/kirkoswald_mmu_eco1.toml -j $(THREADS)
@@ -315,6 +236,63 @@ eco1-reset-x:
 
 eco1-validate:
 	signoff validate signoff/kirkoswald_mmu_eco1.toml
+
+# ------------------------------------------------------------------------------
+# ECO 2 sources
+# ------------------------------------------------------------------------------
+
+# ECO 2 patches release 1.1's sources: ECO 1's patches first, then its own.
+ECO2     = build/eco2
+ECO2_SRC = $(ECO2)/src
+ECO2_PATCHES = eco/eco1_rtl.patch eco/eco1_tb.patch eco/eco2_rtl.patch eco/eco2_tb.patch
+
+.PHONY: eco2-sources eco2-synth
+eco2-sources:
+	@mkdir -p $(ECO2_SRC); copy=$$(mktemp -d $(ECO2)/src.XXXXXX) && cp -r rtl tb $$copy/ && \
+	for file in $(ECO2_PATCHES); do \
+	  [ ! -s $$file ] || patch -s -d $$copy -p1 < $$file || exit 1; \
+	done && \
+	rsync -rc --delete $$copy/ $(ECO2_SRC)/; status=$$?; rm -rf $$copy; exit $$status
+	@echo "eco2-sources: rtl and tb patched in $(ECO2_SRC)"
+
+# Release 1.2 is a new run of the flow on the patched RTL. The patches add no
+# file, so the list follows rtl/.
+ECO2_RTL  = $(patsubst rtl/%,$(ECO2_SRC)/rtl/%,$(sort $(wildcard rtl/*.v)))
+ECO2_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO2) RTL_FILES="$(ECO2_RTL)" TOML=signoff/kirkoswald_mmu_eco2.toml
+
+.PHONY: eco2-place eco2-gds
+eco2-synth: eco2-sources
+	@$(ECO2_MAKE) synth
+
+eco2-place: eco2-sources
+	@$(ECO2_MAKE) place
+
+eco2-gds: eco2-sources
+	@$(ECO2_MAKE) gds
+
+# ECO 2 bench, mutants and coverage on the patched RTL
+SIGNOFF_ECO2 = signoff run signoff/kirkoswald_mmu_eco2.toml -j $(THREADS)
+
+.PHONY: eco2-bench eco2-mutants eco2-coverage eco2-validate
+eco2-bench: eco2-sources
+	$(SIGNOFF_ECO2) --only lock,design,bench --out $(ECO2)/signoff_bench
+
+eco2-mutants: eco2-sources
+	$(SIGNOFF_ECO2) --only mutants --out $(ECO2)/signoff_mutants
+
+eco2-coverage: eco2-sources
+	$(SIGNOFF_ECO2) --only coverage --out $(ECO2)/signoff_coverage
+
+eco2-validate:
+	signoff validate signoff/kirkoswald_mmu_eco2.toml
+
+.PHONY: eco2-reset-x eco2-early eco2-check-floorplan eco2-check-floorplan-bad eco2-placed-scan-shift eco2-placed-scan-shift-bad
+eco2-reset-x:
+	scripts/reset_x_check.sh --patch eco/eco1_rtl.patch --patch eco/eco2_rtl.patch
+
+# The flow through placement and its checks, on release 1.2
+eco2-early eco2-check-floorplan eco2-check-floorplan-bad eco2-placed-scan-shift eco2-placed-scan-shift-bad: eco2-sources
+	@$(ECO2_MAKE) $(@:eco2-%=%)
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -546,82 +524,102 @@ signoff-run: gds
 	$(SIGNOFF) --record
 
 ir-sustained: gds
-	signoff run signoff/kirkoswald_mmu.toml -j $(IR_THREADS) --only power,ir -D workload=test=sustained --out $(BUILD)/signoff_ir_sustained
+	signoff run $(TOML) -j $(IR_THREADS) --only power,ir -D workload=test=sustained --out $(BUILD)/signoff_ir_sustained
 
-# ECO 1's views, sign-off run, sustained IR map and the project's checks on
-# its database. The port-slew item is judged on ECO 1, and its planted
-# failing input is release 1.0's database, checked at SS in a folder of its
-# own.
-.PHONY: eco1-views eco1-views-commit eco1-signoff-run eco1-ir-sustained eco1-check-layout eco1-check-layout-bad \
-  eco1-scan-shift eco1-scan-shift-bad eco1-reset-x-netlist eco1-reset-x-netlist-bad
-eco1-views: eco1-gds
-	@$(MAKE) --no-print-directory views-written BUILD=$(ECO1)
+# ------------------------------------------------------------------------------
+# Release 1.2 views, sign-off run and checks
+# ------------------------------------------------------------------------------
 
-eco1-views-commit:
+# The targets above, run on $(ECO2) with the patched RTL and release 1.2's
+# sign-off configuration. The port-slew item is judged from release 1.1 on.
+.PHONY: eco2-views eco2-views-commit eco2-signoff-run eco2-ir-sustained eco2-check-layout eco2-check-layout-bad \
+  eco2-scan-shift eco2-scan-shift-bad eco2-reset-x-netlist eco2-reset-x-netlist-bad
+eco2-views: eco2-gds
+	@$(ECO2_MAKE) views-written
+
+eco2-views-commit:
 	@for file in $(VIEWS_COMMITTED); do \
-	  [ -s $(ECO1)/views/$$file ] || { echo "eco1-views-commit: $(ECO1)/views/$$file is missing; run make eco1-views"; exit 1; }; \
-	  cp $(ECO1)/views/$$file views/$$(echo $$file | sed 's/^kirkoswald_mmu/kirkoswald_mmu_eco1/') || exit 1; \
+	  [ -s $(ECO2)/views/$$file ] || { echo "eco2-views-commit: $(ECO2)/views/$$file is missing; run make eco2-views"; exit 1; }; \
+	  cp $(ECO2)/views/$$file views/$$(echo $$file | sed 's/^kirkoswald_mmu/kirkoswald_mmu_eco2/') || exit 1; \
 	done
-	@echo "eco1-views-commit: release 1.1's abstract and models copied into views/ as kirkoswald_mmu_eco1.*"
+	@echo "eco2-views-commit: release 1.2's abstract and models copied into views/ as kirkoswald_mmu_eco2.*"
 
-eco1-signoff-run: eco1-gds
-	$(SIGNOFF_ECO1) --record
+eco2-signoff-run eco2-ir-sustained eco2-check-layout-bad: eco2-gds
+	@$(ECO2_MAKE) $(@:eco2-%=%)
 
-eco1-ir-sustained: eco1-gds
-	signoff run signoff/kirkoswald_mmu_eco1.toml -j $(IR_THREADS) --only power,ir -D workload=test=sustained \
-	  --out $(ECO1)/signoff_ir_sustained
+eco2-check-layout: eco2-gds
+	@$(ECO2_MAKE) check-layout-run PORT_SLEW=1
 
-eco1-check-layout: eco1-gds
-	@$(MAKE) --no-print-directory check-layout-run BUILD=$(ECO1) PORT_SLEW=1
+eco2-scan-shift eco2-scan-shift-bad eco2-reset-x-netlist eco2-reset-x-netlist-bad: eco2-gds
+	@$(ECO2_MAKE) $(@:eco2-%=%) NETLIST=$(ECO2)/6_final.v
 
-eco1-check-layout-bad: gds
-	@mkdir -p $(ECO1)/port_slew_bad/logs
-	@KMMU_BUILD=$(ECO1)/port_slew_bad KMMU_CORNER=SS KMMU_LAYOUT_DB=$(BUILD)/6_final.odb KMMU_PORT_SLEW=1 \
-	  openroad -exit -no_init -threads $(CHECK_THREADS) scripts/check_layout.tcl \
-	  > $(ECO1)/port_slew_bad/logs/check_layout_SS.log 2>&1; \
-	status=$$?; grep -E "^(FAIL|OPEN)" $(ECO1)/port_slew_bad/logs/check_layout_SS.log; \
-	if [ $$status -ne 0 ] && grep -q "^FAIL  port/slew/SS:" $(ECO1)/port_slew_bad/logs/check_layout_SS.log; then \
-	  echo "eco1-check-layout-bad: release 1.0's database failed the port-slew item, as it must"; \
+# Reset assertion paths of the synthesized netlist: a raw reset may reach
+# only its synchronizer's first stage. Release 1.0's netlist, whose
+# synchronizers clear asynchronously, must fail, and so must release 1.2's
+# with the raw core reset planted on a second stage.
+RESET_ASSERT = openroad -exit -no_init -threads 1 scripts/reset_assert_check.tcl
+
+.PHONY: eco2-reset-assert eco2-reset-assert-bad reset-assert-release-1.0
+eco2-reset-assert: eco2-synth
+	KMMU_BUILD=$(ECO2) KMMU_NETLIST=$(ECO2)/synth.v $(RESET_ASSERT) 2>&1 | \
+	  grep -E "^(PASS|FAIL|INFO|reset_assert|Error)"; exit $${PIPESTATUS[0]}
+
+eco2-reset-assert-bad: eco2-synth
+	@mkdir -p $(ECO2)/reset_assert_bad/logs
+	@sed -f tests/cases/reset_assert_bad.sed $(ECO2)/synth.v > $(ECO2)/reset_assert_bad/synth.v
+	@! cmp -s $(ECO2)/synth.v $(ECO2)/reset_assert_bad/synth.v || { echo "eco2-reset-assert-bad: the sed script changed nothing"; exit 1; }
+	@KMMU_BUILD=$(ECO2)/reset_assert_bad KMMU_NETLIST=$(ECO2)/reset_assert_bad/synth.v $(RESET_ASSERT) \
+	  > $(ECO2)/reset_assert_bad/logs/reset_assert.log 2>&1; \
+	status=$$?; grep -E "^FAIL" $(ECO2)/reset_assert_bad/logs/reset_assert.log; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL  core_rst_n: reaches" $(ECO2)/reset_assert_bad/logs/reset_assert.log; then \
+	  echo "eco2-reset-assert-bad: the planted raw reset failed the check, as it must"; \
 	else \
-	  echo "eco1-check-layout-bad: release 1.0's database passed the port-slew item"; exit 1; \
+	  echo "eco2-reset-assert-bad: the planted raw reset passed"; exit 1; \
 	fi
 
-eco1-scan-shift eco1-scan-shift-bad eco1-reset-x-netlist eco1-reset-x-netlist-bad: eco1-final
-	@$(MAKE) --no-print-directory $(@:eco1-%=%) BUILD=$(ECO1) NETLIST=$(ECO1)/6_final.v
+reset-assert-release-1.0: synth
+	@mkdir -p $(BUILD)/reset_assert/logs
+	@KMMU_BUILD=$(BUILD)/reset_assert KMMU_NETLIST=$(BUILD)/synth.v $(RESET_ASSERT) > $(BUILD)/reset_assert/logs/reset_assert.log 2>&1; \
+	status=$$?; grep -E "^(FAIL|INFO  u_)" $(BUILD)/reset_assert/logs/reset_assert.log; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL  core_rst_n: reaches" $(BUILD)/reset_assert/logs/reset_assert.log && \
+	   grep -q "^FAIL  cfg_rst_n: reaches" $(BUILD)/reset_assert/logs/reset_assert.log; then \
+	  echo "reset-assert-release-1.0: release 1.0's asynchronous assertion failed the check, as it must"; \
+	else \
+	  echo "reset-assert-release-1.0: release 1.0's netlist passed"; exit 1; \
+	fi
 
-# Every stage from the netlist to GDS for release 1.0 and ECO 1, then the
-# sign-off command and the project's own checks on each database. The steps
-# of each run in three lanes side by side, which share the 15 cores: the
-# views, then the sign-off run on 8 threads (its rebuilt check compares the
-# committed views with those just built); the sustained IR map on 4; and the
-# project's checks on 3. Release 1.0's lanes run first and ECO 1's follow.
-# Each step's output is in $(BUILD)/logs/step_NAME.log, each step runs, and
-# the target fails if any of them failed.
-SIGNOFF_LANES = "views signoff-run" "ir-sustained" \
-  "check-layout check-layout-bad scan-shift scan-shift-bad reset-x-netlist reset-x-netlist-bad"
-ECO1_LANES = "eco1-views eco1-signoff-run" "eco1-ir-sustained" \
-  "eco1-check-layout eco1-check-layout-bad eco1-scan-shift eco1-scan-shift-bad eco1-reset-x-netlist eco1-reset-x-netlist-bad"
+# ------------------------------------------------------------------------------
+# make signoff
+# ------------------------------------------------------------------------------
+
+# Every stage of release 1.2 from the RTL to GDS, then the sign-off command
+# and the project's own checks, in three lanes side by side that share the
+# 15 cores: the views, then the sign-off run on 8 threads (its rebuilt check
+# compares the committed views with those just built); the sustained IR map
+# on 4; and the project's checks on 3. Each step's output is in
+# $(ECO2)/logs/step_NAME.log, each step runs, and the target fails if any of
+# them failed.
+SIGNOFF_LANES = "eco2-views eco2-signoff-run" "eco2-ir-sustained" \
+  "eco2-check-layout eco2-check-layout-bad eco2-scan-shift eco2-scan-shift-bad eco2-reset-x-netlist \
+   eco2-reset-x-netlist-bad eco2-reset-assert eco2-reset-assert-bad reset-assert-release-1.0"
 
 .PHONY: signoff
-signoff: gds eco1-gds
-	@mkdir -p $(BUILD)/logs; rm -f $(BUILD)/logs/signoff_failed; \
-	for wave in release eco1; do \
-	  if [ $$wave = release ]; then lanes=($(SIGNOFF_LANES)); else lanes=($(ECO1_LANES)); fi; \
-	  for lane in "$${lanes[@]}"; do \
-	    ( for step in $$lane; do \
-	        start=$$(date +%s); \
-	        if $(MAKE) --no-print-directory $$step > $(BUILD)/logs/step_$$step.log 2>&1; then \
-	          echo "SIGNOFF STEP PASS $$step ($$(( $$(date +%s) - start )) s)"; \
-	        else \
-	          tail -n 20 $(BUILD)/logs/step_$$step.log; \
-	          echo "SIGNOFF STEP FAIL $$step ($$(( $$(date +%s) - start )) s, log in $(BUILD)/logs/step_$$step.log)"; \
-	          touch $(BUILD)/logs/signoff_failed; \
-	        fi; \
-	      done ) & \
-	  done; \
-	  wait; \
+signoff: eco2-gds
+	@mkdir -p $(ECO2)/logs; rm -f $(ECO2)/logs/signoff_failed; \
+	for lane in $(SIGNOFF_LANES); do \
+	  ( for step in $$lane; do \
+	      start=$$(date +%s); \
+	      if $(MAKE) --no-print-directory $$step > $(ECO2)/logs/step_$$step.log 2>&1; then \
+	        echo "SIGNOFF STEP PASS $$step ($$(( $$(date +%s) - start )) s)"; \
+	      else \
+	        tail -n 20 $(ECO2)/logs/step_$$step.log; \
+	        echo "SIGNOFF STEP FAIL $$step ($$(( $$(date +%s) - start )) s, log in $(ECO2)/logs/step_$$step.log)"; \
+	        touch $(ECO2)/logs/signoff_failed; \
+	      fi; \
+	    done ) & \
 	done; \
-	if [ -f $(BUILD)/logs/signoff_failed ]; then exit 1; fi
+	wait; \
+	if [ -f $(ECO2)/logs/signoff_failed ]; then exit 1; fi
 
 .PHONY: model
 model:
@@ -631,10 +629,13 @@ model:
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# Release 1.0's RTL and bench are locked, so its mutants and coverage run in
-# make signoff, and CI runs them on ECO 1's patched RTL, which changes.
-CI_STEPS = validate eco1-validate bench eco1-bench eco1-mutants eco1-coverage r7-check r7-check-bad \
-  reset-x reset-x-bad eco1-reset-x place early check-floorplan check-floorplan-bad placed-scan-shift placed-scan-shift-bad
+# Release 1.0's RTL and bench are locked, and release 1.2 patches a copy of
+# them, so CI runs the bench, mutants, coverage and the flow through
+# placement on release 1.2. The fill order and four-state reset checks keep
+# their planted failures on release 1.0's RTL.
+CI_STEPS = validate eco2-validate eco2-bench eco2-mutants eco2-coverage r7-check r7-check-bad \
+  reset-x reset-x-bad eco2-reset-x eco2-reset-assert eco2-reset-assert-bad \
+  eco2-early eco2-check-floorplan eco2-check-floorplan-bad eco2-placed-scan-shift eco2-placed-scan-shift-bad
 
 .PHONY: ci
 ci:

@@ -22,6 +22,7 @@ source flow/scan_enable_tree.tcl
 
 # Set beside their pins ahead of repair and legalisation (flow/port_buffers.tcl)
 source flow/port_buffers.tcl
+buffer_bare_outputs BUFx4_ASAP7_75t_R
 place_port_buffers
 
 # ------------------------------------------------------------------------------

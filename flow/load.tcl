@@ -40,10 +40,37 @@ proc read_constraints {files} {
 # In scan shift, OpenSTA passes no edge through an ICG whose SE is held at 1,
 # so data launched by gated registers reaches its endpoints unclocked. Such
 # a mode is reported here and left to sign-off, which times those registers.
+#
+# A raw reset reaches only the D pin of its synchronizer's first stage, which
+# set_max_delay times. check_setup still lists such a pin as unconstrained,
+# since its data is unclocked, so those pins are checked for their bound and
+# taken off the list.
+proc reset_bound_pins {output} {
+  set bound {}
+  foreach line [split $output "\n"] {
+    set pin [string trim $line]
+    if {![regexp {^u_(core|cfg)_rst\.stage1\S*/D$} $pin]} {
+      continue
+    }
+    sta::redirect_string_begin
+    report_checks -to [get_pins $pin] -path_delay max -format end
+    set report [sta::redirect_string_end]
+    if {[regexp {max_delay/setup group path delay} $report] && [regexp {\(MET\)|\(VIOLATED\)} $report]} {
+      lappend bound $pin
+    }
+  }
+  return $bound
+}
+
 proc check_constrained {{mode func}} {
   sta::redirect_string_begin
   check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
   set output [sta::redirect_string_end]
+  set bound [reset_bound_pins $output]
+  if {[llength $bound] && [regexp {There are (\d+) unconstrained endpoints} $output -> count] && $count == [llength $bound]} {
+    regsub {Warning: There are \d+ unconstrained endpoints\.\n(\s+\S+\n?)*} $output "" output
+    puts "constraints: [join $bound {, }] timed by set_max_delay from the raw resets"
+  }
   if {[string trim $output] eq ""} {
     puts "constraints: check_setup clean"
   } elseif {$mode eq "shift" && ![regexp {no clock|loop|generated} $output]} {

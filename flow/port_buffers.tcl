@@ -48,3 +48,37 @@ proc place_port_buffers {{limit_um 10}} {
   puts "port buffers: $moved moved beside their pins"
   return $moved
 }
+
+# The chains are stitched after buffer_ports, so each scan output shares its
+# chain's last flop with functional loads and has no buffer of its own. That
+# flop can stand across the host bank from the pin (scan_out[5] read 328.5 ps
+# of slew at SS over 185 um of wire in release 1.0). Each such port gets a
+# buffer, which place_port_buffers then sets beside the pin, and repair
+# buffers the wire up to it.
+proc buffer_bare_outputs {master_name} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set added  0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set masters [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+    if {[llength $masters] == 1 && [string match BUF* [lindex $masters 0]]} {
+      continue
+    }
+    if {[llength [lsearch -all -glob $masters TIE*]]} {
+      continue
+    }
+    set name     [string map {[ _ ] {}} [$bterm getName]]
+    set buffer   [odb::dbInst_create $block $master port_buffer_$name]
+    set port_net [odb::dbNet_create $block port_net_$name]
+    $bterm connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    incr added
+  }
+  puts "port buffers: $added added on output ports that had none"
+  return $added
+}

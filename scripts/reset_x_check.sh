@@ -11,14 +11,21 @@ fail() {
 }
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-patch_file=""
 netlist=""
+
+# Patches, one a line, applied in the order given
+patch_files=""
+newline='
+'
 
 while [ $# -gt 0 ]; do
   case "$1" in
     --patch)
       [ $# -ge 2 ] || fail "--patch needs a file"
-      patch_file=$2
+      case "$2" in
+        *"$newline"*) fail "patch name $2 holds a newline" ;;
+      esac
+      patch_files="$patch_files$2$newline"
       shift 2
       ;;
     --netlist)
@@ -27,7 +34,7 @@ while [ $# -gt 0 ]; do
       shift 2
       ;;
     *)
-      fail "unknown argument $1 (usage: reset_x_check.sh [--netlist FILE] [--patch FILE])"
+      fail "unknown argument $1 (usage: reset_x_check.sh [--netlist FILE] [--patch FILE]...)"
       ;;
   esac
 done
@@ -56,15 +63,20 @@ if [ -z "$netlist" ]; then
   [ -n "$cell_models" ] || fail "no model of ICGx1_ASAP7_75t_R under $cell_dir"
   ls "$root"/rtl/*.v > /dev/null 2>&1 || fail "no RTL in $root/rtl"
 
-  # A patch is applied to a copy of rtl/, never to rtl/ itself
+  # Patches are applied to a copy of rtl/, never to rtl/ itself
   rtl="$root/rtl"
-  if [ -n "$patch_file" ]; then
-    [ -f "$patch_file" ] || fail "patch $patch_file missing"
+  if [ -n "$patch_files" ]; then
     mkdir "$work/copy"
     cp -r "$root/rtl" "$work/copy/rtl"
-    patch -s -d "$work/copy" -p1 < "$patch_file" || fail "patch $patch_file does not apply"
     rtl="$work/copy/rtl"
-    echo "reset_x_check: RTL patched with $patch_file"
+    while IFS= read -r patch_file; do
+      [ -n "$patch_file" ] || continue
+      [ -f "$patch_file" ] || fail "patch $patch_file missing"
+      patch -s -d "$work/copy" -p1 < "$patch_file" || fail "patch $patch_file does not apply"
+      echo "reset_x_check: RTL patched with $patch_file"
+    done <<EOF_PATCHES
+$patch_files
+EOF_PATCHES
   fi
   design=$(ls "$rtl"/*.v)
 
@@ -90,14 +102,17 @@ else
   unmapped=$(grep -oE "^ *(DFF|SDF|DHL|DLL)[A-Za-z0-9]*_ASAP7_75t_R " "$work/netlist.v" | sort -u | tr -d ' ' | tr '\n' ' ')
   [ -z "$unmapped" ] || fail "no delayed model for $unmapped"
 
-  # With a netlist, the patch is a sed script for the copy
-  if [ -n "$patch_file" ]; then
+  # With a netlist, each patch is a sed script for the copy
+  while IFS= read -r patch_file; do
+    [ -n "$patch_file" ] || continue
     [ -f "$patch_file" ] || fail "sed script $patch_file missing"
     sed -f "$patch_file" "$work/netlist.v" > "$work/patched.v" || fail "sed script $patch_file failed"
     cmp -s "$work/netlist.v" "$work/patched.v" && fail "sed script $patch_file changed nothing"
     mv "$work/patched.v" "$work/netlist.v"
     echo "reset_x_check: netlist edited with $patch_file"
-  fi
+  done <<EOF_PATCHES
+$patch_files
+EOF_PATCHES
   design="$work/netlist.v"
   echo "reset_x_check: netlist $netlist"
 fi

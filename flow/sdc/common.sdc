@@ -34,9 +34,10 @@ set_load 10 [all_outputs]
 # Asynchronous resets
 # ------------------------------------------------------------------------------
 
-# Each reset asserts asynchronously into the clear pins of its own two-flop
-# synchronizer, so it is bounded by one core_clk period instead of a port
-# budget, and has no hold check against either clock.
+# Each reset is sampled by the first stage of its own two-flop synchronizer,
+# for assertion and release alike. The port is asynchronous to both clocks,
+# so it is bounded by one core_clk period instead of a port budget, and has
+# no hold check.
 set reset_ports [get_ports {core_rst_n cfg_rst_n}]
 set_max_delay 1111 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports

@@ -17,6 +17,5 @@ create_clock -name cfg_clk  -period 10000 [get_ports cfg_clk]
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-# The BIST select is the register u_mbist.active, whose flop has only an
-# inverted output: QN held at 0 puts every macro on the March controller.
-set_case_analysis 0 [get_pins -of_objects [get_cells {u_mbist.active$*}] -filter "direction == output"]
+# The BIST select u_mbist.active is left free. It switches while core_clk
+# runs, at the start and end of every run, so its paths are timed here.
