@@ -14,10 +14,11 @@ specification.
 
 The block is signed off on run 23's database (section 11). Release 1.1,
 the ECO of section 12, is built on that database; its sign-off passes (run
-25), but it is not yet declared. Every figure below names the run that made
-it, in the numbering of the run records. Run
-23 built the block with one ``make signoff`` from an empty build folder at
-commit ff5b924, on the RTL of 61999d8 and the grid of run 14 (302918b). Its
+25), but it is not yet declared. Release 1.2 (section 13) changes four
+behaviours of release 1.1 in the RTL. Every figure below names the run that
+made it, in the numbering of the run records. Run 23 built the block with
+one ``make signoff`` from an empty build folder at commit ff5b924, on the RTL
+of 61999d8 and the grid of run 14 (302918b). Its
 database equals run 22's in every figure that sign-off and the project's
 checks give, and its rebuilt views equal those committed from run 22 (the
 rebuilt check passes on all four files). Figures named after run 22 are
@@ -203,12 +204,17 @@ check-layout``, run 22), where no limit applies.
 5. Resets
 =========
 
-Each reset is active low, asserted asynchronously and released through a
-two-flop synchronizer in its own domain. Every other flop takes the
-synchronized reset synchronously, so both clocks must run while their reset
-is asserted. The two resets may be asserted and released in any order. Each
-reset's minimum length and its effect alone are below (Kirkoswald-MMU
-specification, section 13).
+Each reset is active low and passes a two-flop synchronizer on the clock of
+its own domain. Every other flop takes the synchronized reset synchronously,
+so both clocks must run while either reset is low, at power-on as well. From
+release 1.2 the synchronizer samples the assertion as well as the release, so
+the ports of a domain fall at the third edge of its clock after the pin falls
+(the fourth where the first edge misses the fall), and a transfer at an
+earlier edge is lost with the reset (Kirkoswald-MMU
+interface specification, section 5). In releases 1.0 and 1.1 the assertion is
+asynchronous and the ports fall at the first edge. The two resets may be
+asserted and released in any order. Each reset's minimum length and its
+effect alone are below (Kirkoswald-MMU specification, section 13).
 
 ==========  ==========================  ==========================================================
 Reset       Minimum low time            Alone
@@ -220,12 +226,15 @@ core_rst_n  8 core_clk cycles (8.9 ns)  Clears every walk, the pipeline, the L2 
                                         L2 side and the requester must discard their outstanding
                                         reads and requests. After the release the core reloads its
                                         configuration from the cfg side within 125 ns and raises
-                                        miss_req_ready one cycle later. The register port is not
-                                        affected.
+                                        miss_req_ready one cycle later, unless a write made after a
+                                        cfg reset waits for the HPT registers (section 7). The
+                                        register port is not affected.
 cfg_rst_n   4 cfg_clk cycles (40 ns)    Returns the registers to their reset values (base 0, size
-                                        8) and clears BIST_CTRL.start, which cancels a pending run.
-                                        The core keeps running on its copies. reg_ack stays low
-                                        until two cfg_clk cycles after the release.
+                                        8) and clears BIST_CTRL.start, which from release 1.2
+                                        cancels a pending run. The core keeps running on its copies
+                                        until the HPT registers are written again (section 7).
+                                        reg_ack stays low until two cfg_clk cycles after the
+                                        release.
 ==========  ==========================  ==========================================================
 
 No reset, alone or with the other, starts a BIST run. The outcome of each
@@ -311,17 +320,25 @@ write sends the whole configuration to the core. The steps after a cfg reset,
 alone or with a core reset, are the following:
 
 1. send no miss request;
-2. write HPT_BASE_LO, HPT_BASE_HI and HPT_SIZE;
+2. write HPT_BASE_LO, HPT_BASE_HI and HPT_SIZE, and CTRL where pwc_off is to
+   be 1;
 3. wait 10 cfg_clk cycles after the last reg_ack, and read STATUS until it
    reads 3 (configuration loaded, core out of reset);
 4. start sending miss requests.
 
-After a cfg reset the core comes up on the reset values (base 0, size 8) and
-raises miss_req_ready, so step 1 is the requester's job. After a cfg reset
-alone the core keeps running on its old copies, but all three registers must be
-written again, because the first write would otherwise send the reset values of
-the other two. A core reset alone needs no action, since the core reloads the
-configuration by itself and holds miss_req_ready low until it has.
+From release 1.2 the core takes no write after a cfg reset until HPT_BASE_LO,
+HPT_BASE_HI and HPT_SIZE have each been written, and then takes every register
+in one transfer, CTRL as written since the reset or else 0. After a cfg reset
+alone the core therefore keeps running on its old copies, pwc_off among them,
+until the three have been written, and CTRL may be written before or after
+them. After both resets with no write yet, the core reloads the reset values
+(base 0, size 8) and raises miss_req_ready, so step 1 is the requester's job.
+A write made before that reload starts holds it, and miss_req_ready stays low
+until the three registers have been written. A core reset alone needs no
+action, since the core reloads the configuration by itself and holds
+miss_req_ready low until it has. In releases 1.0 and 1.1 each write sends the
+registers at once, so after a cfg reset alone the three HPT registers are
+written before CTRL.
 
 To change the configuration while the block is running, stop sending misses
 and take every response, write the three registers, wait 10 cfg_clk cycles,
@@ -336,10 +353,10 @@ with inv_data until inv_ack. Responses transferred after inv_ack agree with
 the changed tables for everything that the invalidation covers. A response
 transferred before inv_ack may still carry the old translation, and the
 requester must apply the invalidation to it, for example by dropping the TLB
-entry that it fills. inv_ack waits until every matching response held in the
-block has been taken, so the requester must keep taking responses while it
-waits for inv_ack. Responses return in any order, and each carries the tag of
-its request.
+entry that it fills. inv_ack waits until every matching response that the
+block held while it processed the invalidation has been taken, so the
+requester must keep taking responses while it waits for inv_ack. Responses
+return in any order, and each carries the tag of its request.
 
 The coverage of each invalidation type is given in the Kirkoswald-MMU interface
 specification, section 4.
@@ -385,7 +402,8 @@ Its registers are below (Kirkoswald-MMU interface specification, section 3).
 =======  ===========  ======  ========  ======  ============================================
 Address  Register     Bits    Field     Access  Meaning
 =======  ===========  ======  ========  ======  ============================================
-0x010    BIST_CTRL    [0]     start     RW      1 requests a run, 0 ends it
+0x010    BIST_CTRL    [0]     start     RW      1 requests a run, 0 ends it or cancels a
+                                                pending run (release 1.2)
 0x010    BIST_CTRL    [8]     done      RO      the requested run is complete
 0x010    BIST_CTRL    [9]     fail      RO      a macro failed in the last completed run
 0x010    BIST_CTRL    [10]    running   RO      start is 1 and done is 0
@@ -398,8 +416,8 @@ A run takes the following steps:
 
 1. write BIST_CTRL with start set;
 2. keep taking miss responses and let the L2 return every outstanding read,
-   since the run begins only when the engine is idle (invalidations may
-   continue);
+   since the run begins only when the engine is idle (one response may still
+   wait in the response register, and invalidations may continue);
 3. read BIST_CTRL until done reads 1, which takes about 2,560 core_clk
    cycles after the engine is idle;
 4. read fail and BIST_RESULT for the failing macros;
@@ -553,3 +571,26 @@ sustained rate falls to one translation every 16 cycles (the Kirkoswald-MMU
 specification, section 5). With pwc_off at 0 the block behaves as release
 1.0 does.
 
+13. Release 1.2
+===============
+
+Release 1.2 changes four behaviours of release 1.1 in the RTL. Its ports and
+register map are those of release 1.1. The differences that integration sees
+are listed below. No layout, view or sign-off figure of release 1.2 is given
+in these notes.
+
+=====================  ==========================================================
+Item                   Release 1.2 against release 1.1
+=====================  ==========================================================
+configuration after a  no write is sent, and a reload is held behind a write,
+cfg reset              until HPT_BASE_LO, HPT_BASE_HI and HPT_SIZE have each
+                       been written since the reset (section 7)
+pending BIST run       cancelled by BIST_CTRL.start = 0, written or cleared by a
+                       cfg reset; in release 1.1 it begins once the engine is
+                       idle and completes without raising done
+STATUS after a cfg     true from the first reg_ack; in release 1.1 the first
+reset                  read after the release can return 0
+reset assertion        sampled on the domain's own clock, so the ports fall at
+                       the third or fourth clock edge after the pin falls
+                       instead of the first (section 5)
+=====================  ==========================================================

@@ -96,8 +96,10 @@ domain is in reset are ignored.
 The requester raises inv_valid with inv_data and holds both stable until
 inv_ack, which is high for exactly one cycle. inv_valid may stay high in the
 cycle after inv_ack, and it then offers a new invalidation. One invalidation is
-processed at a time. There is no bound on the time to inv_ack, because it waits
-until every matching response held in the unit has been transferred. The
+processed at a time. inv_ack waits only for the matching responses that were
+DONE or in the response register while the invalidation's window was open
+(Kirkoswald-MMU specification, section 8), until each has been transferred, so
+there is no bound on its time. Walks that finish later do not delay it. The
 requester changes the tables in memory before it raises inv_valid.
 
 2.6 Register port
@@ -106,9 +108,11 @@ requester changes the tables in memory before it raises inv_valid.
 A transfer starts in the first cycle in which reg_req is high. reg_ack is high
 for exactly one cfg_clk cycle, 1 to 4 cycles after that first cycle, and
 reg_rdata carries the read data in that cycle and 0 in every other cycle (also
-0 for a write). The requester holds reg_req, reg_write, reg_addr and reg_wdata
-stable until reg_ack. It drops reg_req in the cycle after reg_ack or keeps it
-high, in which case the next transfer starts in that cycle.
+0 for a write). A read returns the register as it stands at the end of the
+transfer's first cycle, and the lags of section 3 count from there. The
+requester holds reg_req, reg_write, reg_addr and reg_wdata stable until
+reg_ack. It drops reg_req in the cycle after reg_ack or keeps it high, in which
+case the next transfer starts in that cycle.
 
 2.7 Scan
 --------
@@ -157,7 +161,10 @@ HPT_BASE_HI    [15:0]   base_hi      RW      0              hpt_base[47:32]
 HPT_SIZE       [5:0]    size         RW      8              log2 groups, legal 8 to 41; a value below
                                                             8 acts as 8, above 41 as 41, and reads back
                                                             as written
-BIST_CTRL      [0]      start        RW      0              1 requests a run, 0 ends it
+BIST_CTRL      [0]      start        RW      0              1 requests a run, and 0 ends it. A
+                                                            pending run is cancelled (release 1.2),
+                                                            and a run in progress completes without
+                                                            raising done
 BIST_CTRL      [8]      done         RO      0              the core has completed the requested run
 BIST_CTRL      [9]      fail         RO      0              a macro failed in the last completed run
 BIST_CTRL      [10]     running      RO      0              start is 1 and done is 0
@@ -181,15 +188,31 @@ them, so they are read with done at 1.
 
 A write to HPT_BASE_LO, HPT_BASE_HI, HPT_SIZE or CTRL sends the whole
 configuration (hpt_base[47:7], hpt_size and pwc_off) to the core, which uses
-it no later than 10 cfg_clk cycles after the write's reg_ack. The registers hold the last value
-written, which after a cfg reset alone can differ from the copy that the core
-still uses. STATUS and the COUNT registers are synchronized from the core
-domain, and each lags the core by at most 10 cfg_clk cycles. The COUNT
-registers read 0 at once after a cfg reset, and after a core reset from the
-first counter transfer that follows it. A run of BIST
-begins only once the core has seen start at 0 after its own reset, so a start
-written while the core domain is in reset needs a write of 0 and then 1 after
-STATUS.core_out reads 1.
+it no later than 10 cfg_clk cycles after the write's reg_ack. After a cfg reset
+the count starts at the reg_ack of the write that completes the HPT registers,
+as described below. The registers hold the last value written, which after a
+cfg reset alone can differ from the copy that the core still uses.
+
+STATUS and the COUNT registers are synchronized from the core domain. Once
+both domains have been out of reset for 12 cfg_clk cycles, each lags the core
+by at most 10 cfg_clk cycles. The COUNT registers read 0 after a cfg reset.
+After a core reset alone they keep the counts from before it, at most 10
+cfg_clk cycles old at the reset, until the first counter transfer after the
+release. That transfer is captured within 8 cfg_clk cycles of the release and
+carries the counts since the release. The figures are derived in the
+Kirkoswald-MMU specification, section 13.2. STATUS reads its true value from
+the first reg_ack after a cfg reset (release 1.2). In releases 1.0 and 1.1 the
+cfg reset also clears the STATUS synchronizers, and the first read after the
+release can return 0.
+
+A run of BIST begins only once the core has seen start at 0 after its own
+reset, so a start written while the core domain is in reset needs a write of 0
+and then 1 after STATUS.core_out reads 1. From release 1.2 a run that is
+pending, because the engine is not yet idle, is cancelled when the core sees
+start at 0, whether written or cleared by a cfg reset. miss_req_ready returns,
+no run starts, done is not raised, and fail and fail_map keep their values. In
+releases 1.0 and 1.1 the pending run begins once the engine is idle and
+completes without raising done.
 
 CTRL is new in release 1.1. In release 1.0, address 0x01C is unlisted and
 reads 0. While the core's copy of pwc_off is 1, every guest level of a walk is
@@ -200,12 +223,17 @@ invalidations still apply, so pwc_off can be cleared without an invalidation.
 The exact L2 reads and the rules for a change in mid-traffic are given in the
 Kirkoswald-MMU specification, section 5.
 
-A write to CTRL also sends HPT_BASE and HPT_SIZE, so CTRL is written only
-while those registers hold the values that the core uses. After a cfg reset
-alone the core keeps all its copies, pwc_off among them, while the registers
-read their reset values. Software must then write HPT_BASE_LO, HPT_BASE_HI
-and HPT_SIZE again, under the rule for HPT writes in section 4.2, before it
-writes CTRL.
+After a cfg reset alone the core keeps the configuration that it uses,
+pwc_off among them, while the registers read their reset values. From release
+1.2 the core keeps it until HPT_BASE_LO, HPT_BASE_HI and HPT_SIZE have each
+been written since the cfg reset. A write before then, to CTRL included, is
+held, and the transfer that follows the last of the three carries every
+register as it then stands, with pwc_off as written to CTRL since the reset or
+else 0. A reload that a core reset requests is also held while a write is
+waiting for the three registers. With no write since the cfg reset, a reload
+carries the reset values. The writes follow the rule for HPT writes in section
+4.2. In releases 1.0 and 1.1 each write sends the registers at once, so after
+a cfg reset alone the three HPT registers are written before CTRL.
 
 4. Requests that meet
 =====================
@@ -216,16 +244,19 @@ writes CTRL.
 Every response transferred after the inv_ack of an invalidation agrees with the
 tables in memory as they stood when inv_valid was raised, for every translation
 that the invalidation covers. A response transferred before inv_ack may carry
-the old translation, and the requester applies the invalidation to it. The
-coverage of each type is below.
+the old translation, and the requester applies the invalidation to it, or
+discards it where section 4.2 says so. A response transferred at the edge that
+ends the inv_ack cycle counts as transferred after inv_ack. The coverage of
+each type is below.
 
 ============  ==================================================================
 Type          Covers
 ============  ==================================================================
 host page     every translation whose walk used the host entry (lpid, gppn) at
               any host step
-guest page    the translation of (ctx, vpn), and the PWC entries at the
-              level-4, level-3 and level-2 indices of vpn
+guest page    the guest entries of the translation of (ctx, vpn), and the PWC
+              entries at the level-4, level-3 and level-2 indices of vpn. A
+              changed host entry needs its own host page invalidation.
 partition     every translation of the lpid, and every cached entry
 global        every translation and every cached entry
 ============  ==================================================================
@@ -275,23 +306,29 @@ lookup against a fill of the same group     No lookup reads a group between its 
                                             one issued after the last beat sees the new group.
 probe clear against a fill set of the same  The clear wins.
 valid bit in one cycle
-BIST start against traffic                  miss_req_ready falls, accepted walks complete, and their
-                                            responses must be taken and their L2 reads returned before the
-                                            run begins. Invalidations are processed while the run is
-                                            pending.
+BIST start against traffic                  miss_req_ready falls, accepted walks complete and their L2
+                                            reads return before the run begins, so every response but the
+                                            one in the response register must be taken first. That one can
+                                            be taken during the run. Invalidations are processed while the
+                                            run is pending.
 BIST against an invalidation                During a run, an invalidation is acknowledged without a probe.
                                             A probe already pending when the engine becomes idle either
                                             runs first or is dropped, and the order is free, because every
                                             valid bit is clear after the run.
-HPT register write against walks in flight  The core switches to the new configuration between two cycles,
-                                            so a walk can use the old values for its earlier steps and the
-                                            new ones for later steps. Cached groups are kept. The requester
-                                            stops misses and issues a global invalidation after a change.
+HPT register write against walks in flight  Each write sends the whole configuration (after a cfg reset,
+                                            from the write that completes the HPT registers, section 3),
+                                            so a walk in flight can take each host step under any
+                                            configuration that the writes sent. Cached groups are kept. The
+                                            requester stops misses and issues a global invalidation once
+                                            the core uses the last write. The response of a walk in
+                                            flight, a fault included, is discarded unless it is
+                                            transferred after that invalidation's inv_ack.
 CTRL write against walks in flight          Each guest lookup uses the pwc_off value that it sampled. For
 (release 1.1)                               lookups issued from the first cycle of the write's reg_req to
-                                            10 cfg_clk cycles after its reg_ack, whether a guest level hits
-                                            or is read over L2 is free. Translations and faults are the
-                                            same either way, and no invalidation is needed.
+                                            10 cfg_clk cycles after its reg_ack (after a cfg reset, the
+                                            reg_ack of the write that completes the HPT registers), whether
+                                            a guest level hits or is read over L2 is free. Translations and
+                                            faults are the same either way, and no invalidation is needed.
 register access while the core domain is    The register port answers normally. A write is sent to the core
 in reset                                    when it leaves reset. STATUS reads 0, and the COUNT registers
                                             hold the last counts until the core sends new ones. A BIST
@@ -301,28 +338,43 @@ in reset                                    when it leaves reset. STATUS reads 0
 5. Resets at the ports
 ======================
 
-No port accepts a transfer while the logic behind it is in reset. The minimum
-reset lengths are given in the Kirkoswald-MMU specification, section 13.1. The
-outcome of a reset in the middle of a transfer is below.
+Each reset pin is sampled on its own clock, for assertion as well as release
+(release 1.2). The logic of a domain enters reset at the third edge of its
+clock after the pin falls, or at the fourth if the first edge comes too close
+to the fall to sample it. A transfer at an earlier edge is taken by logic that
+is not yet in reset, and what it brought in is then lost with the reset. No
+port accepts a transfer while the logic behind it is in reset. Both clocks must
+run while either reset is low, power-on included. In releases 1.0 and 1.1 the
+pin clears the synchronizer asynchronously, and the logic enters reset at the
+first edge after the fall. The minimum reset lengths are given in the
+Kirkoswald-MMU specification, section 13.1. The outcome of a reset in the
+middle of a transfer is below.
 
 =================  ========================================================================
 Interface          Reset in mid-transfer
 =================  ========================================================================
-miss request       miss_req_ready is low from the first core_clk edge of the reset. Requests
-                   accepted before the reset are lost and get no response. After the reset,
-                   miss_req_ready rises once the configuration has been reloaded, so a
-                   request in the first cycle after the reset waits.
-miss response      miss_rsp_valid falls, and a held response is lost.
-L2 request         l2_req_valid falls, and a read not yet accepted is withdrawn. The L2 side
-                   discards the reads that it has accepted.
+miss request       miss_req_ready is low from the core_clk edge at which the core domain
+                   enters reset. Requests accepted up to that edge are lost and get no
+                   response. After the reset, miss_req_ready rises once the configuration
+                   has been reloaded, so a request in the first cycle after the reset waits.
+miss response      miss_rsp_valid is low from the same edge, and a response not transferred
+                   by then is lost.
+L2 request         l2_req_valid is low from the same edge, and a read not yet accepted is
+                   withdrawn. The L2 side discards the reads that it has accepted up to that
+                   edge.
 L2 return          beats during the reset are ignored, and no beat may follow for a read
                    accepted before it.
-invalidation bus   inv_ack is low during the reset. An invalidation still offered after the
+invalidation bus   inv_ack is low from the same edge. An invalidation still offered after the
                    reset is processed against empty caches and acknowledged.
-register port      cfg_rst_n: the transfer in progress gets no reg_ack. reg_ack stays low
-                   until two cfg_clk cycles after the release, and a request held from the
-                   first cycle after the release is answered within 6 cfg_clk cycles of the
-                   release. A core reset does not affect the register port.
+register port      cfg_rst_n: reg_ack is low from the cfg_clk edge at which the cfg domain
+                   enters reset. A transfer acknowledged before that edge is carried out, and
+                   a write then has the outcome of a write just before the reset
+                   (Kirkoswald-MMU specification, section 13.2). The transfer in progress at
+                   that edge gets no reg_ack. A write that gets no reg_ack is neither written
+                   nor sent to the core. reg_ack stays low until two cfg_clk cycles after the
+                   release, and a request held from the first cycle after the release is
+                   answered within 6 cfg_clk cycles of the release. A core reset does not
+                   affect the register port.
 scan               scan_mode holds both synchronized resets released.
 =================  ========================================================================
 

@@ -628,20 +628,25 @@ A host page invalidation (lpid L, gppn P) runs in three steps.
 2. A PROBE op is issued at priority 2. In COMPARE it finds the ways with tag
    match, entry valid bit and key equal to (L, P), ignoring hvalid, and at the
    edge that ends its UPDATE cycle it clears hvalid[index][w] for those ways.
-3. The window closes in the cycle after the probe's UPDATE. inv_ack is then
-   sent once no DONE or sending walk has lpid L and P among its host step pages.
+3. The window closes in the cycle after the probe's UPDATE. inv_ack then waits
+   for the DONE and sending walks that have lpid L and P among their host step
+   pages.
 
 A guest page invalidation (ctx C, vpn V) clears pvalid at the level-4, level-3
 and level-2 indices of V in one cycle, without a lookup. In a window of 2
 cycles it marks every walk that holds one of those indices as known at the same
 level, and every walk with ctx C and vpn V, and it poisons every outstanding
-entry read of levels 4 to 2 at those indices. inv_ack is sent when no DONE or
-sending walk has ctx C and vpn V.
+entry read of levels 4 to 2 at those indices. inv_ack waits for the DONE and
+sending walks with ctx C and vpn V.
 
 A partition invalidation (lpid L) and a global invalidation clear every hvalid
-and pvalid bit, mark every active walk, and poison every outstanding fill. A
-partition invalidation is acknowledged when no DONE or sending walk has lpid L,
-and a global invalidation when no DONE or sending walk remains.
+and pvalid bit, mark every active walk, and poison every outstanding fill, in a
+window of 2 cycles. A partition invalidation waits for the DONE and sending
+walks with lpid L, and a global invalidation for every DONE or sending walk.
+
+inv_ack waits only for the matching responses that were DONE or in the
+response register while the window was open, and it is sent once each has
+been transferred. Walks that finish later do not delay it.
 
 A marked walk restarts at its next UPDATE, when the last beat of its
 outstanding read arrives, or at once if it is waiting to issue. It goes back to
@@ -684,6 +689,12 @@ host fault   2'b10   no valid entry for the key in the group that the     page w
 A PWC entry with valid bit 0 never hits, so a guest fault always comes from an
 entry read from L2. COUNT_FAULTS counts both kinds.
 
+The fault response is valid in the cycle in which the faulting step would have
+issued the walk's next lookup, b + 5 after an entry read and b + 7 after a
+group read whose first beat is in cycle b (section 7.1). Where the response
+register is full and not being emptied in the cycle before, or a walk that
+finishes at UPDATE in that cycle takes it, the walk waits in DONE instead.
+
 10. Memory BIST
 ===============
 
@@ -695,12 +706,20 @@ on each of 256 addresses, about 2,560 core_clk cycles (2.8 us).
 On a start request the core holds miss_req_ready low (pending) and waits until
 the walk table is empty, no L2 read is outstanding and the pipeline is empty.
 It then sets bist_active, a flop that selects the BIST side of every macro
-multiplexer for the whole run. A read is checked in the capture registers two
+multiplexer for the whole run. One response can still wait in the response
+register when the run begins, because a walk context is freed when its result
+is loaded there (section 7.3). A read is checked in the capture registers two
 cycles after it is issued. Every hvalid and pvalid bit is held clear during the
 run and is clear at its end. The results are done, fail (any macro) and one
 fail bit per macro, in the order [7:0] hgc_entry_0 to 7, [8] hgc_tag, [9]
 pwc_data, [10] pwc_tag. bist_active falls at the end of the run, and
-miss_req_ready returns once the start request is low again.
+miss_req_ready returns once the start request is low again. A request that
+falls during the run lets it complete without raising done.
+
+From release 1.2 a request that falls while the run is pending cancels it.
+pending clears, miss_req_ready returns, no run starts, done is not raised, and
+fail and the fail map are not cleared. In releases 1.0 and 1.1 the pending run
+begins once the engine is idle and completes without raising done.
 
 The request is a level from BIST_CTRL.start, synchronized into core_clk, and
 done is a level back. The core starts only on a request that is high while done
@@ -739,21 +758,24 @@ are below.
 Mode   Clocks                                 Case analysis
 =====  =====================================  ==========================================
 func   core_clk 1.111 ns, cfg_clk 10 ns       scan_mode 0, scan_en 0, BIST select 0
-mbist  core_clk 1.111 ns, cfg_clk 10 ns       scan_mode 0, scan_en 0, BIST select 1
+mbist  core_clk 1.111 ns, cfg_clk 10 ns       scan_mode 0, scan_en 0, BIST select free
 shift  core_clk 10 ns, cfg_clk 10 ns          scan_mode 1
 =====  =====================================  ==========================================
 
-Every path between the two clocks, and from each asynchronous reset input, is
-held to a maximum delay of 1.111 ns. In shift, scan_en is free, so that the
-mode times both the shift cycle and the capture cycle at 100 MHz. It reaches
-the scan flops and clock gates of both clocks, which are asynchronous, and
-changes only while both clocks are stopped between shift and capture, so it
-is timed as an asynchronous input: at most 1.111 ns from the pin to every SE
-and clock gate test enable pin, without clock latency and without a hold
-check. A half-period input budget against one clock cannot serve here: its
-paths into the other clock's scan flops are crossings, which the
-specification bounds at 1.111 ns including the 5 ns budget. The crossings are listed below. Each
-single bit passes a two-flop synchronizer (kmmu_sync_bit).
+The BIST select (u_mbist.active) is held at 0 in func and left free in mbist,
+where it switches at the start and end of every run while core_clk runs, so
+the paths that start at it are timed in that mode. Every path between the two
+clocks, and from each asynchronous reset input, is held to a maximum delay of
+1.111 ns. In shift, scan_en is free, so that the mode times both the shift
+cycle and the capture cycle at 100 MHz. It reaches the scan flops and clock
+gates of both clocks, which are asynchronous, and changes only while both
+clocks are stopped between shift and capture, so it is timed as an
+asynchronous input: at most 1.111 ns from the pin to every SE and clock gate
+test enable pin, without clock latency and without a hold check. A half-period
+input budget against one clock cannot serve here: its paths into the other
+clock's scan flops are crossings, which the specification bounds at 1.111 ns
+including the 5 ns budget. The crossings are listed below. Each single bit
+passes a two-flop synchronizer (kmmu_sync_bit).
 
 ======================  =========  ==============================================
 Crossing                Direction  Protocol
@@ -774,30 +796,34 @@ in a hold register, the destination synchronizes the request, captures the data
 and raises its acknowledge, the source synchronizes the acknowledge and drops
 the request, and the destination drops the acknowledge. The hold register
 changes only while the source is idle and the acknowledge is low. A register
-write starts a transfer of the whole configuration. A write acknowledged during
-a transfer is sent by the next transfer. The time from a write to its use in
-the core is given in the Kirkoswald-MMU interface specification, section 3.
+write starts a transfer of the whole configuration, after a cfg reset only once
+HPT_BASE_LO, HPT_BASE_HI and HPT_SIZE have each been written (release 1.2,
+section 13.1). A write acknowledged during a transfer is sent by the next
+transfer. The time from a write to its use in the core is given in the
+Kirkoswald-MMU interface specification, section 3.
 
 In the first cycle after a core reset the core raises the reload request. The
 cfg side starts a transfer whenever it is idle and a write is pending or the
-reload request is high. The core loads its copies from every transfer that it
-captures, but it sets config_loaded, and drops the reload request, only when it
-captures the second transfer after its reset. The first may have started
-before the reset ended, because the cfg side sees the reload request fall two
-to three cfg_clk cycles after a core reset is asserted, and its data is then
-older than a write made during the reset. The second starts only after the
-first one's request has fallen, and the core saw that request high after its
-reset, so the second carries every write acknowledged before the release of
-core_rst_n. A write acknowledged later is used within the time given in the
-interface specification, as in normal operation.
+reload request is high, unless a write waits for the HPT registers. The core
+loads its copies from every transfer that it captures, but it sets
+config_loaded, and drops the reload request, only when it captures the second
+transfer after its reset. The first may have started before the reset ended,
+because the cfg side sees the reload request two to three cfg_clk cycles late
+and may miss a short core reset altogether, so its data can be older than a
+write made during the reset. The second starts only after the first one's
+request has fallen, and the core saw that request high after its reset, so the
+second carries every write acknowledged before the release of core_rst_n. A
+write acknowledged later is used within the time given in the interface
+specification, as in normal operation.
 
 The first transfer is captured at most 47 ns after the release of core_rst_n
 (two core_clk cycles of release, three cfg_clk cycles for the request to reach
 the cfg side and start a transfer, one for the request and three core_clk
 cycles to capture). Each later transfer is captured at most 77 ns after the one
 before it, so config_loaded is set within 125 ns of the release, and
-miss_req_ready rises one cycle later. Counters live in the core domain and the
-cfg side holds a snapshot a few cycles old.
+miss_req_ready rises one cycle later. While a write made after a cfg reset
+waits for the HPT registers (section 13.1), the reload waits with it. Counters
+live in the core domain and the cfg side holds a snapshot a few cycles old.
 
 13. Resets
 ==========
@@ -805,33 +831,52 @@ cfg side holds a snapshot a few cycles old.
 13.1 Synchronizers and lengths
 ------------------------------
 
-core_rst_n and cfg_rst_n are active low. Each is asserted asynchronously into
-kmmu_reset_sync and released by its two flops in its own domain, and every
-other flop takes the synchronized reset synchronously, because ASAP7 has no
-scan flop with an asynchronous reset. A clock gate is enabled while its domain
-is in reset, so gated flops also see a reset edge. Each reset's minimum length
-is given below.
+core_rst_n and cfg_rst_n are active low. Each is sampled on its own clock by
+the two flops of kmmu_reset_sync, for assertion as well as release (release
+1.2). The first stage takes the pin and the second takes the first, with no
+asynchronous clear, and scan_mode holds the output released. Every other flop
+takes the synchronized reset synchronously, because ASAP7 has no scan flop
+with an asynchronous reset. The first edge after the pin falls loads the first
+stage, the second edge brings the synchronized reset low, and every flop of
+the domain enters reset at the third. Where the first edge comes too close to
+the fall to sample it, each step is one edge later. The release is sampled in
+the same way, so the domain leaves reset at the third or fourth edge after the
+pin rises. In releases 1.0 and 1.1 the pin clears both stages asynchronously,
+and every flop enters reset at the first edge after the fall.
+
+A clock gate is enabled while its domain is in reset, so gated flops also see
+a reset edge. Nothing is reset until the synchronizer has sampled the pin, so
+both clocks must run while either reset is low, at power-on as well. Each
+reset's minimum length is given below.
 
 ============  ==========================  ===================================================
 Reset         Minimum low time            Reason
 ============  ==========================  ===================================================
-core_rst_n    8 core_clk cycles (8.9 ns)  With the 2-cycle release this is 11.1 ns, longer
-                                          than one cfg_clk period, so a request that a
-                                          simultaneous cfg reset withdraws is gone before
-                                          the core leaves reset. It also gives the L2 side
-                                          several cycles to discard its reads.
-cfg_rst_n     4 cfg_clk cycles (40 ns)    The core side answers a dropped cfg signal within
-                                          4 core_clk cycles (4.4 ns), so every handshake is
-                                          idle on the core side well before the cfg
-                                          synchronizers sample it after release.
+core_rst_n    8 core_clk cycles (8.9 ns)  The synchronizer samples the pin low at 8 edges,
+                                          or 7 if the first misses the fall, so the core
+                                          domain is in reset for at least 7 cycles at any
+                                          phase of the fall. The length also gives the L2
+                                          side several cycles to discard its reads.
+cfg_rst_n     4 cfg_clk cycles (40 ns)    The synchronizer samples the pin low at 4 edges,
+                                          or 3 if the first misses the fall. The core side
+                                          answers a dropped cfg signal within 4 core_clk
+                                          cycles (4.4 ns), so every handshake is idle on
+                                          the core side well before the cfg synchronizers
+                                          sample it after release.
 both          each its own minimum        The testbench holds both for 40 ns. The release
                                           order is free.
 ============  ==========================  ===================================================
 
 The testbench uses exactly these lengths. No port accepts a transfer while the
 logic behind it is in reset. miss_req_ready, miss_rsp_valid, l2_req_valid and
-inv_ack are low during a core reset, and reg_ack is low during a cfg reset and
-for the two cycles of its synchronizer release.
+inv_ack are low from the core_clk edge at which the core domain enters reset,
+the third after core_rst_n falls or the fourth where the first misses it, and
+through the reset. reg_ack is low from the cfg_clk edge at which the cfg domain
+enters reset, counted in the same way after cfg_rst_n falls, until two cycles
+after the release. A transfer at an earlier edge is taken by logic that is not
+yet in reset, and what it brought in is then lost with the reset. The outcome
+at each port is given in the Kirkoswald-MMU interface specification, section
+5.
 
 A core reset clears every walk, the pipeline, the L2 queue and beat registers,
 every hvalid and pvalid bit, the core's configuration copies (pwc_off among
@@ -842,10 +887,19 @@ The snapshot hold register of the counter transfer is not reset, so a core
 reset never changes data that the cfg side may be capturing.
 
 A cfg reset alone leaves the core running on its copies. The cfg registers
-return to their reset values (hpt_base 0, hpt_size 8, pwc_off 0) and are not
-sent to the core until one is written or the core asks for a reload. A core
+return to their reset values (hpt_base 0, hpt_size 8, pwc_off 0). From release
+1.2 no write is sent to the core until HPT_BASE_LO, HPT_BASE_HI and HPT_SIZE
+have each been written since the cfg reset. A write before then, to CTRL
+included, is held, and the transfer that follows the last of the three carries
+every register as it then stands, pwc_off as written since the reset or else
+0. A reload that a core reset requests is also held while a write waits. With
+no write since the cfg reset, a reload carries the reset values. A core
 running with pwc_off at 1 therefore keeps missing in the PWC after a cfg reset
-alone, while CTRL reads 0, until CTRL or an HPT register is written.
+alone, while CTRL reads 0, until the three HPT registers have been written or
+a core reset reloads the configuration. Clearing pwc_off in this way needs no
+other step (section 5). In releases 1.0 and 1.1 each write sends the registers
+at once, so the first write after a cfg reset alone carries the reset values of
+those not yet written.
 
 13.2 Outcome in each phase of each crossing
 -------------------------------------------
@@ -883,8 +937,12 @@ A reload request that is high when the cfg side is reset is served after the
 cfg reset ends. A core reset followed by a cfg reset before config_loaded is
 set therefore releases the core with the reset values, unless the core
 captured its second transfer before the cfg reset cleared the request, in
-which case it keeps those values as for a cfg reset alone. In every case
-miss_req_ready stays low until config_loaded is set.
+which case it keeps those values as for a cfg reset alone. The reset values of
+the "both" column assume that no register is written after the cfg reset
+before the reload starts. From release 1.2 such a write holds the reload until
+the three HPT registers have been written, and the reload then carries the
+registers as written (section 13.1). In every case miss_req_ready stays low
+until config_loaded is set.
 
 The counter transfer runs from the core to the cfg side. Its outcomes are
 below.
@@ -904,8 +962,36 @@ acknowledge low, not yet seen by core   next transfer carries 0-based       next
                                         counts
 ======================================  ==================================  ===============================  ==========================
 
-After a core reset alone the COUNT registers show the pre-reset counts until
-the first transfer after the reset, and count from 0 after it.
+After a core reset alone the COUNT registers show pre-reset counts until the
+first transfer after the release, and count from 0 after it. The bounds on the
+age of those counts and on the time of that transfer are given in the
+Kirkoswald-MMU interface specification, section 3, and follow from the
+transfer's timing below, with core_clk at 1.111 ns and cfg_clk at 10 ns.
+
+* The core loads the held counts one core_clk cycle before it raises its
+  request, and the cfg side captures them at the third cfg_clk edge after the
+  request rises, at most 31.1 ns after the load.
+* The cfg side drops its acknowledge 3 cfg_clk cycles after the capture,
+  because the core drops its request within 4 core_clk cycles. The core loads
+  the next counts within 4 core_clk cycles of that and raises the request
+  before the next cfg_clk edge, so captures follow each other every 6 cfg_clk
+  cycles (60 ns).
+* A count lags the port transfer that it counts by 2 core_clk cycles, so the
+  counts shown at any time, at a core reset included, are at most
+  60 + 31.1 + 2.2 = 93.3 ns old, within 10 cfg_clk cycles.
+* After the release of core_rst_n the core's flops leave reset within 4
+  core_clk cycles, count_guard counts 32 cycles, and the request rises 1 cycle
+  after the counts are loaded, at most 37 cycles (41.1 ns) after the release.
+  count_guard also outlasts the acknowledge of a transfer that the reset cut
+  short, which falls within 3 cfg_clk cycles of the reset. The first transfer
+  is therefore captured at most 41.1 + 30 = 71.1 ns after the release, within
+  8 cfg_clk cycles.
+* After the release of cfg_rst_n the first capture comes within 5 cfg_clk
+  cycles, but it carries counts loaded before the release. The next one, 6
+  cycles later, carries counts loaded after it.
+* The 10-cycle bound therefore holds once both domains have been out of reset
+  for 12 cfg_clk cycles, when a transfer loaded after the last release of
+  either domain has been captured.
 
 The BIST handshake outcomes are below. BIST_CTRL is described in the
 Kirkoswald-MMU interface specification, section 3.
@@ -923,9 +1009,15 @@ done high, start high          result lost, done reads 0, no run      core sees 
 start low, done high           done falls, idle                       done falls, idle                    idle
 =============================  =====================================  ==================================  ====================
 
+The cancellation of a pending run by a cfg reset alone holds from release
+1.2. In releases 1.0 and 1.1 that run begins once the engine is idle and
+completes without raising done, with the valid bits clear.
+
 No reset, alone or with the other, starts a BIST run. The status levels
-(STATUS[1:0]) read 0 within 3 cfg_clk cycles of a core reset, and read their
-true values before the first reg_ack after a cfg reset.
+(STATUS[1:0]) read 0 within 3 cfg_clk cycles of a core reset. From release
+1.2 the cfg reset does not clear their synchronizers, so STATUS reads its true
+value from the first reg_ack after a cfg reset. In releases 1.0 and 1.1 it
+does, and the first read after the release can return 0.
 
 14. Floorplan
 =============
