@@ -8,6 +8,8 @@ specification, with the fix now in the plan, the run that covers it and where th
 Rows E1 to E11 were found in the same way in the plan of ECO 1 (release 1.1,
 the page-walk cache off control and the scan_out[5] drive), before its RTL
 patch. E1 to E5 concern the method of the change and E6 to E11 its function.
+Rows F1 to F5 are faults of releases 1.0 and 1.1 found by tests at the ports
+against the requirements and the specifications. Release 1.2 mends them.
 
 .. list-table::
    :header-rows: 1
@@ -363,14 +365,15 @@ patch. E1 to E5 concern the method of the change and E6 to E11 its function.
        The transfer carries hpt_base 0 and hpt_size 8, and host misses read the
        wrong table.
      - serious
-     - The interface specification states that a CTRL write also sends HPT_BASE
-       and HPT_SIZE, and that after a cfg reset alone the HPT registers are
-       written again before CTRL. A synchronizer of its own for pwc_off was not
-       taken, because the change requires CTRL to travel in the configuration
-       transfer under its reload rules.
+     - In release 1.1 a software rule: the HPT registers are written again
+       before CTRL. A synchronizer of its own for pwc_off was not taken,
+       because the change requires CTRL to travel in the configuration transfer
+       under its reload rules. From release 1.2 the design holds the transfer
+       (F1).
      - +test=cfg_reset: HPT restored, then CTRL written in traffic, every
-       translation against the reference model
-     - passes (run 24)
+       translation against the reference model; in release 1.2 also CTRL
+       written first after a cfg reset alone (F1)
+     - passes (run 24; release 1.2 bench, run 26)
    * - E7
      - No rule at the ports could fail a wrong pwc_off.
      - An engine that stops PWC fills while pwc_off is 1, skips guest
@@ -427,3 +430,65 @@ patch. E1 to E5 concern the method of the change and E6 to E11 its function.
      - scripts/scan_shift.sh on the ECO netlist
      - passes: 17 of 17 chains, chain 13 at 613 and chain 16 at 246 flops (run
        24)
+   * - F1
+     - After a cfg reset alone the first write of the rewrite sends the reset
+       values of the registers not yet written, and the running core hashes
+       with them.
+     - A group is cached, cfg_rst_n is low for 40 ns alone, HPT_BASE_LO is
+       written, the host entry is removed and invalidated, and the other two
+       HPT registers are written. The probe cleared another index, so the
+       removed page still translates. With walks in flight, 84 of 129
+       responses were host faults or wrong translations at WALKS = 10.
+     - serious
+     - After a cfg reset a write-started transfer, and a reload behind it, is
+       held until HPT_BASE_LO, HPT_BASE_HI and HPT_SIZE have each been written
+       since the reset (kmmu_cfg_regs, hpt_written).
+     - +test=cfg_reset: the rewrite in three orders with walks in flight, two
+       rounds with CTRL first, and a host entry removed in three partial
+       rewrites
+     - passes on release 1.2, fails on 1.1 (release 1.2 bench, run 26)
+   * - F2
+     - A pending BIST run is not cancelled by a cfg reset alone or a write of
+       start = 0.
+     - A group read held at the L2 port keeps the engine busy, start is
+       written 1, then 0 or a cfg reset follows. miss_req_ready stays low, and
+       the run starts once the engine is idle, clearing every valid bit.
+     - serious
+     - STATE_WAIT returns to STATE_IDLE and clears pending while the start
+       request is low (kmmu_mbist).
+     - +test=mbist: 8 cancels by start = 0 and by cfg resets of 40 to 80 ns,
+       pending for 5 to 300 cycles
+     - passes on release 1.2, fails on 1.1 (release 1.2 bench, run 26)
+   * - F3
+     - STATUS reads 0 at the first reg_ack after a cfg reset.
+     - With STATUS at 3, cfg_rst_n is low for 40 to 80 ns alone and STATUS is
+       read from the first cycles after the release.
+     - minor
+     - The STATUS synchronizers (u_config_loaded_sync, u_core_up_sync) carry
+       core-domain levels and take no cfg reset.
+     - +test=cfg_reset: 12 reads after resets of 40, 63 and 80 ns
+     - passes on release 1.2, fails on 1.1 (release 1.2 bench, run 26)
+   * - F4
+     - Each reset asserts asynchronously into flops that take it
+       synchronously.
+     - core_rst_n falls close to a core_clk edge. The synchronized reset falls
+       at once and reaches about 3,100 register endpoints through a tree of most
+       of a cycle, so some flops, the port flops among them, see it inside
+       their setup and hold window at that edge while their neighbours do not.
+     - serious
+     - kmmu_reset_sync samples the pin on its own clock for assertion as well
+       as release, so every flop enters reset at one edge, and the assertion is
+       timed as an ordinary register path.
+     - scripts/reset_assert_check.tcl (make eco2-reset-assert): the raw resets
+       reach only their first stages; release 1.0's netlist and a planted
+       second-stage path fail it
+     - passes on release 1.2 (run 26)
+   * - F5
+     - The BIST select was held constant in every sign-off mode, so its
+       switching paths were timed only in shift at 10 ns.
+     - u_mbist.active switches at the start and end of every run while core_clk
+       runs at 900 MHz and selects every macro input multiplexer.
+     - minor
+     - The mbist mode leaves the select free.
+     - sign-off slack in the mbist mode
+     - see run 26
