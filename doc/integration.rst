@@ -213,7 +213,10 @@ the ports of a domain fall at the third edge of its clock after the pin falls
 earlier edge is lost with the reset (Kirkoswald-MMU
 interface specification, section 5). In releases 1.0 and 1.1 the assertion is
 asynchronous and the ports fall at the first edge. The two resets may be
-asserted and released in any order. Each reset's minimum length and its
+asserted and released in any order, but from release 1.2 a core reset that
+starts with a cfg reset, as at power-on, is held until at least 3 cfg_clk
+cycles (30 ns) after cfg_rst_n falls, so that the core does not leave reset
+before the cfg domain has entered it. Each reset's minimum length and its
 effect alone are below (Kirkoswald-MMU specification, section 13).
 
 ==========  ==========================  ==========================================================

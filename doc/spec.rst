@@ -863,8 +863,11 @@ cfg_rst_n     4 cfg_clk cycles (40 ns)    The synchronizer samples the pin low a
                                           cycles (4.4 ns), so every handshake is idle on
                                           the core side well before the cfg synchronizers
                                           sample it after release.
-both          each its own minimum        The testbench holds both for 40 ns. The release
-                                          order is free.
+both          each its own minimum, and   At power-on the cfg flops hold no value until the
+              core_rst_n until 3 cfg_clk  cfg synchronizer has sampled its pin, so the core
+              cycles (30 ns) after        must not leave reset before the cfg domain has
+              cfg_rst_n falls             entered it (release 1.2). The testbench holds both
+                                          for 40 ns. The release order is free.
 ============  ==========================  ===================================================
 
 The testbench uses exactly these lengths. No port accepts a transfer while the

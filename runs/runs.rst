@@ -320,6 +320,16 @@ hold are at SS unless the record says otherwise; "ideal" means ideal clocks.
      - --
      - 0 router violations; sign-off routing, drc and lvs pass
      - 9,559.4
+   * - 26 release 1.2: a new run of the flow on the patched RTL
+     - 3dff2d8 (stages), ade64e0 (sign-off without ``--record``)
+     - sign-off: electrical fails (one net at 332.1 ps); ``make
+       eco2-check-layout`` fails on core_clk skew (97.7 ps at SS)
+     - +11.04 (ECO stage)
+     - 0
+     - +16.83 (SS), +4.39 (FF) (ECO stage)
+     - 0
+     - 0 router violations
+     - 9,931.6 (cells without fill and taps, odb)
 
 The records are the files named after each run in this folder.
 layout_placed.png is the placed block at commit 61addc5
@@ -331,6 +341,8 @@ ir_sustained_VSS.png are the static IR maps of both workloads in run 22
 (``scripts/ir_map.py`` on sign-off's ir/NET.voltage.csv; white no drop, red
 the worst 2 um bin, the keep-out and the host bank's rows in blue, the worst
 instance crossed in black). Run 23's maps are the same files to the byte.
+layout_routed_run26.png is run 26's filled block (release 1.2, not signed
+off), drawn by the same script from its 6_final.def.
 signoff.csv holds the figures of run 23's whole sign-off run
 (``--record``), and the rows named kirkoswald_mmu_eco1 those of run 25's
 sign-off of ECO 1. eco1_area.png is ECO 1's changed area, the new cells in
