@@ -271,17 +271,9 @@ eco2-gds: eco2-sources
 	@$(ECO2_MAKE) gds
 
 # ECO 2 bench, mutants and coverage on the patched RTL
-SIGNOFF_ECO2 = signoff run signoff/kirkoswald_mmu_eco2.toml -j $(THREADS)
-
 .PHONY: eco2-bench eco2-mutants eco2-coverage eco2-validate
-eco2-bench: eco2-sources
-	$(SIGNOFF_ECO2) --only lock,design,bench --out $(ECO2)/signoff_bench
-
-eco2-mutants: eco2-sources
-	$(SIGNOFF_ECO2) --only mutants --out $(ECO2)/signoff_mutants
-
-eco2-coverage: eco2-sources
-	$(SIGNOFF_ECO2) --only coverage --out $(ECO2)/signoff_coverage
+eco2-bench eco2-mutants eco2-coverage: eco2-sources
+	@$(ECO2_MAKE) $(@:eco2-%=%)
 
 eco2-validate:
 	signoff validate signoff/kirkoswald_mmu_eco2.toml
