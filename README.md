@@ -13,7 +13,7 @@ cache).
 
 ## Releases
 
-Each release's commit and state are below. `make` on this commit builds
+Each release's commit and state are below. `make signoff` on this commit builds
 release 1.2. Releases 1.0 and 1.1 build with `make signoff` at the commits
 named in their rows, and their records are runs 23 and 25.
 
