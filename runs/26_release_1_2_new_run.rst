@@ -246,11 +246,18 @@ build/eco2/signoff_run26`` ran at ade64e0 on the final database, without
            fail slew/func/TT: 187.26 ps (at most 60), u_walks.walks[4].lpid[8]$_DFF_P_/CLK; 100 of 10044 pins over
    ERROR rebuilt      0 of 1 items passed
            error run: rebuilt.committed: there is no file views/kirkoswald_mmu_eco2.lef
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for kirkoswald_mmu_eco2: run once with --record, and commit it
+   figures: ... synth_cells=55195 cell_area_um2=9931.6 wire_length_um=8.1166e+05 power_mw=89.193
+            setup_slack_ns=0.011044 hold_slack_ns=0.004386 timed_endpoints=74766 exceptions=14
+   SIGNOFF FAIL kirkoswald_mmu_eco2 (not signed off): 26 passed; failed: clocks, electrical, rebuilt, record;
+   not applicable: frozen, antenna, levels, faults
 
 The slack check covers the mbist mode with the BIST select free, so the
 paths from u_mbist.active are met at 1.111 ns (F5). The rebuilt check has
 nothing to compare, because release 1.2's views are not committed while the
-layout is not final. The clock failures and the skew of the project's check
+layout is not final, and the record check fails because the run was made
+without ``--record``. The clock failures and the skew of the project's check
 have one cause, the tree of this run: the latest registers are the walk
 table's response registers and the worst clock-pin slew is on a walk's
 registers, so the tree must be built again before release 1.2 can be signed

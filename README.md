@@ -88,7 +88,7 @@ in run 23's record and release 1.1's in run 25's.
 |---|---|---|---|
 | Sustained rate, cycles per translation | 9.0 at most | 8.999; 16.051 with pwc_off at 1 (no target) | sign-off bench, run 26 |
 | Host-group hit latency, cycles | 7 at most | 6 | sign-off bench, run 26 |
-| Setup and hold, every mode and corner | 0 or better | pass (slack 54 of 54 items); the ECO stage's own reports read setup +11.04 ps at SS, hold +16.83 ps at SS and +4.39 at FF | sign-off slack, run 26 |
+| Setup and hold, every mode and corner | 0 or better | setup +11.0 ps, hold +4.4 ps (worst over modes and corners; slack 54 of 54 items) | sign-off slack, run 26 |
 | BIST select paths in the mbist mode | timed | met, within the slack items above | sign-off slack, run 26 |
 | core_clk skew over registers and macro clock pins | 80 ps at most | **97.7 (SS), 98.9 (TT), 100.7 ps (FF)**, u_lookup.u_hgc.u_way_5.entry[0] to u_walks.rsp_root[27] | `make eco2-check-layout`, run 26 |
 | Port registers from the mean arrival | 55.6 ps | **71.0 (SS), 75.0 (TT), 77.8 ps (FF)** at u_walks.rsp_root[27], 21 to 26 of 2,525 over | sign-off clocks, run 26 |
@@ -99,7 +99,7 @@ in run 23's record and release 1.1's in run 25's.
 | Utilization outside the keep-out | 52% at the floorplan | 60.1% final (fillers left out) | `make eco2-check-layout`, run 26 |
 | Cell count | about 50,000 | 55,206 synthesized (flow's count), 72,271 placed | synthesis and `make eco2-check-layout`, run 26 |
 | Routing, DRC, LVS | no violation | 0 router violations; routing 6 of 6, drc 3 of 3, lvs 7 of 7 items pass | sign-off, run 26 |
-| Power and static IR drop, virus workload | 2.4% at most | pass (power 4 of 4, ir 2 of 2 items) | sign-off, run 26 |
+| Power and static IR drop, virus workload | 2.4% at most | 89.19 mW at SS; ir 2 of 2 items pass | sign-off, run 26 |
 | Crossings, equivalence, gate-level bench | pass | crossings 12 of 12, equiv 6 of 6, gatesim 24 of 24 items | sign-off, run 26 |
 | Scan shift through every chain | pass | 17 of 17 chains, 10,040 scan flops, 772 shift cycles | `make eco2-scan-shift`, run 26 |
 | Four-state reset on the final netlist | pass | **fails** with the frozen bench's power-on sequence (core reset released at 8.9 ns); passes with both resets held 40 ns | `make eco2-reset-x-netlist`, run 26 |
