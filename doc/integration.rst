@@ -577,9 +577,9 @@ specification, section 5). With pwc_off at 0 the block behaves as release
 13. Release 1.2
 ===============
 
-Release 1.2 changes four behaviours of release 1.1 in the RTL. Its ports and
-register map are those of release 1.1. The differences that integration sees
-are listed below. No layout, view or sign-off figure of release 1.2 is given
+Release 1.2 changes four behaviours of release 1.1 in the RTL and adds one
+power-on rule. Its ports and register map are those of release 1.1. The
+differences that integration sees are listed below. No layout, view or sign-off figure of release 1.2 is given
 in these notes.
 
 =====================  ==========================================================
@@ -596,4 +596,6 @@ reset                  read after the release can return 0
 reset assertion        sampled on the domain's own clock, so the ports fall at
                        the third or fourth clock edge after the pin falls
                        instead of the first (section 5)
+power-on               a core reset that starts with a cfg reset lasts until 3
+                       cfg_clk cycles after cfg_rst_n falls (section 5)
 =====================  ==========================================================
