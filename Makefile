@@ -279,8 +279,9 @@ eco2-validate:
 	signoff validate signoff/kirkoswald_mmu_eco2.toml
 
 .PHONY: eco2-reset-x eco2-early eco2-check-floorplan eco2-check-floorplan-bad eco2-placed-scan-shift eco2-placed-scan-shift-bad
-eco2-reset-x:
-	scripts/reset_x_check.sh --patch eco/eco1_rtl.patch --patch eco/eco2_rtl.patch
+# Release 1.2's four-state bench follows its power-on rule (the bench patch)
+eco2-reset-x: eco2-sources
+	scripts/reset_x_check.sh --bench $(ECO2_SRC)/tb/kmmu_reset_x_tb.v --patch eco/eco1_rtl.patch --patch eco/eco2_rtl.patch
 
 # The flow through placement and its checks, on release 1.2
 eco2-early eco2-check-floorplan eco2-check-floorplan-bad eco2-placed-scan-shift eco2-placed-scan-shift-bad: eco2-sources
@@ -444,12 +445,13 @@ placed-scan-shift-bad: placed-netlist
 
 # Four-state reset check of a netlist, and its failure on a planted bug
 .PHONY: reset-x-netlist reset-x-netlist-bad
+RESET_X_BENCH ?= tb/kmmu_reset_x_tb.v
 reset-x-netlist:
-	scripts/reset_x_check.sh --netlist $(NETLIST)
+	scripts/reset_x_check.sh --netlist $(NETLIST) --bench $(RESET_X_BENCH)
 
 reset-x-netlist-bad:
 	@mkdir -p $(BUILD)/logs; \
-	scripts/reset_x_check.sh --netlist $(NETLIST) --patch tests/cases/reset_x_netlist_bad.sed > $(BUILD)/logs/reset_x_netlist_bad.log 2>&1; \
+	scripts/reset_x_check.sh --netlist $(NETLIST) --bench $(RESET_X_BENCH) --patch tests/cases/reset_x_netlist_bad.sed > $(BUILD)/logs/reset_x_netlist_bad.log 2>&1; \
 	status=$$?; cat $(BUILD)/logs/reset_x_netlist_bad.log; \
 	if [ $$status -ne 0 ] && grep -q "a control output is unknown" $(BUILD)/logs/reset_x_netlist_bad.log; then \
 	  echo "reset_x_check failed on tests/cases/reset_x_netlist_bad.sed, as it must"; \
@@ -543,7 +545,7 @@ eco2-check-layout: eco2-gds
 	@$(ECO2_MAKE) check-layout-run PORT_SLEW=1
 
 eco2-scan-shift eco2-scan-shift-bad eco2-reset-x-netlist eco2-reset-x-netlist-bad: eco2-gds
-	@$(ECO2_MAKE) $(@:eco2-%=%) NETLIST=$(ECO2)/6_final.v
+	@$(ECO2_MAKE) $(@:eco2-%=%) NETLIST=$(ECO2)/6_final.v RESET_X_BENCH=$(ECO2_SRC)/tb/kmmu_reset_x_tb.v
 
 # Reset assertion paths of the synthesized netlist: a raw reset may reach
 # only its synchronizer's first stage. Release 1.0's netlist, whose

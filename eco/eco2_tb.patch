@@ -577,3 +577,25 @@
        "resets": begin
          test_resets();
          test_ctrl_resets();
+--- a/tb/kmmu_reset_x_tb.v
++++ b/tb/kmmu_reset_x_tb.v
+@@ -130,14 +130,16 @@
+   // ==========================================================================
+ 
+   initial begin
+-    // both resets together, each for its own minimum length
++    // both resets together: the cfg reset for its minimum length, and the
++    // core reset until 3 cfg_clk cycles after cfg_rst_n falls, as the
++    // specification's power-on rule asks (section 13.1)
+     #2.0;
+     core_rst_n = 1'b0;
+     cfg_rst_n = 1'b0;
+-    #8.888;
++    #30.888;
+     core_rst_n = 1'b1;
+     core_armed = 1'b1;
+-    #31.112;
++    #9.112;
+     cfg_rst_n = 1'b1;
+     cfg_armed = 1'b1;
+     #400.0;

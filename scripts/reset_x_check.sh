@@ -12,6 +12,7 @@ fail() {
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 netlist=""
+bench="$root/tb/kmmu_reset_x_tb.v"
 
 # Patches, one a line, applied in the order given
 patch_files=""
@@ -33,8 +34,13 @@ while [ $# -gt 0 ]; do
       netlist=$2
       shift 2
       ;;
+    --bench)
+      [ $# -ge 2 ] || fail "--bench needs a file"
+      bench=$2
+      shift 2
+      ;;
     *)
-      fail "unknown argument $1 (usage: reset_x_check.sh [--netlist FILE] [--patch FILE]...)"
+      fail "unknown argument $1 (usage: reset_x_check.sh [--netlist FILE] [--bench FILE] [--patch FILE]...)"
       ;;
   esac
 done
@@ -48,8 +54,8 @@ command -v vvp > /dev/null 2>&1 || fail "vvp not found"
 command -v patch > /dev/null 2>&1 || fail "patch not found"
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
 
-bench="$root/tb/kmmu_reset_x_tb.v"
 [ -f "$bench" ] || fail "$bench missing"
+echo "reset_x_check: bench $bench"
 ls "$root"/tb/macros/*.v > /dev/null 2>&1 || fail "no macro models in $root/tb/macros"
 
 work=$(mktemp -d "${TMPDIR:-/tmp}/kmmu_reset_x.XXXXXX") || fail "no temporary directory"
