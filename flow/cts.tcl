@@ -446,6 +446,155 @@ foreach inst $idle {
 }
 puts "cts: $removed_buffers tree buffers without registers removed"
 
+# ------------------------------------------------------------------------------
+# Leaf buffers beside their registers
+# ------------------------------------------------------------------------------
+
+# The walks' gated trees have 96 registers each, too few for the tree
+# builder's clustering, so their leaves are H-tree regions of up to about
+# 30 x 40 um, each driven from its region's branch point whatever the
+# registers' spread. In run 26 the lpid registers of three walks stood in
+# the channel at x 112 to 120 um while their leaf buffers stood at x 73 um:
+# up to 169 um of routed leaf wire, clock-pin slew of 187 ps at TT and
+# arrivals 60 ps after the median. A buffer that drives only registers
+# (and the tree builder's dummy loads) and stands more than leaf_distance
+# from its registers' centroid moves there with its dummy loads, so that the
+# one wire from the branch above is what grows, and the leaf balance below
+# reads it.
+set leaf_distance 10.0
+set moved_leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [tree_driver $net]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set registers 0
+  set others 0
+  set sum_x 0
+  set sum_y 0
+  set dummies {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match clkload* [$inst getName]]} {
+      lappend dummies $inst
+    } elseif {![[$inst getMaster] isBlock] && [string match *DF* [[$inst getMaster] getName]]} {
+      lassign [$iterm getAvgXY] found x y
+      incr registers
+      incr sum_x $x
+      incr sum_y $y
+    } else {
+      incr others
+    }
+  }
+  if {!$registers || $others} {
+    continue
+  }
+  set x [expr {$sum_x / $registers}]
+  set y [expr {$sum_y / $registers}]
+  lassign [$driver getLocation] driver_x driver_y
+  set master [$driver getMaster]
+  set new_x [expr {$x - [$master getWidth] / 2}]
+  set new_y [expr {$y - [$master getHeight] / 2}]
+  if {abs($new_x - $driver_x) + abs($new_y - $driver_y) <= [dbu $leaf_distance]} {
+    continue
+  }
+  $driver setLocation $new_x $new_y
+  $driver setPlacementStatus PLACED
+  foreach dummy $dummies {
+    $dummy setLocation $new_x $new_y
+    $dummy setPlacementStatus PLACED
+  }
+  incr moved_leaves
+}
+puts "cts: $moved_leaves leaf buffers moved to their registers"
+
+# ------------------------------------------------------------------------------
+# Single-load chains spread along their wire
+# ------------------------------------------------------------------------------
+
+# Removing the buffers without registers can leave a chain of tree buffers
+# that each drive one load, bunched at one end of a long wire. In run 26,
+# clkbuf_3_2_0 and clkbuf_5_10_0 of core_clk_regs stood together in the
+# channel at (112, 88) um and drove clknet_leaf_37 at (21, 113) um over one
+# wire, routed at 204 um with 37 um on M3: 115 ps, and its registers came
+# 75 ps after the median. The buffers of such a chain are set at even steps
+# between the chain's driver and its load, so that no one wire carries the
+# whole distance.
+proc single_load {inst} {
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return ""
+  }
+  set loads {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal] && ![string match clkload* [[$iterm getInst] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  return [expr {[llength $loads] == 1 ? [lindex $loads 0] : ""}]
+}
+set spread_distance 60.0
+set spread_chains 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set head [tree_driver $net]
+  if {$head eq "" || ![string match BUF* [[$head getMaster] getName]] || [single_load $head] ne ""} {
+    continue
+  }
+  # Chains start at a load of a buffer with several loads.
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set chain {}
+    set inst [$iterm getInst]
+    while {[string match BUF* [[$inst getMaster] getName]] && ![string match clkload* [$inst getName]]} {
+      set next [single_load $inst]
+      if {$next eq ""} {
+        break
+      }
+      lappend chain $inst
+      set inst [$next getInst]
+    }
+    if {![llength $chain]} {
+      continue
+    }
+    lassign [[$head findITerm Y] getAvgXY] found start_x start_y
+    lassign [[single_load [lindex $chain end]] getAvgXY] found end_x end_y
+    if {abs($end_x - $start_x) + abs($end_y - $start_y) <= [dbu $spread_distance]} {
+      continue
+    }
+    set steps [expr {[llength $chain] + 1}]
+    set step 1
+    foreach buffer $chain {
+      set master [$buffer getMaster]
+      set x [expr {$start_x + ($end_x - $start_x) * $step / $steps - [$master getWidth] / 2}]
+      set y [expr {$start_y + ($end_y - $start_y) * $step / $steps - [$master getHeight] / 2}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set output [[$buffer findITerm Y] getNet]
+      foreach load [$output getITerms] {
+        if {[$load isInputSignal] && [string match clkload* [[$load getInst] getName]]} {
+          [$load getInst] setLocation $x $y
+        }
+      }
+      incr step
+    }
+    puts [format "cts: %d buffers from %s spread over %.1f um" [llength $chain] [[lindex $chain 0] getName] \
+      [microns [expr {abs($end_x - $start_x) + abs($end_y - $start_y)}]]]
+    incr spread_chains
+  }
+}
+puts "cts: $spread_chains single-load chains spread"
+
 # Leaves of the ungated core_clk tree: nets reached from the port through
 # tree buffers alone, whose loads include registers
 set port_net [[$block findBTerm core_clk] getNet]

@@ -191,6 +191,12 @@ proc pin_arrival {pin} {
 }
 
 lassign [core_clk_tree] tree_parents tree_sinks
+set tree_children {}
+dict for {buffer parent} $tree_parents {
+  if {$parent ne ""} {
+    dict lappend tree_children $parent $buffer
+  }
+}
 set skew_target 70.0
 set faster {R L L SL}
 set slower {SL L L R}
@@ -224,15 +230,16 @@ for {set round 1} {$round <= 6} {incr round} {
 
   # The topmost buffers whose sinks all lie on one side of the median, with
   # one of them beyond half the target: late ones one step faster, early
-  # ones one step slower
-  set swapped 0
+  # ones one step slower. A buffer already at its last step passes its turn
+  # to the buffers and gates below it: in run 26 the late leaf under
+  # clkbuf_3_2_0 of core_clk_regs, already SLVT, stopped the rounds at
+  # 102.5 ps while the two buffers below it were still LVT.
+  set candidates {}
   dict for {buffer range} $below {
     lassign $range low high
     if {$low > $median && $high > $median + $skew_target / 2} {
-      set steps $faster
       set side late
     } elseif {$high < $median && $low < $median - $skew_target / 2} {
-      set steps $slower
       set side early
     } else {
       continue
@@ -244,15 +251,25 @@ for {set round 1} {$round <= 6} {incr round} {
         continue
       }
     }
+    lappend candidates [list $buffer $side]
+  }
+  set swapped 0
+  while {[llength $candidates]} {
+    lassign [lindex $candidates 0] buffer side
+    set candidates [lrange $candidates 1 end]
+    set steps [expr {$side eq "late" ? $faster : $slower}]
     set inst [[ord::get_db_block] findInst $buffer]
-    if {![regexp {^(.*)_(L|R|SL)$} [[$inst getMaster] getName] -> base flavour]
-        || ![dict exists $steps $flavour]} {
-      continue
+    set master NULL
+    if {[regexp {^(.*)_(L|R|SL)$} [[$inst getMaster] getName] -> base flavour] && [dict exists $steps $flavour]} {
+      set master [[ord::get_db] findMaster "${base}_[dict get $steps $flavour]"]
     }
-    set master [[ord::get_db] findMaster "${base}_[dict get $steps $flavour]"]
     if {$master ne "NULL"} {
       $inst swapMaster $master
       incr swapped
+    } elseif {[dict exists $tree_children $buffer]} {
+      foreach child [dict get $tree_children $buffer] {
+        lappend candidates [list $child $side]
+      }
     }
   }
   puts "eco: skew round $round, $swapped clock buffers swapped"
