@@ -208,6 +208,10 @@ for {set round 1} {$round <= 6} {incr round} {
     lassign $sink pin buffer
     set time [pin_arrival $pin]
     lappend times $time
+    if {![info exists latest_time] || $time > $latest_time} {
+      set latest_time $time
+      set latest_sink $sink
+    }
     while {$buffer ne ""} {
       if {[dict exists $below $buffer]} {
         lassign [dict get $below $buffer] low high
@@ -224,6 +228,15 @@ for {set round 1} {$round <= 6} {incr round} {
   set median [lindex $times [expr {[llength $times] / 2}]]
   puts [format "eco: skew round %d, core_clk %.1f to %.1f ps (%.1f ps) over %d sinks, median %.1f" \
     $round $earliest $latest [expr {$latest - $earliest}] [llength $times] $median]
+  # The latest sink and the buffers and gates above it, for the log
+  lassign $latest_sink pin buffer
+  set chain {}
+  while {$buffer ne ""} {
+    lappend chain "$buffer ([[[[ord::get_db_block] findInst $buffer] getMaster] getName])"
+    set buffer [dict get $tree_parents $buffer]
+  }
+  puts "eco: latest sink $pin, below [join $chain {, }]"
+  unset latest_time
   if {$latest - $earliest <= $skew_target} {
     break
   }
