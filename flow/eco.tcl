@@ -198,6 +198,7 @@ dict for {buffer parent} $tree_parents {
   }
 }
 set skew_target 70.0
+set skew_room 20.0
 set faster {R L L SL}
 set slower {SL L L R}
 for {set round 1} {$round <= 6} {incr round} {
@@ -247,22 +248,32 @@ for {set round 1} {$round <= 6} {incr round} {
   # to the buffers and gates below it: in run 26 the late leaf under
   # clkbuf_3_2_0 of core_clk_regs, already SLVT, stopped the rounds at
   # 102.5 ps while the two buffers below it were still LVT.
+  #
+  # A buffer with late sinks may also hold sinks below the median, as long
+  # as none lies within skew_room of the earliest sink (and likewise for
+  # early sinks and the latest): in run 27 the six latest sinks, 55 to 69 ps
+  # after the median, hung on walks[0]'s progress tree, whose other leaves
+  # lay round the median, and no buffer above them had only late sinks left
+  # to swap.
+  proc skew_side {range} {
+    upvar median median earliest earliest latest latest skew_target skew_target skew_room skew_room
+    lassign $range low high
+    if {$high > $median + $skew_target / 2 && $low > $earliest + $skew_room} {
+      return late
+    } elseif {$low < $median - $skew_target / 2 && $high < $latest - $skew_room} {
+      return early
+    }
+    return ""
+  }
   set candidates {}
   dict for {buffer range} $below {
-    lassign $range low high
-    if {$low > $median && $high > $median + $skew_target / 2} {
-      set side late
-    } elseif {$high < $median && $low < $median - $skew_target / 2} {
-      set side early
-    } else {
+    set side [skew_side $range]
+    if {$side eq ""} {
       continue
     }
     set parent [dict get $tree_parents $buffer]
-    if {$parent ne ""} {
-      lassign [dict get $below $parent] parent_low parent_high
-      if {($side eq "late" && $parent_low > $median) || ($side eq "early" && $parent_high < $median)} {
-        continue
-      }
+    if {$parent ne "" && [skew_side [dict get $below $parent]] eq $side} {
+      continue
     }
     lappend candidates [list $buffer $side]
   }
