@@ -330,6 +330,15 @@ hold are at SS unless the record says otherwise; "ideal" means ideal clocks.
      - 0
      - 0 router violations
      - 9,931.6 (cells without fill and taps, odb)
+   * - 27 release 1.2: the tree built again from the tree stage
+     - 604bdb1 (stages), 0d24857 (ECO stage)
+     - ECO stage; core_clk skew 89.2 ps at SS against 80 (``scripts/check_layout.tcl``); sign-off not run
+     - +18.27 (ECO stage)
+     - 0
+     - +15.09 (SS), +11.20 (FF) (ECO stage)
+     - 0
+     - 0 router violations
+     - --
 
 The records are the files named after each run in this folder.
 layout_placed.png is the placed block at commit 61addc5

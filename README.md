@@ -21,7 +21,7 @@ named in their rows, and their records are runs 23 and 25.
 |---|---|---|
 | 1.0 | 6bfd0eb | signed off: run 23 (`make signoff` from an empty build folder at ff5b924), `signoff run --release` SIGNOFF PASS with 30 checks at 3095945, 472b7a4 and 585b5e5 |
 | 1.1 (ECO 1: CTRL.pwc_off and the scan_out[5] drive) | fc37cbd, not declared | `signoff run signoff/kirkoswald_mmu_eco1.toml --record` SIGNOFF PASS with 30 checks at 585b5e5 and `--release` SIGNOFF PASS with 31 checks at ec0edaf (run 25); no `make signoff` of it from an empty build folder has run. Its ECO scripts (`eco/eco1_*`) run from the Makefile of fc37cbd, on release 1.0's final database |
-| 1.2 (four RTL mends and the BIST select timed) | not declared | RTL, bench and checks complete; the layout of run 26 misses the clock limits (skew, port-register skew, clock-pin slew) and the signal slew limit on one net, and the four-state reset check fails on its netlist, so release 1.2 is not signed off (see Open) |
+| 1.2 (four RTL mends and the BIST select timed) | not declared | RTL, bench and checks complete; run 26's layout misses the clock limits and one net's slew; run 27 (tree rebuilt, at 0d24857) still misses the core_clk skew target (89.2 ps at SS against 80) and has not been through sign-off, so release 1.2 is not signed off (see Open) |
 
 ## Status
 
@@ -43,6 +43,18 @@ ps against 320. The four-state reset check also fails on the new netlist
 with the frozen bench's power-on sequence. These stand in
 `signoff/pending`, and the figures below are run 26's working figures, not
 a sign-off.
+
+Run 27 built the tree again from the tree stage with two new tree-stage
+rules (leaf buffers beside their registers, single-load chains spread along
+long wires) and wider skew rounds in the ECO stage. Its layout (flow stages
+of 604bdb1, ECO stage of 0d24857, in `build/eco2`) routes with 0 violations
+and meets setup (+18.27 ps) and hold (+15.09 ps at SS, +11.20 at FF) by the
+flow's reports, with no pin over the slew limit by the flow's extraction,
+but core_clk's registers still spread over 89.2 ps at SS (limit 80), six
+sinks of one walk's progress tree coming 55 to 69 ps after the median.
+Sign-off was not run on it. The four-state reset check now follows release
+1.2's power-on rule and passes on run 27's final netlist. Run 27's record
+has the figures.
 
 ## Release 1.2
 
@@ -90,7 +102,7 @@ in run 23's record and release 1.1's in run 25's.
 | Host-group hit latency, cycles | 7 at most | 6 | sign-off bench, run 26 |
 | Setup and hold, every mode and corner | 0 or better | setup +11.0 ps, hold +4.4 ps (worst over modes and corners; slack 54 of 54 items) | sign-off slack, run 26 |
 | BIST select paths in the mbist mode | timed | met, within the slack items above | sign-off slack, run 26 |
-| core_clk skew over registers and macro clock pins | 80 ps at most | **97.7 (SS), 98.9 (TT), 100.7 ps (FF)**, u_lookup.u_hgc.u_way_5.entry[0] to u_walks.rsp_root[27] | `make eco2-check-layout`, run 26 |
+| core_clk skew over registers and macro clock pins | 80 ps at most | **97.7 (SS), 98.9 (TT), 100.7 ps (FF)**, u_lookup.u_hgc.u_way_5.entry[0] to u_walks.rsp_root[27]; run 27: **89.2 ps (SS)**, u_lookup.u_hgc.u_way_5.entry[16] to u_walks.walks[0].gppn[14] | `make eco2-check-layout`, run 26; `scripts/check_layout.tcl` at SS, run 27 |
 | Port registers from the mean arrival | 55.6 ps | **71.0 (SS), 75.0 (TT), 77.8 ps (FF)** at u_walks.rsp_root[27], 21 to 26 of 2,525 over | sign-off clocks, run 26 |
 | Clock-pin slew at TT | 60 ps | **187.3 ps** at u_walks.walks[4].lpid[8]/CLK, 100 of 10,044 over | sign-off clocks, run 26 |
 | Signal slew | 320 ps | **332.1 ps at SS**, 326.7 at TT, 331.3 at FF, nine pins of net15003 | sign-off electrical, run 26 |
@@ -102,7 +114,7 @@ in run 23's record and release 1.1's in run 25's.
 | Power and static IR drop, virus workload | 2.4% at most | 89.19 mW at SS; ir 2 of 2 items pass | sign-off, run 26 |
 | Crossings, equivalence, gate-level bench | pass | crossings 12 of 12, equiv 6 of 6, gatesim 24 of 24 items | sign-off, run 26 |
 | Scan shift through every chain | pass | 17 of 17 chains, 10,040 scan flops, 772 shift cycles | `make eco2-scan-shift`, run 26 |
-| Four-state reset on the final netlist | pass | **fails** with the frozen bench's power-on sequence (core reset released at 8.9 ns); passes with both resets held 40 ns | `make eco2-reset-x-netlist`, run 26 |
+| Four-state reset on the final netlist | pass | passes with release 1.2's bench (core reset held 30.9 ns, past the third cfg_clk edge), on run 26's and run 27's netlists; the planted `tests/cases/reset_x_netlist_bad.sed` fails it | `scripts/reset_x_check.sh --bench`, runs 26 and 27 |
 | Raw resets reach only their first synchronizer stage | pass | pass on release 1.2's netlist; release 1.0's fails (3,101 and 246 endpoints) | `make eco2-reset-assert`, `make reset-assert-release-1.0` |
 | Line and branch coverage | 90% | 99.78% lines, 99.75% branches | sign-off coverage, run 26 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 18 of 20 | sign-off mutants, run 26 |
@@ -148,40 +160,30 @@ run, since the layout is not final.
   checks, the reset assertion check and its planted fault, and release
   1.2's flow through placement with `--early`, the floorplan check and the
   placed scan shift, each with its bad input: 17 of 17 on a clean clone of
-  ade64e0 with an empty environment and HOME, in 40 minutes beside a
+  b75598a with an empty environment and HOME, in 39 minutes beside a
   place-and-route run.
 
 ## Open
 
 `signoff/pending` lists release 1.2's misses. Release 1.2 stays open:
 
-- Clock tree: sign-off's clocks check fails on port-register skew (71.0,
-  75.0 and 77.8 ps at SS, TT and FF at u_walks.rsp_root[27], limit 55.6)
-  and clock-pin slew (187.3 ps at TT at u_walks.walks[4].lpid[8], 100 of
-  10,044 pins over 60 ps).
-- core_clk skew: run 26's tree spreads the registers over 97.7 ps at SS and
-  98.9 ps at TT (`make eco2-check-layout`), against the specification's
-  80 ps. The ECO stage's skew rounds took the routed spread from 120.8 to
-  102.5 ps and then had no buffer left to swap. The latest sinks are in the
-  walk table's response registers (u_walks.rsp_root), the earliest in the
-  host-group cache's ways. The tree must be rebuilt from the tree stage
-  with that imbalance corrected.
-- Signal slew: net15003 (place15003, BUFx6f, 28 loads about 55 um east of
-  it) reads up to 331.0 ps at SS on nine pins, against 320 ps. The global
-  route's slew passes did not see it, and the ECO stage cannot resize
-  across footprints.
-- Four-state reset check on the final netlist (`make
-  eco2-reset-x-netlist`): with the frozen bench, which releases the core
-  reset 8.9 ns after both resets fall, miss_req_ready is unknown, because
-  the core leaves reset before the sampled cfg reset takes hold (about 22 ns
-  after its pin) and reads cfg flops that nothing has set. With both resets
-  held 40 ns, as the main bench does, the same netlist passes (a scratch
-  copy of the bench, run 26). The specification and the integration notes
-  now require a core reset that starts with a cfg reset to last until 3
-  cfg_clk cycles after cfg_rst_n falls; the four-state bench still follows
-  the old sequence, and whether the unknown values could reach a port in
-  silicon was judged by reading only (they are protocol levels that the cfg
-  reset then clears).
+- core_clk skew: run 27's tree spreads the registers over 89.2 ps at SS
+  against the specification's 80 ps. All but six sinks lie within 68 ps
+  (with the 5% derate); the five registers of clknet_leaf_3 of
+  walks[0]'s progress tree and u_walks.walks[0].gppn[14] come last, behind
+  leaf-balance delay buffers at the end of a 90 um feed from clkbuf_1_0_0
+  of that tree (297.3 ps of slew at the first of them). The tree stage must
+  be run again with such feeds mended (about 3.5 hours to GDS).
+- Sign-off has not been run on run 27, so its clocks (port-register skew,
+  clock-pin slew) and electrical items stand as run 26 left them: 71.0 ps
+  against 55.6, 187.3 ps at TT against 60, and net15003 at 332.1 ps against
+  320. Run 27's leaf moves take away run 26's long leaf wires, and the
+  flow's extraction leaves no pin over 320 ps, but sign-off has not judged
+  them.
+- A slew repair after detailed routing that routes only the changed nets
+  among the kept wires does not work on this block: tried on run 26's
+  database, the router's first iteration reached 1,375,227 violations at
+  30% (run 27, section 2), as in run 20.
 - Release 1.2's views, its `--record` and `--release` runs and one
   `make signoff` from an empty build folder at a single commit wait for
   those fixes.
@@ -192,7 +194,9 @@ run, since the layout is not final.
   has one seed, with which both CTRL-first rounds wrote pwc_off 0; and "no
   run started" after a BIST cancel is shown at the ports alone. No
   gate-level simulation asserts a reset just before an edge; the reset
-  assertion check is static.
+  assertion check is static. Whether unknown cfg levels at power-on could
+  reach a port in silicon when the power-on rule is broken was judged by
+  reading only.
 
 Weaknesses that remain from releases 1.0 and 1.1:
 
