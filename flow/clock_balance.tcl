@@ -110,8 +110,19 @@ proc delay_leaf {driver index} {
       $iterm disconnect
       $iterm connect $net
     }
-    lassign [[lindex $sinks 0] getAvgXY] found x y
-    $buffer setLocation $x $y
+    # The buffer stands at its sinks' centroid. At the first sink's place,
+    # as up to run 27, walks[4]'s gppn[26] hung 35 um from a BUFx3 beside
+    # gppn[7], and sign-off read 72.9 ps of clock-pin slew there at TT
+    # (limit 60 ps).
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $sinks] - [$::balance_master getWidth] / 2}] \
+      [expr {$sum_y / [llength $sinks] - [$::balance_master getHeight] / 2}]
   } else {
     [$buffer findITerm A] connect $source
     [$buffer findITerm Y] connect $net
@@ -120,6 +131,124 @@ proc delay_leaf {driver index} {
     $buffer setLocation {*}[$driver getLocation]
   }
   $buffer setPlacementStatus PLACED
+  if {!$branches} {
+    spread_feed $driver
+  }
+}
+
+# Delay buffers ahead of a leaf driver stood on that driver, so the whole
+# wire from the branch above ran to the first of them. In run 27 the leaf
+# drivers of walks[0]'s progress tree stood beside their registers 90 um
+# from clkbuf_1_0_0, with two delay buffers on them: 297 ps of routed slew
+# at the first, and six registers 55 to 69 ps after the median arrival,
+# the block's latest sinks. Where the feed is longer than feed_spread, the
+# delay buffers above a leaf driver are set at even steps along it, so that
+# each wire carries a share of the distance.
+set feed_spread 60.0
+set balance_macro_boxes {}
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] isBlock]} {
+    set box [$macro getBBox]
+    set halo [dbu $macro_halo]
+    lappend balance_macro_boxes [$macro getName] [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+  }
+}
+proc spread_feed {driver} {
+  set block [ord::get_db_block]
+  set chain {}
+  set head ""
+  set inst $driver
+  while {1} {
+    set net [[$inst findITerm A] getNet]
+    set above ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set above [$iterm getInst]
+      } elseif {[$iterm isInputSignal] && ![string match clkload* [[$iterm getInst] getName]]} {
+        incr loads
+      }
+    }
+    if {$above eq ""} {
+      return
+    }
+    if {$loads == 1 && [string match clock_balance_* [$above getName]]} {
+      set chain [linsert $chain 0 $above]
+      set inst $above
+      continue
+    }
+    set head $above
+    break
+  }
+  if {![llength $chain]} {
+    return
+  }
+  lassign [[$head findITerm Y] getAvgXY] found start_x start_y
+  lassign [[$driver findITerm A] getAvgXY] found end_x end_y
+  set length [expr {abs($end_x - $start_x) + abs($end_y - $start_y)}]
+  if {$length <= [dbu $::feed_spread]} {
+    return
+  }
+  # The buffers go at even steps along one of the two L-shaped paths from
+  # the branch point to the leaf driver, the first on which no step falls
+  # on a macro or its halo. Where both do, a step on a macro goes to the
+  # nearest point outside its halo on the path with fewer such steps.
+  set steps [expr {[llength $chain] + 1}]
+  set best {}
+  set best_blocked -1
+  foreach corner [list [list $end_x $start_y] [list $start_x $end_y]] {
+    lassign $corner corner_x corner_y
+    set first [expr {abs($corner_x - $start_x) + abs($corner_y - $start_y)}]
+    set places {}
+    set blocked 0
+    for {set step 1} {$step < $steps} {incr step} {
+      set along [expr {double($length) * $step / $steps}]
+      if {$along <= $first} {
+        set fraction [expr {$first > 0 ? $along / $first : 0.0}]
+        set x [expr {$start_x + ($corner_x - $start_x) * $fraction}]
+        set y [expr {$start_y + ($corner_y - $start_y) * $fraction}]
+      } else {
+        set fraction [expr {($along - $first) / ($length - $first)}]
+        set x [expr {$corner_x + ($end_x - $corner_x) * $fraction}]
+        set y [expr {$corner_y + ($end_y - $corner_y) * $fraction}]
+      }
+      foreach {name x0 y0 x1 y1} $::balance_macro_boxes {
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+          incr blocked
+          set moves [list [expr {$x - $x0}] [list $x0 $y] [expr {$x1 - $x}] [list $x1 $y] \
+                          [expr {$y - $y0}] [list $x $y0] [expr {$y1 - $y}] [list $x $y1]]
+          set nearest ""
+          foreach {distance point} $moves {
+            if {$nearest eq "" || $distance < $nearest} {
+              set nearest $distance
+              lassign $point x y
+            }
+          }
+        }
+      }
+      lappend places [list [expr {round($x - [$::balance_master getWidth] / 2)}] \
+                           [expr {round($y - [$::balance_master getHeight] / 2)}]]
+    }
+    if {$best_blocked < 0 || $blocked < $best_blocked} {
+      set best $places
+      set best_blocked $blocked
+    }
+    if {!$blocked} {
+      break
+    }
+  }
+  set places $best
+  if {$best_blocked} {
+    puts [format "clock balance: feed of %s (%.1f um) crosses macros, %d steps set beside them" \
+      [$driver getName] [microns $length] $best_blocked]
+  }
+  foreach buffer $chain place $places {
+    $buffer setLocation {*}$place
+    $buffer setPlacementStatus PLACED
+  }
+  puts [format "clock balance: %d delay buffers above %s spread over %.1f um from %s" \
+    [llength $chain] [$driver getName] [microns $length] [$head getName]]
 }
 
 # A gated branch hung on a register leaf adds its own levels after that
