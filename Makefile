@@ -512,10 +512,12 @@ validate:
 	signoff validate signoff/kirkoswald_mmu.toml
 
 # The whole run on the final layout, recorded in runs/signoff.csv, then the
-# sustained workload's IR map as a variant of the same configuration
+# sustained workload's IR map as a variant of the same configuration.
+# SIGNOFF_FLAGS=--release applies the release bars in the same run.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff-run ir-sustained
 signoff-run: gds
-	$(SIGNOFF) --record
+	$(SIGNOFF) --record $(SIGNOFF_FLAGS)
 
 ir-sustained: gds
 	signoff run $(TOML) -j $(IR_THREADS) --only power,ir -D workload=test=sustained --out $(BUILD)/signoff_ir_sustained

@@ -199,9 +199,13 @@ dict for {buffer parent} $tree_parents {
 }
 set skew_target 70.0
 set skew_room 20.0
+# Each round moves the late branch by one threshold-voltage step of its
+# topmost buffers, 5 to 8 ps at SS. In run 28 six rounds took the spread
+# from 124.1 to 91.0 ps and were still gaining 8 ps a round at the last.
+set skew_rounds 16
 set faster {R L L SL}
 set slower {SL L L R}
-for {set round 1} {$round <= 6} {incr round} {
+for {set round 1} {$round <= $skew_rounds} {incr round} {
   # Earliest and latest sink below each buffer
   set times {}
   set below {}
