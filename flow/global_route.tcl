@@ -54,6 +54,97 @@ check_constrained
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 route_setup
 
+# ------------------------------------------------------------------------------
+# Wide nets with many loads
+# ------------------------------------------------------------------------------
+
+# This stage's estimate misjudges long nets by up to a factor of two after
+# detailed routing, and one kind came back over the Liberty's 320 ps slew
+# limit in runs 26 and 28: net15003, a BUFx6f driving 27 loads spread over
+# about 100 um (half-perimeter), estimated at 218.8 and 229.5 ps and routed
+# at 332.1 and 324.8 ps (160 um of wire, 69.5 um of it on M3). The ECO stage
+# cannot change its footprint, and an incremental route of the routed block
+# does not converge here. So each signal net with more than split_fanout
+# loads over more than split_span is cut in two along its longer side: the
+# half of its loads farther from the driver gets a buffer of its own at
+# their centroid, fed from the net, so that each half spans about half the
+# distance. The scan-enable tree is left as its stage built it.
+set split_fanout 16
+set split_span 80.0
+set split_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set split_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] || [string match scan_enable* [$net getName]]} {
+    continue
+  }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if {$driver eq "" || [llength $loads] <= $split_fanout} {
+    continue
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= [dbu $split_span]} {
+    continue
+  }
+  lappend split_nets [list $net $driver $loads [expr {$width >= $height ? 1 : 2}]]
+}
+set split_count 0
+foreach entry $split_nets {
+  lassign $entry net driver loads axis
+  set loads [lsort -integer -index $axis $loads]
+  set half [expr {[llength $loads] / 2}]
+  set low [lrange $loads 0 [expr {$half - 1}]]
+  set high [lrange $loads $half end]
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set driver_at [expr {$axis == 1 ? $driver_x : $driver_y}]
+  set low_middle [lindex $low [expr {[llength $low] / 2}] $axis]
+  set high_middle [lindex $high [expr {[llength $high] / 2}] $axis]
+  set far [expr {abs($high_middle - $driver_at) > abs($driver_at - $low_middle) ? $high : $low}]
+  set sum_x 0
+  set sum_y 0
+  foreach load $far {
+    incr sum_x [lindex $load 1]
+    incr sum_y [lindex $load 2]
+  }
+  set block [ord::get_db_block]
+  set index $split_count
+  while {[$block findInst "split_buffer_$index"] ne "NULL" || [$block findNet "split_net_$index"] ne "NULL"} {
+    incr index
+  }
+  set buffer [odb::dbInst_create $block $split_master "split_buffer_$index"]
+  set new_net [odb::dbNet_create $block "split_net_$index"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $new_net
+  foreach load $far {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  $buffer setLocation [expr {$sum_x / [llength $far] - [$split_master getWidth] / 2}] \
+    [expr {$sum_y / [llength $far] - [$split_master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  puts [format "global route: %s (%d loads) split, %d loads on split_buffer_%d" \
+    [$net getName] [llength $loads] [llength $far] $index]
+  incr split_count
+}
+puts "global route: $split_count wide nets split"
+if {$split_count} {
+  detailed_placement
+  check_placement -verbose
+  global_connect
+}
+
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $build/reports/grt_congestion.rpt
 
