@@ -515,6 +515,110 @@ foreach net [$block getNets] {
 puts "cts: $moved_leaves leaf buffers moved to their registers"
 
 # ------------------------------------------------------------------------------
+# Leaves split where their registers lie far apart
+# ------------------------------------------------------------------------------
+
+# A leaf whose registers are spread wide keeps its far registers on a long
+# wire even with its buffer at their centroid. In run 28 the walks'
+# request_clk leaves clknet_3_7__leaf (five and seven registers) reached
+# registers 44 and 46 um from their buffers: sign-off read 60.1 ps of
+# clock-pin slew at TT on walks[5].kind (limit 60 ps), and walks[2].vpn[15]
+# came 59.8 ps after the port registers' mean at FF (limit 55.6 ps), the
+# wire weighing more against the faster cells there. A leaf buffer that
+# drives only registers, with one of them more than leaf_reach from it, is
+# split in two along the registers' longer side: it keeps one half and
+# moves to that half's centroid, and a copy of it, fed from the same net,
+# takes the other half at its centroid. Both halves keep the same number of
+# stages, and the leaf balance below then sets their arrivals.
+set leaf_reach 30.0
+set leaf_splits {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [tree_driver $net]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set registers {}
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match clkload* [$inst getName]]} {
+      continue
+    } elseif {![[$inst getMaster] isBlock] && [string match *DF* [[$inst getMaster] getName]]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend registers [list $iterm $x $y]
+    } else {
+      incr others
+    }
+  }
+  if {[llength $registers] < 2 || $others} {
+    continue
+  }
+  lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
+  set reach 0
+  foreach register $registers {
+    lassign $register iterm x y
+    set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+  }
+  if {$reach > [dbu $leaf_reach]} {
+    lappend leaf_splits [list $net $driver $registers]
+  }
+}
+set split_leaves 0
+foreach entry $leaf_splits {
+  lassign $entry net driver registers
+  set xs [lmap register $registers {lindex $register 1}]
+  set ys [lmap register $registers {lindex $register 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                  >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set registers [lsort -integer -index $axis $registers]
+  set half [expr {[llength $registers] / 2}]
+  set groups [list [lrange $registers 0 [expr {$half - 1}]] [lrange $registers $half end]]
+  set places {}
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach register $group {
+      incr sum_x [lindex $register 1]
+      incr sum_y [lindex $register 2]
+    }
+    lappend places [list [expr {$sum_x / [llength $group] - [[$driver getMaster] getWidth] / 2}] \
+                         [expr {$sum_y / [llength $group] - [[$driver getMaster] getHeight] / 2}]]
+  }
+  set index $split_leaves
+  while {[$block findInst "clock_leaf_split_$index"] ne "NULL" || [$block findNet "clock_leaf_split_net_$index"] ne "NULL"} {
+    incr index
+  }
+  set copy [odb::dbInst_create $block [$driver getMaster] "clock_leaf_split_$index"]
+  set copy_net [odb::dbNet_create $block "clock_leaf_split_net_$index"]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  foreach register [lindex $groups 1] {
+    set iterm [lindex $register 0]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  $driver setLocation {*}[lindex $places 0]
+  $driver setPlacementStatus PLACED
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match clkload* [[$iterm getInst] getName]]} {
+      [$iterm getInst] setLocation {*}[lindex $places 0]
+    }
+  }
+  $copy setLocation {*}[lindex $places 1]
+  $copy setPlacementStatus PLACED
+  puts [format "cts: %s split, %d registers on clock_leaf_split_%d" [$net getName] [llength [lindex $groups 1]] $index]
+  incr split_leaves
+}
+puts "cts: $split_leaves leaves split"
+
+# ------------------------------------------------------------------------------
 # Single-load chains spread along their wire
 # ------------------------------------------------------------------------------
 
