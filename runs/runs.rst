@@ -339,6 +339,17 @@ hold are at SS unless the record says otherwise; "ideal" means ideal clocks.
      - 0
      - 0 router violations
      - --
+   * - 28 release 1.2: delay buffers spread along their feeds
+     - ff5cc70 (stages), 24c1546 (ECO stage and sign-off without ``--record``)
+     - sign-off OPEN: clocks (60.1 ps clock-pin slew at TT, 59.8 ps port
+       skew at FF) and electrical (net15003 at 324.8 ps); core_clk skew
+       66.8 ps at SS, 80.8 ps at FF (``scripts/check_layout.tcl``)
+     - +17.1 (sign-off)
+     - 0
+     - +13.0 (SS), +9.8 (FF) (sign-off)
+     - 0
+     - 0 router violations; routing, drc and lvs pass
+     - 9,934.6 (sign-off)
 
 The records are the files named after each run in this folder.
 layout_placed.png is the placed block at commit 61addc5
@@ -351,7 +362,8 @@ ir_sustained_VSS.png are the static IR maps of both workloads in run 22
 the worst 2 um bin, the keep-out and the host bank's rows in blue, the worst
 instance crossed in black). Run 23's maps are the same files to the byte.
 layout_routed_run26.png is run 26's filled block (release 1.2, not signed
-off), drawn by the same script from its 6_final.def.
+off), drawn by the same script from its 6_final.def, and
+layout_routed_run28.png run 28's, likewise.
 signoff.csv holds the figures of run 23's whole sign-off run
 (``--record``), and the rows named kirkoswald_mmu_eco1 those of run 25's
 sign-off of ECO 1. eco1_area.png is ECO 1's changed area, the new cells in

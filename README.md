@@ -9,7 +9,7 @@ pipeline issuing one lookup per cycle, and 11 SRAM macros (an eight-way
 host-group cache of 256 groups, its tag macro, and a 256-entry page-walk
 cache).
 
-![Routed block of release 1.2, run 26 (not signed off)](runs/layout_routed_run26.png)
+![Routed block of release 1.2, run 28 (not signed off)](runs/layout_routed_run28.png)
 
 ## Releases
 
@@ -21,7 +21,7 @@ named in their rows, and their records are runs 23 and 25.
 |---|---|---|
 | 1.0 | 6bfd0eb | signed off: run 23 (`make signoff` from an empty build folder at ff5b924), `signoff run --release` SIGNOFF PASS with 30 checks at 3095945, 472b7a4 and 585b5e5 |
 | 1.1 (ECO 1: CTRL.pwc_off and the scan_out[5] drive) | fc37cbd, not declared | `signoff run signoff/kirkoswald_mmu_eco1.toml --record` SIGNOFF PASS with 30 checks at 585b5e5 and `--release` SIGNOFF PASS with 31 checks at ec0edaf (run 25); no `make signoff` of it from an empty build folder has run. Its ECO scripts (`eco/eco1_*`) run from the Makefile of fc37cbd, on release 1.0's final database |
-| 1.2 (four RTL mends and the BIST select timed) | not declared | RTL, bench and checks complete; run 26's layout misses the clock limits and one net's slew; run 27 (tree rebuilt, at 0d24857) still misses the core_clk skew target (89.2 ps at SS against 80) and has not been through sign-off, so release 1.2 is not signed off (see Open) |
+| 1.2 (four RTL mends and the BIST select timed) | not declared | RTL, bench and checks complete; run 28's layout (at 24c1546) passes every sign-off check but clocks (60.1 ps of clock-pin slew at TT against 60, 59.8 ps of port-register skew at FF against 55.6) and electrical (net15003 at 324.8 ps against 320), and the views and record that wait for a final layout; run 29 (from 67e433a) is not finished, so release 1.2 is not signed off (see Open) |
 
 ## Status
 
@@ -30,30 +30,31 @@ record. Release 1.1 passes sign-off but was never declared (run 25).
 
 Release 1.2 is **not signed off**. Its RTL and bench patches, the reset
 assertion check, the specifications and the review table are complete, and
-CI passes on them (17 of 17 at ade64e0). Run 26 laid the block out again
-from an empty build folder with the patched RTL. Sign-off (without
-`--record`) passes setup and hold in every mode and corner, the BIST
-select's paths among them, routing, DRC, LVS, IR, crossings, equivalence,
-the bench on RTL and netlist, coverage and mutants, and the port-slew fix
-works (scan_out[5] 50.5 ps at SS). It fails on the clock tree and on one
-net: core_clk's registers spread over 97.7 ps at SS against 80, the port
-registers over 71.0 ps from the mean against 55.6, clock pins reach 187.3
-ps of slew at TT against 60, and net15003 drives nine pins at up to 332.1
-ps against 320. The four-state reset check also fails on the new netlist
-with the frozen bench's power-on sequence. These stand in
-`signoff/pending`, and the figures below are run 26's working figures, not
-a sign-off.
+CI passes on them. Run 26 laid the block out again with the patched RTL;
+its tree missed the clock limits (core_clk spread over 97.7 ps at SS,
+port-register skew 71.0 ps, clock-pin slew 187.3 ps at TT) and net15003
+reached 332.1 ps (run 26's record). The four-state reset check passes on
+the new netlists with release 1.2's bench patch, which follows its
+power-on rule.
 
-Run 27 built the tree again from the tree stage with two new tree-stage
-rules (leaf buffers beside their registers, single-load chains spread along
-long wires) and wider skew rounds in the ECO stage. Its layout (flow stages
-of 604bdb1, ECO stage of 0d24857, in `build/eco2`) routes with 0 violations
-and meets setup (+18.27 ps) and hold (+15.09 ps at SS, +11.20 at FF) by the
-flow's reports, with no pin over the slew limit by the flow's extraction,
-but core_clk's registers still spread over 89.2 ps at SS (limit 80), six
-sinks of one walk's progress tree coming 55 to 69 ps after the median.
-Sign-off was not run on it. The four-state reset check now follows release
-1.2's power-on rule and passes on run 27's final netlist. Run 27's record
+Runs 27 and 28 built the tree again from the tree stage. Run 27's new
+rules (leaf buffers beside their registers, single-load chains spread)
+took the clock-pin slew misses from 100 pins to one, but six sinks behind
+delay buffers at the end of a 90 um feed kept core_clk's spread at 89.2 ps
+at SS. Run 28 (flow stages of ff5cc70, ECO stage of 24c1546, in
+`build/eco2`) spreads such delay buffers along their feeds and gives the
+ECO stage up to 16 skew rounds: core_clk spreads over 66.8 ps at SS
+(`scripts/check_layout.tcl`; 74.4 ps at TT and 80.8 ps at FF, against
+80), and sign-off without `--record` passes 26
+checks, among them slack (setup +17.1 ps, hold +9.8 ps), routing, DRC, LVS,
+IR, crossings, equivalence, the bench, coverage and mutants. It fails on
+two clock items, 60.087 ps of clock-pin slew at TT on walks[5].kind against
+60 and 59.8 ps of port-register skew at FF on walks[2].vpn[15] against
+55.6, both on leaves whose registers lie 44 to 46 um from their buffer, and
+on net15003, routed at 324.8 ps against 320. The tree stage now splits such
+leaves and the global route stage splits such wide nets before routing
+(67e433a, 1be8117). Run 29, from the tree stage with both, was started at
+67e433a and had not finished when this README was written. Run 28's record
 has the figures.
 
 ## Release 1.2
@@ -90,38 +91,38 @@ Release 1.2's configuration is `signoff/kirkoswald_mmu_eco2.toml`.
 ## Targets against measured results
 
 Each figure below is release 1.2's and names the run that gave it.
-"Sign-off, run 26" is `signoff run signoff/kirkoswald_mmu_eco2.toml -j 8
---out build/eco2/signoff_run26` on run 26's final database, at ade64e0,
+"Sign-off, run 28" is `signoff run signoff/kirkoswald_mmu_eco2.toml -j 8
+--out build/eco2/signoff_run28` on run 28's final database, at 24c1546,
 without `--record`, since the layout is not final. Figures that rest on the
 macros' typical-only timing views are estimates. Release 1.0's figures are
 in run 23's record and release 1.1's in run 25's.
 
-| Target (the specification's) | Limit | Release 1.2, run 26 | Run |
+| Target (the specification's) | Limit | Release 1.2 | Run |
 |---|---|---|---|
-| Sustained rate, cycles per translation | 9.0 at most | 8.999; 16.051 with pwc_off at 1 (no target) | sign-off bench, run 26 |
-| Host-group hit latency, cycles | 7 at most | 6 | sign-off bench, run 26 |
-| Setup and hold, every mode and corner | 0 or better | setup +11.0 ps, hold +4.4 ps (worst over modes and corners; slack 54 of 54 items) | sign-off slack, run 26 |
-| BIST select paths in the mbist mode | timed | met, within the slack items above | sign-off slack, run 26 |
-| core_clk skew over registers and macro clock pins | 80 ps at most | **97.7 (SS), 98.9 (TT), 100.7 ps (FF)**, u_lookup.u_hgc.u_way_5.entry[0] to u_walks.rsp_root[27]; run 27: **89.2 ps (SS)**, u_lookup.u_hgc.u_way_5.entry[16] to u_walks.walks[0].gppn[14] | `make eco2-check-layout`, run 26; `scripts/check_layout.tcl` at SS, run 27 |
-| Port registers from the mean arrival | 55.6 ps | **71.0 (SS), 75.0 (TT), 77.8 ps (FF)** at u_walks.rsp_root[27], 21 to 26 of 2,525 over | sign-off clocks, run 26 |
-| Clock-pin slew at TT | 60 ps | **187.3 ps** at u_walks.walks[4].lpid[8]/CLK, 100 of 10,044 over | sign-off clocks, run 26 |
-| Signal slew | 320 ps | **332.1 ps at SS**, 326.7 at TT, 331.3 at FF, nine pins of net15003 | sign-off electrical, run 26 |
-| Output port slew, SS / TT / FF | 320 ps | 184.8 ps at each corner (l2_req_data[0]); scan_out[5] 50.5 ps at SS | `make eco2-check-layout`, run 26 |
-| SLVT share of cells | 25% at most | 6.2% (4,516 of 72,271) | `make eco2-check-layout`, run 26 |
+| Sustained rate, cycles per translation | 9.0 at most | 8.999; 16.051 with pwc_off at 1 (no target) | sign-off bench, run 28 |
+| Host-group hit latency, cycles | 7 at most | 6 | sign-off bench, run 28 |
+| Setup and hold, every mode and corner | 0 or better | setup +17.1 ps, hold +9.8 ps (worst over modes and corners; slack 54 of 54 items) | sign-off slack, run 28 |
+| BIST select paths in the mbist mode | timed | met, within the slack items above | sign-off slack, run 28 |
+| core_clk skew over registers and macro clock pins | 80 ps at most | 66.8 (SS), 74.4 (TT), **80.8 ps (FF)**, u_lookup.u_hgc.u_way_5.entry[47] to u_walks.walks[2].vpn[15] | `scripts/check_layout.tcl` at each corner, run 28 |
+| Port registers from the mean arrival | 55.6 ps | 42.2 (SS), 52.5 (TT), **59.8 ps (FF)** at u_walks.walks[2].vpn[15], 1 of 2,525 over at FF | sign-off clocks, run 28 |
+| Clock-pin slew at TT | 60 ps | **60.087 ps** at u_walks.walks[5].kind/CLK, 1 of 10,044 over | sign-off clocks, run 28 |
+| Signal slew | 320 ps | **324.8 ps at SS**, 319.7 at TT, **324.5 at FF**, seven pins of net15003 | sign-off electrical, run 28 |
+| Output port slew, SS / TT / FF | 320 ps | 183.6 ps at each corner (l2_req_data[0]), run 28; scan_out[5] 50.5 ps at SS, run 26 | `scripts/check_layout.tcl` at each corner, run 28; `make eco2-check-layout`, run 26 |
+| SLVT share of cells | 25% at most | 5.7% (4,118 of 72,309) | `scripts/check_layout.tcl`, run 28 |
 | Utilization outside the keep-out | 52% at the floorplan | 60.1% final (fillers left out) | `make eco2-check-layout`, run 26 |
-| Cell count | about 50,000 | 55,206 synthesized (flow's count), 72,271 placed | synthesis and `make eco2-check-layout`, run 26 |
-| Routing, DRC, LVS | no violation | 0 router violations; routing 6 of 6, drc 3 of 3, lvs 7 of 7 items pass | sign-off, run 26 |
-| Power and static IR drop, virus workload | 2.4% at most | 89.19 mW at SS; ir 2 of 2 items pass | sign-off, run 26 |
-| Crossings, equivalence, gate-level bench | pass | crossings 12 of 12, equiv 6 of 6, gatesim 24 of 24 items | sign-off, run 26 |
+| Cell count | about 50,000 | 55,206 synthesized (flow's count), 72,309 placed | synthesis; sign-off, run 28 |
+| Routing, DRC, LVS | no violation | 0 router violations; routing 6 of 6, drc 3 of 3, lvs 7 of 7 items pass | sign-off, run 28 |
+| Power and static IR drop, virus workload | 2.4% at most | 89.16 mW at SS; 1.02% drop, ir 2 of 2 items pass | sign-off, run 28 |
+| Crossings, equivalence, gate-level bench | pass | crossings 12 of 12, equiv 6 of 6, gatesim 24 of 24 items | sign-off, run 28 |
 | Scan shift through every chain | pass | 17 of 17 chains, 10,040 scan flops, 772 shift cycles | `make eco2-scan-shift`, run 26 |
 | Four-state reset on the final netlist | pass | passes with release 1.2's bench (core reset held 30.9 ns, past the third cfg_clk edge), on run 26's and run 27's netlists; the planted `tests/cases/reset_x_netlist_bad.sed` fails it | `scripts/reset_x_check.sh --bench`, runs 26 and 27 |
 | Raw resets reach only their first synchronizer stage | pass | pass on release 1.2's netlist; release 1.0's fails (3,101 and 246 endpoints) | `make eco2-reset-assert`, `make reset-assert-release-1.0` |
-| Line and branch coverage | 90% | 99.78% lines, 99.75% branches | sign-off coverage, run 26 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 18 of 20 | sign-off mutants, run 26 |
+| Line and branch coverage | 90% | 99.78% lines, 99.75% branches | sign-off coverage, run 28 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 18 of 20 | sign-off mutants, run 28 |
 
-Bold figures miss their limit. Release 1.2's views were built (`make
-eco2-views`) but not committed, and the sustained workload's IR map was not
-run, since the layout is not final.
+Bold figures miss their limit. Release 1.2's views are not committed, and
+the sustained workload's IR map, the scan shift and the four-state reset
+check were not run on run 28, since its layout is not final.
 
 ## Closed
 
@@ -150,7 +151,7 @@ run, since the layout is not final.
 - Hand-off views (`make views`, `make eco2-views`): GDS, a LEF abstract,
   Liberty models at SS, TT and FF each written in a session of its own,
   both netlists, SPEF and each mode's SDC. Releases 1.0 and 1.1 have their
-  abstract and models committed in `views/`; release 1.2's are built but not
+  abstract and models committed in `views/`; release 1.2's are not
   committed, since its layout is not final.
 - Output ports: every output without a buffer of its own gets one beside its
   pin (`flow/port_buffers.tcl`), so scan_out[5] reads 50.5 ps at SS in run
@@ -167,26 +168,29 @@ run, since the layout is not final.
 
 `signoff/pending` lists release 1.2's misses. Release 1.2 stays open:
 
-- core_clk skew: run 27's tree spreads the registers over 89.2 ps at SS
-  against the specification's 80 ps. All but six sinks lie within 68 ps
-  (with the 5% derate); the five registers of clknet_leaf_3 of
-  walks[0]'s progress tree and u_walks.walks[0].gppn[14] come last, behind
-  leaf-balance delay buffers at the end of a 90 um feed from clkbuf_1_0_0
-  of that tree (297.3 ps of slew at the first of them). The tree stage must
-  be run again with such feeds mended (about 3.5 hours to GDS).
-- Sign-off has not been run on run 27, so its clocks (port-register skew,
-  clock-pin slew) and electrical items stand as run 26 left them: 71.0 ps
-  against 55.6, 187.3 ps at TT against 60, and net15003 at 332.1 ps against
-  320. Run 27's leaf moves take away run 26's long leaf wires, and the
-  flow's extraction leaves no pin over 320 ps, but sign-off has not judged
-  them.
+- Run 28's core_clk skew is 80.8 ps at FF against 80 (66.8 at SS, 74.4 at
+  TT), from the same far register walks[2].vpn[15]. The ECO stage's skew
+  rounds judge the slow corner alone.
+- Run 28's layout misses three sign-off items by small margins: clock-pin
+  slew at TT, 60.087 ps on walks[5].kind against 60; port-register skew at
+  FF, 59.8 ps on walks[2].vpn[15] against 55.6; and net15003's seven pins,
+  324.8 ps at SS against 320. The first two sit on leaves of the walks'
+  request_clk trees whose registers lie 44 to 46 um from their buffer; the
+  third is a BUFx6f driving 27 loads over about 100 um, which the global
+  route stage's estimate put at 229.5 ps.
+- The tree stage now splits leaves with a register more than 30 um from
+  their buffer (22 leaves in run 29), and the global route stage splits
+  signal nets with more than 16 loads over more than 80 um before routing
+  (54 nets on run 28's tree database). Neither has been judged after
+  routing yet: run 29, from the tree stage at 67e433a (about 3.5 hours to
+  GDS), had not finished when this README was written.
 - A slew repair after detailed routing that routes only the changed nets
   among the kept wires does not work on this block: tried on run 26's
   database, the router's first iteration reached 1,375,227 violations at
   30% (run 27, section 2), as in run 20.
 - Release 1.2's views, its `--record` and `--release` runs and one
   `make signoff` from an empty build folder at a single commit wait for
-  those fixes.
+  a layout that passes.
 - Weaknesses of the release 1.2 bench: it assumes that the first edge after
   a reset pin falls samples it (the late case rests on reading the RTL); a
   core reset between a cfg reset and the rewrite, which holds the reload
@@ -258,7 +262,7 @@ run the same flow on the frozen RTL of `rtl/` into `build/flow`.
 | Command | What it does |
 |---|---|
 | `make ci` | what CI runs (`.ci/run` calls it): validate, release 1.2's bench, mutants and coverage, r7-check, the four-state reset checks, the reset assertion check, and release 1.2's flow through placement with `--early`, the floorplan check and the placed scan shift, each with its bad input |
-| `make signoff` | every stage of release 1.2 to GDS, then in three lanes: the views and the whole sign-off run with `--record`, the sustained IR map, and the project's final checks |
+| `make signoff` | every stage of release 1.2 to GDS, then in three lanes: the views and the whole sign-off run with `--record` (`SIGNOFF_FLAGS=--release` adds the release bars to that run), the sustained IR map, and the project's final checks |
 | `signoff run signoff/kirkoswald_mmu_eco2.toml --release --out build/eco2/signoff_release` | the release bars on the built database, after `make signoff` |
 | `make eco2-sources` | the frozen RTL and bench patched from `eco/` into `build/eco2/src` |
 | `make eco2-bench`, `make eco2-mutants`, `make eco2-coverage`, `make eco2-reset-x` | sign-off's bench, mutants and coverage, and the four-state reset check, on the patched sources |
