@@ -148,8 +148,9 @@ proc unwired_nets {} {
 # 80 ps, from a walk's gated leaf (394.5 ps) to u_walks.rsp_slots[37]
 # (484.3 ps). Clock buffers whose sinks all lie late or all early get one
 # threshold voltage step faster or slower, the topmost such buffer of each
-# branch, until the spread at the slow corner is within 70 ps with the
-# SDC's 5% late derate (about 67 ps without it).
+# branch, until the spread is within 70 ps at the slow corner with the
+# SDC's 5% late derate (about 67 ps without it) and at the fast corner with
+# its 5% early derate (about 74 ps without it).
 
 # The core_clk tree from its port: each buffer's parent buffer, and the
 # sink pins that each net clocks
@@ -182,8 +183,10 @@ proc core_clk_tree {} {
   return [list $parents $sinks]
 }
 
-proc pin_arrival {pin} {
-  set time [get_property [get_pins $pin] arrival_max_rise]
+# A sink's clock arrival: the late one at the slow corner (max), or the
+# early one at the fast corner (min), each with the SDC's derate.
+proc pin_arrival {pin {bound max}} {
+  set time [get_property [get_pins $pin] arrival_${bound}_rise]
   if {$time eq "" || abs($time) > 1.0e6} {
     error "eco: no clock arrival at $pin"
   }
@@ -205,53 +208,92 @@ set skew_room 20.0
 set skew_rounds 16
 set faster {R L L SL}
 set slower {SL L L R}
+
+# The rounds judge both corners: the late arrivals at the slow corner and
+# the early ones at the fast corner. In run 28 they judged the slow corner
+# alone, which they took to 66.8 ps (scripts/check_layout.tcl), while the
+# spread at FF stayed at 80.8 ps: its latest sink, walks[2].vpn[15], hung
+# 46 um from its leaf buffer, and that wire weighs more against the faster
+# cells.
+proc skew_side {range stats} {
+  lassign $range low high
+  lassign $stats earliest latest median
+  if {$high > $median + $::skew_target / 2 && $low > $earliest + $::skew_room} {
+    return late
+  } elseif {$low < $median - $::skew_target / 2 && $high < $latest - $::skew_room} {
+    return early
+  }
+  return ""
+}
+proc both_sides {buffer} {
+  set sides {}
+  foreach bound {max min} {
+    lappend sides [skew_side [dict get $::below $bound $buffer] [dict get $::stats $bound]]
+  }
+  if {"late" in $sides && "early" ni $sides} {
+    return late
+  } elseif {"early" in $sides && "late" ni $sides} {
+    return early
+  }
+  return ""
+}
 for {set round 1} {$round <= $skew_rounds} {incr round} {
-  # Earliest and latest sink below each buffer
-  set times {}
+  # Earliest and latest sink below each buffer, at each corner
   set below {}
-  foreach sink $tree_sinks {
-    lassign $sink pin buffer
-    set time [pin_arrival $pin]
-    lappend times $time
-    if {![info exists latest_time] || $time > $latest_time} {
-      set latest_time $time
-      set latest_sink $sink
-    }
-    while {$buffer ne ""} {
-      if {[dict exists $below $buffer]} {
-        lassign [dict get $below $buffer] low high
-        dict set below $buffer [list [expr {min($low, $time)}] [expr {max($high, $time)}]]
-      } else {
-        dict set below $buffer [list $time $time]
+  set stats {}
+  set spreads {}
+  foreach bound {max min} {
+    set times {}
+    set ranges {}
+    foreach sink $tree_sinks {
+      lassign $sink pin buffer
+      set time [pin_arrival $pin $bound]
+      lappend times $time
+      if {![info exists latest_time] || $time > $latest_time} {
+        set latest_time $time
+        set latest_sink $sink
       }
+      while {$buffer ne ""} {
+        if {[dict exists $ranges $buffer]} {
+          lassign [dict get $ranges $buffer] low high
+          dict set ranges $buffer [list [expr {min($low, $time)}] [expr {max($high, $time)}]]
+        } else {
+          dict set ranges $buffer [list $time $time]
+        }
+        set buffer [dict get $tree_parents $buffer]
+      }
+    }
+    dict set below $bound $ranges
+    set times [lsort -real $times]
+    set earliest [lindex $times 0]
+    set latest [lindex $times end]
+    set median [lindex $times [expr {[llength $times] / 2}]]
+    dict set stats $bound [list $earliest $latest $median]
+    lappend spreads [expr {$latest - $earliest}]
+    puts [format "eco: skew round %d, core_clk %s %.1f to %.1f ps (%.1f ps) over %d sinks, median %.1f" \
+      $round [expr {$bound eq "max" ? "late at SS" : "early at FF"}] $earliest $latest \
+      [expr {$latest - $earliest}] [llength $times] $median]
+    # The latest sink and the buffers and gates above it, for the log
+    lassign $latest_sink pin buffer
+    set chain {}
+    while {$buffer ne ""} {
+      lappend chain "$buffer ([[[[ord::get_db_block] findInst $buffer] getMaster] getName])"
       set buffer [dict get $tree_parents $buffer]
     }
+    puts "eco: latest sink $pin, below [join $chain {, }]"
+    unset latest_time
   }
-  set times [lsort -real $times]
-  set earliest [lindex $times 0]
-  set latest [lindex $times end]
-  set median [lindex $times [expr {[llength $times] / 2}]]
-  puts [format "eco: skew round %d, core_clk %.1f to %.1f ps (%.1f ps) over %d sinks, median %.1f" \
-    $round $earliest $latest [expr {$latest - $earliest}] [llength $times] $median]
-  # The latest sink and the buffers and gates above it, for the log
-  lassign $latest_sink pin buffer
-  set chain {}
-  while {$buffer ne ""} {
-    lappend chain "$buffer ([[[[ord::get_db_block] findInst $buffer] getMaster] getName])"
-    set buffer [dict get $tree_parents $buffer]
-  }
-  puts "eco: latest sink $pin, below [join $chain {, }]"
-  unset latest_time
-  if {$latest - $earliest <= $skew_target} {
+  if {[tcl::mathfunc::max {*}$spreads] <= $skew_target} {
     break
   }
 
   # The topmost buffers whose sinks all lie on one side of the median, with
-  # one of them beyond half the target: late ones one step faster, early
-  # ones one step slower. A buffer already at its last step passes its turn
-  # to the buffers and gates below it: in run 26 the late leaf under
-  # clkbuf_3_2_0 of core_clk_regs, already SLVT, stopped the rounds at
-  # 102.5 ps while the two buffers below it were still LVT.
+  # one of them beyond half the target, at either corner and on the other
+  # side at neither: late ones one step faster, early ones one step slower.
+  # A buffer already at its last step passes its turn to the buffers and
+  # gates below it: in run 26 the late leaf under clkbuf_3_2_0 of
+  # core_clk_regs, already SLVT, stopped the rounds at 102.5 ps while the
+  # two buffers below it were still LVT.
   #
   # A buffer with late sinks may also hold sinks below the median, as long
   # as none lies within skew_room of the earliest sink (and likewise for
@@ -259,24 +301,14 @@ for {set round 1} {$round <= $skew_rounds} {incr round} {
   # after the median, hung on walks[0]'s progress tree, whose other leaves
   # lay round the median, and no buffer above them had only late sinks left
   # to swap.
-  proc skew_side {range} {
-    upvar median median earliest earliest latest latest skew_target skew_target skew_room skew_room
-    lassign $range low high
-    if {$high > $median + $skew_target / 2 && $low > $earliest + $skew_room} {
-      return late
-    } elseif {$low < $median - $skew_target / 2 && $high < $latest - $skew_room} {
-      return early
-    }
-    return ""
-  }
   set candidates {}
-  dict for {buffer range} $below {
-    set side [skew_side $range]
+  foreach buffer [dict keys [dict get $below max]] {
+    set side [both_sides $buffer]
     if {$side eq ""} {
       continue
     }
     set parent [dict get $tree_parents $buffer]
-    if {$parent ne "" && [skew_side [dict get $below $parent]] eq $side} {
+    if {$parent ne "" && [both_sides $parent] eq $side} {
       continue
     }
     lappend candidates [list $buffer $side]
