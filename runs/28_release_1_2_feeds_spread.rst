@@ -190,8 +190,19 @@ this margin, so the cause is taken out before routing instead.
   copy fed from the same net takes the other. In run 29's tree stage this
   split 22 leaves, all of the walks' request_clk trees.
 
-Run 29 was started from the tree stage at 67e433a; it had not finished when
-this record was written.
+- ECO stage (flow/eco.tcl, 769f3b8): the skew rounds judge the fast
+  corner's early arrivals as well as the slow corner's late ones. A buffer
+  is swapped when its sinks lie late (or early) at either corner and on the
+  other side at neither, and the rounds end when both spreads are within
+  70 ps. Rerun on run 28's routed database in a scratch folder (not the
+  flow's build folder), the rounds went from 124.1 ps (SS) and 89.3 ps (FF)
+  to 67.0 and 72.6 ps, both derated, in ten rounds; setup and hold stayed
+  at +17.14 and +12.50 ps (fast corner), and the layout check at FF read
+  79.4 ps (walks[2].vpn[15] still the latest sink) against 80.8 before.
+
+Run 29 was started from the tree stage at 67e433a, before the ECO stage's
+change, which its ECO stage will read when it gets there; it had not
+finished when this record was written.
 
 6. Not run
 ==========

@@ -53,8 +53,9 @@ two clock items, 60.087 ps of clock-pin slew at TT on walks[5].kind against
 55.6, both on leaves whose registers lie 44 to 46 um from their buffer, and
 on net15003, routed at 324.8 ps against 320. The tree stage now splits such
 leaves and the global route stage splits such wide nets before routing
-(67e433a, 1be8117). Run 29, from the tree stage with both, was started at
-67e433a and had not finished when this README was written. Run 28's record
+(67e433a, 1be8117), and the ECO stage's skew rounds judge the fast corner
+as well (769f3b8). Run 29, from the tree stage with the splits, was started
+at 67e433a and had not finished when this README was written. Run 28's record
 has the figures.
 
 ## Release 1.2
@@ -161,7 +162,7 @@ check were not run on run 28, since its layout is not final.
   checks, the reset assertion check and its planted fault, and release
   1.2's flow through placement with `--early`, the floorplan check and the
   placed scan shift, each with its bad input: 17 of 17 on a clean clone of
-  b75598a with an empty environment and HOME, in 39 minutes beside a
+  6fc46a0 with an empty environment and HOME, in 35 minutes beside a
   place-and-route run.
 
 ## Open
@@ -170,7 +171,9 @@ check were not run on run 28, since its layout is not final.
 
 - Run 28's core_clk skew is 80.8 ps at FF against 80 (66.8 at SS, 74.4 at
   TT), from the same far register walks[2].vpn[15]. The ECO stage's skew
-  rounds judge the slow corner alone.
+  rounds judged the slow corner alone; they now judge the fast corner too
+  (769f3b8), which on run 28's routed database gave 79.4 ps at FF (run 28,
+  section 5).
 - Run 28's layout misses three sign-off items by small margins: clock-pin
   slew at TT, 60.087 ps on walks[5].kind against 60; port-register skew at
   FF, 59.8 ps on walks[2].vpn[15] against 55.6; and net15003's seven pins,
