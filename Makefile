@@ -513,11 +513,15 @@ validate:
 
 # The whole run on the final layout, recorded in runs/signoff.csv, then the
 # sustained workload's IR map as a variant of the same configuration.
-# SIGNOFF_FLAGS=--release applies the release bars in the same run.
-SIGNOFF_FLAGS ?=
-.PHONY: signoff-run ir-sustained
+# Sign-off takes the release bars only in a run of their own, which compares
+# its figures with the committed record: run signoff-release once the
+# recorded runs/signoff.csv is committed.
+.PHONY: signoff-run signoff-release ir-sustained
 signoff-run: gds
-	$(SIGNOFF) --record $(SIGNOFF_FLAGS)
+	$(SIGNOFF) --record
+
+signoff-release: gds
+	$(SIGNOFF) --release --out $(BUILD)/signoff_release
 
 ir-sustained: gds
 	signoff run $(TOML) -j $(IR_THREADS) --only power,ir -D workload=test=sustained --out $(BUILD)/signoff_ir_sustained
@@ -528,7 +532,7 @@ ir-sustained: gds
 
 # The targets above, run on $(ECO2) with the patched RTL and release 1.2's
 # sign-off configuration. The port-slew item is judged from release 1.1 on.
-.PHONY: eco2-views eco2-views-commit eco2-signoff-run eco2-ir-sustained eco2-check-layout eco2-check-layout-bad \
+.PHONY: eco2-views eco2-views-commit eco2-signoff-run eco2-signoff-release eco2-ir-sustained eco2-check-layout eco2-check-layout-bad \
   eco2-scan-shift eco2-scan-shift-bad eco2-reset-x-netlist eco2-reset-x-netlist-bad
 eco2-views: eco2-gds
 	@$(ECO2_MAKE) views-written
@@ -540,7 +544,7 @@ eco2-views-commit:
 	done
 	@echo "eco2-views-commit: release 1.2's abstract and models copied into views/ as kirkoswald_mmu_eco2.*"
 
-eco2-signoff-run eco2-ir-sustained eco2-check-layout-bad: eco2-gds
+eco2-signoff-run eco2-signoff-release eco2-ir-sustained eco2-check-layout-bad: eco2-gds
 	@$(ECO2_MAKE) $(@:eco2-%=%)
 
 eco2-check-layout: eco2-gds

@@ -265,7 +265,8 @@ run the same flow on the frozen RTL of `rtl/` into `build/flow`.
 | Command | What it does |
 |---|---|
 | `make ci` | what CI runs (`.ci/run` calls it): validate, release 1.2's bench, mutants and coverage, r7-check, the four-state reset checks, the reset assertion check, and release 1.2's flow through placement with `--early`, the floorplan check and the placed scan shift, each with its bad input |
-| `make signoff` | every stage of release 1.2 to GDS, then in three lanes: the views and the whole sign-off run with `--record` (`SIGNOFF_FLAGS=--release` adds the release bars to that run), the sustained IR map, and the project's final checks |
+| `make signoff` | every stage of release 1.2 to GDS, then in three lanes: the views and the whole sign-off run with `--record`, the sustained IR map, and the project's final checks |
+| `make eco2-signoff-release` | sign-off of release 1.2 with the release bars (`--release`), in a run of its own after the recorded runs/signoff.csv is committed, into build/eco2/signoff_release |
 | `signoff run signoff/kirkoswald_mmu_eco2.toml --release --out build/eco2/signoff_release` | the release bars on the built database, after `make signoff` |
 | `make eco2-sources` | the frozen RTL and bench patched from `eco/` into `build/eco2/src` |
 | `make eco2-bench`, `make eco2-mutants`, `make eco2-coverage`, `make eco2-reset-x` | sign-off's bench, mutants and coverage, and the four-state reset check, on the patched sources |
