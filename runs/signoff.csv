@@ -30,3 +30,19 @@ kirkoswald_mmu_eco1,setup_slack_ns,0.012298
 kirkoswald_mmu_eco1,synth_cells,52293
 kirkoswald_mmu_eco1,timed_endpoints,72442
 kirkoswald_mmu_eco1,wire_length_um,747987
+kirkoswald_mmu_eco2,bench_host_hit_latency_cycles,6
+kirkoswald_mmu_eco2,bench_sustained_interval_cycles,8.999
+kirkoswald_mmu_eco2,bench_sustained_interval_pwc_off_cycles,16.051
+kirkoswald_mmu_eco2,cell_area_um2,9897.02
+kirkoswald_mmu_eco2,core_area_um2,39788.2
+kirkoswald_mmu_eco2,die_area_um2,41602.5
+kirkoswald_mmu_eco2,excepted_endpoints,21096
+kirkoswald_mmu_eco2,exceptions,14
+kirkoswald_mmu_eco2,hold_slack_ns,0.005905
+kirkoswald_mmu_eco2,max_delays_ns,1.111
+kirkoswald_mmu_eco2,period_ns,1.111
+kirkoswald_mmu_eco2,power_mw,89.04
+kirkoswald_mmu_eco2,setup_slack_ns,0.011666
+kirkoswald_mmu_eco2,synth_cells,55195
+kirkoswald_mmu_eco2,timed_endpoints,74766
+kirkoswald_mmu_eco2,wire_length_um,807210
