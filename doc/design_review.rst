@@ -446,7 +446,8 @@ against the requirements and the specifications. Release 1.2 mends them.
      - +test=cfg_reset: the rewrite in three orders with walks in flight, two
        rounds with CTRL first, and a host entry removed in three partial
        rewrites
-     - passes on release 1.2, fails on 1.1 (release 1.2 bench, run 26)
+     - passes on release 1.2, fails on 1.1 (release 1.2 bench, run 26;
+       sign-off bench of run 29)
    * - F2
      - A pending BIST run is not cancelled by a cfg reset alone or a write of
        start = 0.
@@ -458,7 +459,8 @@ against the requirements and the specifications. Release 1.2 mends them.
        request is low (kmmu_mbist).
      - +test=mbist: 8 cancels by start = 0 and by cfg resets of 40 to 80 ns,
        pending for 5 to 300 cycles
-     - passes on release 1.2, fails on 1.1 (release 1.2 bench, run 26)
+     - passes on release 1.2, fails on 1.1 (release 1.2 bench, run 26;
+       sign-off bench of run 29)
    * - F3
      - STATUS reads 0 at the first reg_ack after a cfg reset.
      - With STATUS at 3, cfg_rst_n is low for 40 to 80 ns alone and STATUS is
@@ -467,7 +469,8 @@ against the requirements and the specifications. Release 1.2 mends them.
      - The STATUS synchronizers (u_config_loaded_sync, u_core_up_sync) carry
        core-domain levels and take no cfg reset.
      - +test=cfg_reset: 12 reads after resets of 40, 63 and 80 ns
-     - passes on release 1.2, fails on 1.1 (release 1.2 bench, run 26)
+     - passes on release 1.2, fails on 1.1 (release 1.2 bench, run 26;
+       sign-off bench of run 29)
    * - F4
      - Each reset asserts asynchronously into flops that take it
        synchronously.
@@ -482,7 +485,7 @@ against the requirements and the specifications. Release 1.2 mends them.
      - scripts/reset_assert_check.tcl (make eco2-reset-assert): the raw resets
        reach only their first stages; release 1.0's netlist and a planted
        second-stage path fail it
-     - passes on release 1.2 (run 26)
+     - passes on release 1.2 (runs 26 and 29)
    * - F5
      - The BIST select was held constant in every sign-off mode, so its
        switching paths were timed only in shift at 10 ns.
@@ -491,4 +494,5 @@ against the requirements and the specifications. Release 1.2 mends them.
      - minor
      - The mbist mode leaves the select free.
      - sign-off slack in the mbist mode
-     - see run 26
+     - passes: setup +11.7 ps at SS, hold +5.9 ps at FF in the mbist mode
+       (run 29)

@@ -15,7 +15,8 @@ specification.
 The block is signed off on run 23's database (section 11). Release 1.1,
 the ECO of section 12, is built on that database; its sign-off passes (run
 25), but it is not yet declared. Release 1.2 (section 13) changes four
-behaviours of release 1.1 in the RTL. Every figure below names the run that
+behaviours of release 1.1 in the RTL, and is signed off on run 29's
+database. Every figure below names the run that
 made it, in the numbering of the run records. Run 23 built the block with
 one ``make signoff`` from an empty build folder at commit ff5b924, on the RTL
 of 61999d8 and the grid of run 14 (302918b). Its
@@ -579,8 +580,9 @@ specification, section 5). With pwc_off at 0 the block behaves as release
 
 Release 1.2 changes four behaviours of release 1.1 in the RTL and adds one
 power-on rule. Its ports and register map are those of release 1.1. The
-differences that integration sees are listed below. No layout, view or sign-off figure of release 1.2 is given
-in these notes.
+differences that integration sees are listed below. Its layout is a new
+run of the flow on the patched RTL, with the outline, macro places and pins
+of release 1.0 (its abstract equals release 1.0's); run 29 is its record.
 
 =====================  ==========================================================
 Item                   Release 1.2 against release 1.1
@@ -598,4 +600,34 @@ reset assertion        sampled on the domain's own clock, so the ports fall at
                        instead of the first (section 5)
 power-on               a core reset that starts with a cfg reset lasts until 3
                        cfg_clk cycles after cfg_rst_n falls (section 5)
+ports                  unchanged: names, widths, pin shapes, edges and order;
+                       every output, scan_out included, is driven by a buffer
+                       beside its pin
+scan chains            17 chains, 10,040 scan flops, 772 shift cycles (``make
+                       eco2-scan-shift``, run 29)
+port timing at SS      setup at the inputs: miss request 175.0 ps, L2 return
+                       86.0, invalidation bus 26.6, register port 607.1;
+                       clock to output at 10 fF: miss response 669.2 ps, L2
+                       request 549.4, inv_ack 590.6, register port 393.0; the
+                       worst input slack against the budgets is 25.6 ps (L2
+                       return) and the worst output slack 287.2 ps (miss
+                       response), from run 29's models
+views                  ``views/kirkoswald_mmu_eco2.lef`` (equal to release
+                       1.0's) and ``views/kirkoswald_mmu_eco2.CORNER.lib``,
+                       written by ``make eco2-views``; at each corner the
+                       models agree with STA within 0.01 ps for setup and hold
+                       (924 arcs) and within 0.0 to +0.8 ps for clock to output
+                       (170 outputs)
+sign-off               SIGNOFF PASS (run 29): setup +11.7 ps at SS, hold
+                       +5.9 ps at FF, port-register skew 55.15 ps at SS
+                       against 55.55, clock-pin slew 41.8 ps at TT, signal
+                       slew 314.6 ps at SS against 320, 89.04 mW and 1.01%
+                       static drop with the virus workload (0.99% and
+                       83.99 mW with the sustained one); core_clk spreads over
+                       71.6 ps at SS, 56.0 at TT and 60.9 at FF
+                       (``scripts/check_layout.tcl``)
 =====================  ==========================================================
+
+The port-register skew at SS passes by 0.4 ps, and the latest port register
+is u_walks.walks[4].gppn[7]. A top that times its paths to the block from
+the models sees the block's own clock latency in each arc, as in section 6.

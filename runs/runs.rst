@@ -350,6 +350,18 @@ hold are at SS unless the record says otherwise; "ideal" means ideal clocks.
      - 0
      - 0 router violations; routing, drc and lvs pass
      - 9,934.6 (sign-off)
+   * - 29 release 1.2 signed off: split leaves and split wide nets
+     - 67e433a (stages), 769f3b8 (ECO stage), 889a14c (``make signoff``,
+       ``--record``), d17327b (``--release``)
+     - SIGNOFF PASS (29 checks recorded, 30 with ``--release``); core_clk
+       skew 71.6 ps at SS, 60.9 ps at FF (``scripts/check_layout.tcl``);
+       every project check in ``make signoff`` passes
+     - +11.7 (sign-off)
+     - 0
+     - +24.3 (SS), +5.9 (FF) (sign-off)
+     - 0
+     - 0 router violations; routing, drc and lvs pass
+     - 9,897.0 (sign-off)
 
 The records are the files named after each run in this folder.
 layout_placed.png is the placed block at commit 61addc5
@@ -363,8 +375,13 @@ the worst 2 um bin, the keep-out and the host bank's rows in blue, the worst
 instance crossed in black). Run 23's maps are the same files to the byte.
 layout_routed_run26.png is run 26's filled block (release 1.2, not signed
 off), drawn by the same script from its 6_final.def, and
-layout_routed_run28.png run 28's, likewise.
+layout_routed_run28.png run 28's, and layout_routed_run29.png run 29's
+(release 1.2), likewise. ir_virus_VDD_run29.png, ir_virus_VSS_run29.png,
+ir_sustained_VDD_run29.png and ir_sustained_VSS_run29.png are run 29's IR
+maps of both workloads, drawn by ``scripts/ir_map.py`` as above.
 signoff.csv holds the figures of run 23's whole sign-off run
-(``--record``), and the rows named kirkoswald_mmu_eco1 those of run 25's
-sign-off of ECO 1. eco1_area.png is ECO 1's changed area, the new cells in
+(``--record``), the rows named kirkoswald_mmu_eco1 those of run 25's
+sign-off of ECO 1, and the rows named kirkoswald_mmu_eco2 those of run 29's
+recorded sign-off of release 1.2 (``make signoff`` at 889a14c).
+eco1_area.png is ECO 1's changed area, the new cells in
 red on M2 to M4 (``eco/eco1_png.py`` on run 25's GDS).
