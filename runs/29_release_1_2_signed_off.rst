@@ -172,14 +172,21 @@ eco2-signoff-release`` (``signoff run signoff/kirkoswald_mmu_eco2.toml -j 8
 with the record check comparing this run's figures with runs/signoff.csv
 and passing. Release 1.2 is d17327b.
 
+``make eco2-gds`` and then ``make signoff`` ran from an empty build folder
+in a clean clone of 889a14c, beside the runs above. The synthesized
+netlist, all 14 stage databases (2_1_floorplan to 6_final), 6_final.v and
+6_final.def equal run 29's byte for byte (cmp); the extracted SPEF files
+differ only in their *DATE line (diff), and the GDS equals run 29's record
+by record but for the 216 timestamp records of its library and structure
+headers (compared by a scratch Python reader, not kept). Every step of that
+``make signoff`` passed (2,744 s), and its sign-off run gave ``SIGNOFF PASS
+kirkoswald_mmu_eco2: 28 passed; not applicable: lock, frozen, antenna,
+levels, faults, record`` (the lock check has nothing to compare outside the
+project's own folder) and wrote runs/signoff.csv equal to the committed
+file.
+
 6. Not run and weaknesses
 =========================
 
 - The port-register skew at SS passes by 0.4 ps and hold at FF by 5.9 ps;
   the flow's own margins were not raised for them.
-- The recorded run took the flow's stages from the build folder, whose
-  stamps hash every input's content. A ``make signoff`` from an empty build
-  folder was started in a clean clone of 889a14c; its synthesized netlist
-  and every database through the tree stage (4_1_cts) equal this run's byte
-  for byte, and the stages from global routing on had not finished when
-  this record was written.

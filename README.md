@@ -21,7 +21,7 @@ the commits named in their rows, and their records are runs 23 and 25.
 |---|---|---|
 | 1.0 | 6bfd0eb | signed off: run 23 (`make signoff` from an empty build folder at ff5b924), `signoff run --release` SIGNOFF PASS with 30 checks at 3095945, 472b7a4 and 585b5e5 |
 | 1.1 (ECO 1: CTRL.pwc_off and the scan_out[5] drive) | fc37cbd, not declared | `signoff run signoff/kirkoswald_mmu_eco1.toml --record` SIGNOFF PASS with 30 checks at 585b5e5 and `--release` SIGNOFF PASS with 31 checks at ec0edaf (run 25); no `make signoff` of it from an empty build folder has run. Its ECO scripts (`eco/eco1_*`) run from the Makefile of fc37cbd, on release 1.0's final database |
-| 1.2 (four RTL mends and the BIST select timed) | d17327b | signed off: run 29, `make signoff` (`--record`) SIGNOFF PASS with 29 checks at 889a14c and `make eco2-signoff-release` (`--release`) SIGNOFF PASS with 30 checks at d17327b; a `make signoff` from an empty build folder has not finished (see Open) |
+| 1.2 (four RTL mends and the BIST select timed) | d17327b | signed off: run 29, `make signoff` (`--record`) SIGNOFF PASS with 29 checks at 889a14c and `make eco2-signoff-release` (`--release`) SIGNOFF PASS with 30 checks at d17327b; `make signoff` from an empty build folder in a clean clone of 889a14c rebuilt the same layout and gave SIGNOFF PASS |
 
 ## Status
 
@@ -128,7 +128,11 @@ The static IR maps of both workloads are `runs/ir_virus_*_run29.png` and
   fails on five planted breaks.
 - Release 1.2's layout (run 29), signed off with SIGNOFF PASS, and its
   views, the sustained IR map and the project's final checks, all from one
-  `make signoff`.
+  `make signoff`. The same `make signoff` from an empty build folder, in a
+  clean clone of 889a14c, rebuilt every stage's database and netlist byte
+  for byte (the GDS differs only in its 216 timestamp records), passed
+  every step and gave SIGNOFF PASS with the same recorded figures (run 29,
+  section 5).
 - Every flow stage from synthesis to GDS, each saving its database, and
   `make signoff`, which runs the views, the whole sign-off run, the
   sustained IR map and the project's checks in three lanes.
@@ -145,7 +149,7 @@ The static IR maps of both workloads are `runs/ir_virus_*_run29.png` and
   checks, the reset assertion check and its planted fault, and release
   1.2's flow through placement with `--early`, the floorplan check and the
   placed scan shift, each with its bad input: 17 of 17 on a clean clone of
-  6fc46a0 with an empty environment and HOME, in 35 minutes beside a
+  749d8d9 with an empty environment and HOME folder, in 33 minutes beside a
   place-and-route run.
 
 ## Open
@@ -156,12 +160,6 @@ The static IR maps of both workloads are `runs/ir_virus_*_run29.png` and
   SS passes by 0.4 ps (55.15 ps against 55.55, walks[4].gppn[7]) and hold
   at FF by 5.9 ps (run 29). The flow's own targets were not raised for
   them.
-- No `make signoff` of release 1.2 from an empty build folder has
-  finished. One was started in a clean clone of 889a14c: its synthesized
-  netlist and every database through the tree stage (4_1_cts) equal run
-  29's byte for byte; the stages from global routing on had not finished
-  when this README was written. Run 29's own stages ran in the build
-  folder, skipping those whose inputs' content was unchanged.
 - A slew repair after detailed routing that routes only the changed nets
   among the kept wires does not work on this block: tried on run 26's
   database, the router's first iteration reached 1,375,227 violations at
